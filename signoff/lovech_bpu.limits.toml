@@ -86,3 +86,10 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 96
+
+# Outline fixed at the RTL freeze: a 1.5:1 core at 54% starting utilization,
+# 239.328 x 159.570 um, in a die of 250.776 x 171.450 um
+[[goal]]
+figure = "die_area_um2"
+min = 42990
+max = 43000
