@@ -34,7 +34,7 @@ SCAN_NETLIST ?= $(BUILD_DIR)/final.v
 .PHONY: cts grt route eco finish gds checks checks-selftest scan-shift scan-shift-selftest \
         reset-sim reset-sim-selftest
 
-cts:    $(BUILD_DIR)/4_cts.odb
+cts:    $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/4_cts_tree.png
 grt:    $(BUILD_DIR)/5_1_congestion.png
 route:  $(BUILD_DIR)/5_route.odb
 eco:    $(BUILD_DIR)/5_eco.odb
@@ -51,6 +51,11 @@ $(STAMPS)/cts.sig: $(BUILD_DIR)/3_place.odb flow/cts.tcl $(BACKEND) FORCE
 $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/4_cts.def &: $(STAMPS)/cts.sig
 	$(call run_stage,cts,CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" $(PNR) flow/cts.tcl)
 	@grep -E "^(4_cts |WARNING)" $(LOGS)/cts.log || true
+
+# Arrival times down the core clock's tree
+$(BUILD_DIR)/4_cts_tree.png: $(BUILD_DIR)/4_cts.def flow/clock_tree_picture.tcl
+	$(call run_stage,cts_picture,PICTURE_DEF=$< PICTURE_IMAGE=$@ $(VIEWER) -gui flow/clock_tree_picture.tcl)
+	@test -s $@
 
 # ----------------------------------------------------------------------------
 # Routing

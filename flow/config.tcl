@@ -159,6 +159,7 @@ set pin_sides {
 # M1 is left to the cells' pins, as the platform does.
 set signal_layers         M2-M7
 set clock_layers          M4-M7
+set trunk_layers          M6-M7
 set top_signal_layer      M7
 set supply_only_layers    {M8 M9}
 

@@ -33,12 +33,14 @@ puts "macro clock pins taken off the tree on [dict size $macro_clocks] macros"
 # Register trees
 # ----------------------------------------------------------------------------
 
-# LVT buffers keep the insertion delay short
+# LVT buffers keep the insertion delay short. The two largest buffers let
+# the upper levels drive longer wires and more branches, which takes one or
+# two levels out of every path.
 set vt L
 set start [clock seconds]
 clock_tree_synthesis \
-    -root_buf BUFx12_ASAP7_75t_$vt \
-    -buf_list [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12_ASAP7_75t_$vt] \
+    -root_buf BUFx24_ASAP7_75t_$vt \
+    -buf_list [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12_ASAP7_75t_$vt BUFx16f_ASAP7_75t_$vt BUFx24_ASAP7_75t_$vt] \
     -sink_clustering_enable \
     -balance_levels \
     -repair_clock_nets \
@@ -46,6 +48,27 @@ clock_tree_synthesis \
 puts "clock_tree_synthesis took [expr {[clock seconds] - $start}] s"
 
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Root buffer at the clock pin
+# ----------------------------------------------------------------------------
+
+# The port's driver would otherwise drive the 65 um up to the tree's root in
+# the middle of the core, and give the root buffer a slow edge. The trunk
+# from this buffer to the root also feeds the macro clocks.
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set pin_location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+                       [expr {[$pin_box yMax] / double($dbu) + 2.0}]]
+set port_net [[$block findBTerm core_clk] getNet]
+set trunk_buffer [insert_buffer -buffer_cell BUFx24_ASAP7_75t_$vt -net [$port_net getName] \
+    -location $pin_location -buffer_name clk_pin_buf -net_name clk_trunk]
+set trunk_net [[[$block findInst [get_full_name $trunk_buffer]] findITerm Y] getNet]
+puts "root buffer [get_full_name $trunk_buffer] at $pin_location drives [$trunk_net getName]"
+
+# Trunk on the top signal layers at twice the width and spacing
+create_ndr -name clock_trunk -width *2 -spacing *2
+assign_ndr -ndr clock_trunk -net [$trunk_net getName]
+set_net_routing -layers $trunk_layers [get_nets [$trunk_net getName]]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -82,9 +105,10 @@ proc tree_nets {root} {
                 }
             }
         }
-        # A port drives the root net through the input's driving cell, so a
-        # tap there would slow the whole tree. A tap buffer's own net is none.
-        set driven [expr {[llength [[$block findNet $name] getBTerms]] == 0}]
+        # A port drives the root net through the input's driving cell, and the
+        # trunk carries the whole tree, so a tap on either would slow every
+        # flop. A tap buffer's own net is none.
+        set driven [expr {[llength [[$block findNet $name] getBTerms]] == 0 && $name ne [$::trunk_net getName]}]
         dict set found $name [list [expr {$parity || !$driven || $macro_sink}] $sinks]
     }
     return $found
@@ -263,29 +287,30 @@ proc report_taps {file} {
 
 # Lead at the fast corner against the earliest launching flop, in ps. A
 # macro clock pin loads 25 fF, so the tap buffer is a strong one, placed at
-# the macro. Its delay and that of the stub to it rank the candidates, and
-# the trials measure the best of them.
+# the macro, and the largest for the two-port macros with two clock pins.
+# Its delay and that of the stub to it rank the candidates, and the trials
+# measure the best of them.
 set lead 65.0
 set tap_tolerance 10.0
 set tap_delay 25.0
 set tap_wire_delay 0.3
-set tap_buffer BUFx12_ASAP7_75t_$vt
 
 # A stub on a net of the register tree slows the flops behind it, so only
 # short ones hang there
 set tap_stub_limit 20.0
 
-# Buffers beside the tree's root drive the macro taps apart from the register
-# tree, one for each column of macros. The stubs reach across the die, and
-# seven of them on the root's own net put 50 ps on every flop's insertion
-# delay.
+# Buffers at the end of the trunk, beside the tree's root, drive the macro
+# taps apart from the register tree, one for each column of macros. The
+# stubs reach across the die, and seven of them on the trunk itself would
+# put 50 ps on every flop's insertion delay. Their nets are wide and high,
+# as the trunk is.
 set groups {}
 dict for {name pins} $macro_clocks {
     set inst [$block findInst $name]
     set column [expr {round([[$inst getBBox] xMin] / (10.0 * $dbu))}]
     foreach entry $pins {
         lassign $entry pin_name root
-        [$inst findITerm $pin_name] connect [$block findNet $root]
+        [$inst findITerm $pin_name] connect $trunk_net
         dict lappend groups [list $root $column] [get_pins $name/$pin_name]
     }
 }
@@ -293,7 +318,7 @@ set root_buffers {}
 set index 0
 dict for {group loads} $groups {
     set location ""
-    foreach iterm [[$block findNet [lindex $group 0]] getITerms] {
+    foreach iterm [$trunk_net getITerms] {
         set master [[$iterm getInst] getMaster]
         if {![$master isBlock] && [$iterm isInputSignal]} {
             lassign [$iterm getAvgXY] ok x y
@@ -305,6 +330,12 @@ dict for {group loads} $groups {
         {*}$buffer_args -buffer_name macro_clk_root_[incr index] -net_name macro_clk_root_$index]
 }
 
+foreach buffer $root_buffers {
+    set net [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    set_net_routing -layers $trunk_layers [get_nets [$net getName]]
+}
+
 set taps {}
 set tap_buffers {}
 set index 0
@@ -313,6 +344,7 @@ dict for {name pins} $macro_clocks {
     set clock_names [lmap entry $pins { lindex $entry 0 }]
     lassign [[$inst findITerm [lindex $pins 0 0]] getAvgXY] ok pin_x pin_y
     set loads [lmap pin_name $clock_names { get_pins $name/$pin_name }]
+    set tap_buffer [expr {[llength $loads] > 1 ? "BUFx24_ASAP7_75t_$vt" : "BUFx16f_ASAP7_75t_$vt"}]
     set buffer [insert_buffer -buffer_cell $tap_buffer -load_pins $loads \
         -location [outside_point $inst $pin_x $pin_y] \
         -buffer_name macro_clk_buf_[incr index] -net_name macro_clk_$index]
@@ -333,7 +365,7 @@ detailed_placement
 trial_taps 6
 
 # Timing repair would resize the taps and undo their leads
-set_dont_touch [concat $root_buffers $tap_buffers]
+set_dont_touch [concat $root_buffers $tap_buffers [list $trunk_buffer]]
 
 # ----------------------------------------------------------------------------
 # Timing repair on the built trees

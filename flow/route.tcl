@@ -18,6 +18,14 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$top_signal_layer -clock $clock_layers
 set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
 
+# Clock trunk nets
+foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+        set_net_routing -layers $trunk_layers [get_nets [$net getName]]
+    }
+}
+
 set start [clock seconds]
 if {[catch {
     global_route -congestion_iterations 50 \
