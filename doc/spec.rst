@@ -700,8 +700,9 @@ scan swap and the 17 macros fill 54% of it. With 13,447.8 um2 of cells and
 7,174.0 um2 of macros (by LEF size) that gave a core of 239.328 x 159.570
 um and, with a margin of 5.724 x 5.940 um for the supply ring and pin
 escape, a die of 250.776 x 171.450 um (run r05). The outline is fixed at
-these figures from the RTL freeze on. The frozen RTL fills it to 54.16%
-(13,508.3 um2 of cells, run r06).
+these figures from the RTL freeze on, and the sign-off limits hold the die
+area of 42,995.5 um2 to between 42,990 and 43,000 um2. The frozen RTL fills
+it to 54.16% (13,508.3 um2 of cells, run r06).
 
 9.2 Floorplan
 -------------
