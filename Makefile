@@ -187,6 +187,9 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_JOBS   := 4
 SIGNOFF_CI     := lock,design,bench,coverage,mutants
 
+# --record or --release for the whole run, given on make's command line
+SIGNOFF_FLAGS  ?=
+
 # signoff exits 0 on PASS, OPEN and PARTIAL. A log whose last verdict is
 # none of these fails too, also when no verdict was printed.
 define signoff_verdict
@@ -212,7 +215,7 @@ signoff-early: $(BUILD_DIR)/3_place.odb
 
 signoff-full: $(BUILD_DIR)/final.gds
 	@mkdir -p $(LOGS)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) 2>&1 | tee $(LOGS)/signoff_full.log
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff_full.log
 	$(call signoff_verdict,signoff_full)
 
 # ----------------------------------------------------------------------------
