@@ -21,7 +21,8 @@ SETTINGS  := flow/config.tcl flow/settings.mk tools/tools.mk
 SETUP     := flow/setup.tcl $(SETTINGS) $(SDC_FILES)
 
 .PHONY: all synth floorplan place picture check-floorplan check-floorplan-selftest \
-        ci-flow ci model-test signoff-ci signoff-early signoff-full signoff clean FORCE
+        ci-flow ci model-test bench-units bench-units-selftest signoff-ci signoff-early \
+        signoff-full signoff clean FORCE
 
 all: place picture check-floorplan
 
@@ -200,6 +201,20 @@ endef
 model-test:
 	python3 model/test_model.py
 
+# The bench with the P0 read and clock gate checks bound into the units
+bench-units:
+	python3 tests/bench_units.py --sim "$(SIM) $(SIM_BENCH_FLAGS)" --work $(BUILD_DIR)/bench_units
+
+# Each planted fault must fail a run of the bench (exit code 1), not keep it
+# from running (2)
+bench-units-selftest:
+	@for fault in p0_extra_read row_gate_open range_unchecked; do \
+	    python3 tests/bench_units.py --sim "$(SIM) $(SIM_BENCH_FLAGS)" \
+	        --work $(BUILD_DIR)/bench_units_$$fault --plant $$fault; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "bench with $$fault planted ended with $$status, not 1"; exit 1; fi; \
+	done
+	@echo "bench fails on every planted fault, as it must"
+
 signoff-ci:
 	@mkdir -p $(LOGS)
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI) -j $(SIGNOFF_JOBS) --out build/signoff-ci \
@@ -224,9 +239,9 @@ signoff-full: $(BUILD_DIR)/final.gds
 
 # Every step runs, also after a failure, and counts once. The scan flush
 # runs on the stitched netlist, as CI builds no routed design.
-CI_STEPS := model-test signoff-ci ci-flow check-floorplan check-floorplan-selftest \
-            equivalence signoff-early checks-selftest reset-sim reset-sim-selftest \
-            scan-shift scan-shift-selftest
+CI_STEPS := model-test bench-units bench-units-selftest signoff-ci ci-flow check-floorplan \
+            check-floorplan-selftest equivalence signoff-early checks-selftest reset-sim \
+            reset-sim-selftest scan-shift scan-shift-selftest
 CI_ARGS  := SCAN_NETLIST=$(BUILD_DIR)/3_2_scan_stitch.v
 
 # All stages to GDS, then the whole sign-off run and the own checks of the

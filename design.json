@@ -49,7 +49,7 @@
       "+test=ctrl +case=ctrl",
       "+test=tags +case=workload",
       "+test=full_queue +case=queue",
-      "+test=extremes +case=extremes",
+      "+test=extremes +case=extremes +then=range",
       "+test=phases +case=phases",
       "+test=ties +case=ties"
     ]

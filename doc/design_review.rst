@@ -49,8 +49,8 @@ R9    moderate A 40 ps macro clock lead built at SS is 22 ps    The lead is set 
                at FF, so queue write data miss hold by 23 ps.   launching flop; remaining buffers counted.       share
 R10   moderate A gated beat counter keeps its count through a   ``clock_gate`` ORs the synchronized reset into   ``core_reset`` run (``smp_ready`` low
                core reset while ``smp_ready`` is low.           its enable.                                      across the reset); four-state simulation
-R11   moderate A merge x of 32,766 with dx = +1 wraps to        An out-of-range offset takes the largest cost.   ``extremes`` run
-               -32,766.
+R11   moderate A merge x of 32,766 with dx = +1 wraps to        An out-of-range offset takes the largest cost.   ``extremes`` run, whose ``range`` case
+               -32,766.                                                                                          gives a rejected offset the lowest cost
 R12   minor    With C(-2,-2) = C(0,0) the two-level minimum     The centre's flag is carried through both        ``ties`` run
                picks (-2, -2).                                  levels.
 R13   minor    72 cycles at 6 columns is not reachable: 77      The plan quotes 77; 4 columns are built          none needed

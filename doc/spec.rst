@@ -410,6 +410,20 @@ waits. ``store_free`` is checked before issuing window row 7 of a block,
 last read of the block for list 1 (the slot may then be reallocated) and the
 last output for list 0.
 
+The row register and the line buffer are the gated registers of the unit. The
+enable of each gate is the load condition of its register, so the gated
+clock pulses only at the edges given below, counted from edge 0, the edge
+that raises ``rd_valid``. Both gates are also open during reset and while
+``scan_en`` is high (sections 6.2 and 6.3).
+
+============= =============== ======== ==============================
+Register      Gate            Edges    Load
+============= =============== ======== ==============================
+row register  ``u_row_gate``  3        the returned row and its tags
+row register  ``u_row_gate``  4 to 7   shift by one group
+line buffer   ``u_line_gate`` 6 to 9   shift by one group of H
+============= =============== ======== ==============================
+
 **pred_store**
 
 ==================== ===== === ==========================================================
@@ -426,6 +440,15 @@ Port                 Width Dir Function
 ``rd_group``         2     in
 ``rd_data``          64    out two cycles after ``rd_valid``
 ==================== ===== === ==========================================================
+
+Bank 0 holds the even rows of P0 and bank 1 the odd rows. The read enable of
+a bank is asserted only in a cycle with ``rd_valid`` for a row of its parity,
+so each bank is read 32 times a block, at addresses ``32 * slot`` to
+``32 * slot + 31`` in order, and reads each word once after it is written.
+The averager reads each row as four groups in consecutive cycles, as
+``u_interp_l1`` presents them, so the banks take turns row by row, bank 0
+first. The writes from ``u_interp_l0`` are divided between the banks in the
+same way.
 
 **matcher**
 

@@ -148,10 +148,25 @@ def request_word(origin, ref_idx, list_bit):
     return (list_bit << 36) | (ref_idx << 32) | ((y & 0xFFFF) << 16) | (x & 0xFFFF)
 
 
-def read_window(picture, origin, size):
-    height, width = picture.shape
-    rows = np.clip(origin[1] + np.arange(size), 0, height - 1)
-    cols = np.clip(origin[0] + np.arange(size), 0, width - 1)
+# Padding of the reference cache outside the picture. The unit sees only the
+# returned windows, so the bench's cache model may pad either way.
+PADDING_CLAMP = 0
+PADDING_WRAP  = 1
+
+
+def window_indices(shape, origin, size, padding=PADDING_CLAMP):
+    height, width = shape
+    rows = origin[1] + np.arange(size)
+    cols = origin[0] + np.arange(size)
+    if padding == PADDING_WRAP:
+        return rows % height, cols % width
+    if padding != PADDING_CLAMP:
+        raise ValueError(f"unknown padding {padding}")
+    return np.clip(rows, 0, height - 1), np.clip(cols, 0, width - 1)
+
+
+def read_window(picture, origin, size, padding=PADDING_CLAMP):
+    rows, cols = window_indices(picture.shape, origin, size, padding)
     window = picture[np.ix_(rows, cols)].astype(np.int64)
     check_range("window sample", window, SAMPLE_RANGE)
     return window
@@ -287,7 +302,7 @@ class Result:
     beats: list
 
 
-def predict(desc, pictures, ctrl_refine=1):
+def predict(desc, pictures, ctrl_refine=1, padding=PADDING_CLAMP):
     mv0 = list0_vector(desc)
     mv1 = list1_vector(desc)
 
@@ -296,9 +311,9 @@ def predict(desc, pictures, ctrl_refine=1):
     origin1 = window_origin(desc, mv1, 5)
     requests = [request_word(origin0, desc.ref_l0, 0), request_word(origin1, desc.ref_l1, 1)]
 
-    # windows with clamp padding
-    window0 = read_window(picture_for(pictures, desc.ref_l0), origin0, L0_SIZE)
-    window1 = read_window(picture_for(pictures, desc.ref_l1), origin1, L1_SIZE)
+    # windows as the reference cache pads them
+    window0 = read_window(picture_for(pictures, desc.ref_l0), origin0, L0_SIZE, padding)
+    window1 = read_window(picture_for(pictures, desc.ref_l1), origin1, L1_SIZE, padding)
 
     # list 0 prediction and matching
     p0 = interpolate(window0, fraction_of(mv0))
@@ -335,13 +350,13 @@ def read_hex(path):
 
 def load_case(folder):
     folder = Path(folder)
-    count, width, height, refs = read_hex(folder / "meta.hex")
+    count, width, height, refs, padding = read_hex(folder / "meta.hex")
     samples = np.array(read_hex(folder / "pic.hex"), dtype=np.int64)
     pictures = list(samples.reshape(refs, height, width))
     descs = [Descriptor.unpack(word) for word in read_hex(folder / "desc.hex")]
     if len(descs) != count:
         raise ValueError(f"{folder}: meta gives {count} descriptors, desc.hex holds {len(descs)}")
-    return descs, pictures
+    return descs, pictures, padding
 
 
 # ----------------------------------------------------------------------------
@@ -349,7 +364,7 @@ def load_case(folder):
 # ----------------------------------------------------------------------------
 
 def explain(folder, index):
-    descs, pictures = load_case(folder)
+    descs, pictures, padding = load_case(folder)
     desc = descs[index]
     folder = Path(folder)
     expected = {name: read_hex(folder / f"{name}.hex")
@@ -357,7 +372,7 @@ def explain(folder, index):
 
     print(f"descriptor {index}: {desc.pack():064x}")
     for ctrl in (1, 0):
-        result = predict(desc, pictures, ctrl)
+        result = predict(desc, pictures, ctrl, padding)
         print(f"CTRL refine {ctrl}")
         print(f"  MV0 {result.mv0}  MV1 {result.mv1}  refine applied {int(result.applied)}")
         print("  requests " + " ".join(f"{word:010x}" for word in result.requests))

@@ -142,6 +142,7 @@ def phase_pair(index):
 class Case:
     name: str
     pictures: list
+    padding: int = bpu.PADDING_CLAMP
     descs: list = field(default_factory=list)
     notes: list = field(default_factory=list)
     expect: list = field(default_factory=list)
@@ -637,7 +638,45 @@ def build_extremes():
     return case
 
 
-BUILDERS = (build_workload, build_ctrl, build_queue, build_extremes, build_phases, build_ties)
+# ----------------------------------------------------------------------------
+# Positive end of the vector range
+# ----------------------------------------------------------------------------
+
+# With clamp padding a window past +32,767 lies off the right or bottom edge,
+# so every rejected offset ties with a lower raster index. Here the cache
+# wraps windows around the picture, and picture 1 is picture 0 rolled by
+# RANGE_SHIFT, so an offset past +32,767 has the lowest cost and only its
+# rejection keeps it from winning.
+RANGE_SHIFT = (3, 3)
+
+
+def build_range():
+    rng = Random(0x5EED0007)
+    base = texture(rng, HEIGHT, WIDTH)
+    moved = np.roll(base, RANGE_SHIFT[::-1], axis=(0, 1))
+    case = Case("range", [base, moved], padding=bpu.PADDING_WRAP)
+
+    def add(note, mv1, lowest, winner, fraction0=(0, 0)):
+        mv0 = source(mv1, RANGE_SHIFT, lowest, fraction0)
+        desc = descriptor(rng, mv0, mv1, rng.integer(0, 7), rng.integer(0, 5),
+                          2 * rng.integer(0, 7), 2 * rng.integer(0, 7) + 1)
+        case.add(desc, f"{note}, lowest cost at {lowest}", winner)
+
+    add("x 32764, dx +1 and +2 rejected", (32764, 4), (2, 0), (0, -1))
+    add("x 32764, dx +1 and +2 rejected", (32764, -9), (1, -1), (0, -1))
+    add("x 32767, dx +1 and +2 rejected", (32767, 6), (1, 1), (0, 1))
+    add("x 32763, dx +2 rejected, +1 gives 32767", (32763, 2), (2, -2), (1, -2))
+    add("y 32764, dy +1 and +2 rejected", (5, 32764), (0, 2), (0, 0))
+    add("y 32766, dy +1 and +2 rejected", (-3, 32766), (-1, 1), (-1, 0))
+    add("y 32761, dy +2 rejected, +1 gives 32765", (7, 32761), (-2, 2), (-2, 1))
+    add("x 32760 and y 32761, dx and dy +2 rejected", (32760, 32761), (2, 2), (1, 1))
+    add("x and y 32767, every dx and dy above 0 rejected", (32767, 32767), (1, 1), (0, 0))
+    add("x 32764, list 0 at a half sample", (32764, 1), (2, 0), (0, -1), (2, 0))
+    return case
+
+
+BUILDERS = (build_workload, build_ctrl, build_queue, build_extremes, build_phases, build_ties,
+            build_range)
 
 
 # ----------------------------------------------------------------------------
@@ -647,8 +686,8 @@ BUILDERS = (build_workload, build_ctrl, build_queue, build_extremes, build_phase
 def expected(case):
     results = []
     for desc in case.descs:
-        on = bpu.predict(desc, case.pictures, 1)
-        off = bpu.predict(desc, case.pictures, 0)
+        on = bpu.predict(desc, case.pictures, 1, case.padding)
+        off = bpu.predict(desc, case.pictures, 0, case.padding)
         results.append((on, off))
     return results
 
@@ -672,7 +711,7 @@ def write_case(case, results):
     refs = len(case.pictures)
     samples = np.concatenate([picture.reshape(-1) for picture in case.pictures])
 
-    write_hex(folder / "meta.hex", [len(case.descs), WIDTH, HEIGHT, refs], 8)
+    write_hex(folder / "meta.hex", [len(case.descs), WIDTH, HEIGHT, refs, case.padding], 8)
     write_hex(folder / "desc.hex", [desc.pack() for desc in case.descs], 64)
     write_hex(folder / "pic.hex", [int(v) for v in samples], 3)
     write_hex(folder / "req.hex", [w for on, _ in results for w in on.requests], 10)
@@ -683,8 +722,10 @@ def write_case(case, results):
 
     if any(case.notes):
         width = max(len(note) for note in case.notes)
-        lines = [HEADER.removeprefix("// "), "", f"{'Desc':<6}{'Winner':<10}Property",
-                 f"{'-' * 5:<6}{'-' * 9:<10}{'-' * width}"]
+        lines = [HEADER.removeprefix("// "), ""]
+        if case.padding == bpu.PADDING_WRAP:
+            lines += ["The reference cache wraps windows around the picture.", ""]
+        lines += [f"{'Desc':<6}{'Winner':<10}Property", f"{'-' * 5:<6}{'-' * 9:<10}{'-' * width}"]
         for index, ((on, _), note) in enumerate(zip(results, case.notes)):
             lines.append(f"{index:<6}{str(on.offset):<10}{note}")
         (folder / "README").write_text("\n".join(lines) + "\n")
@@ -694,11 +735,9 @@ def write_case(case, results):
 # Checks on every case
 # ----------------------------------------------------------------------------
 
-def read_mask(picture_shape, origin, size):
-    height, width = picture_shape
+def read_mask(picture_shape, origin, size, padding):
     mask = np.zeros(picture_shape, dtype=bool)
-    rows = np.clip(origin[1] + np.arange(size), 0, height - 1)
-    cols = np.clip(origin[0] + np.arange(size), 0, width - 1)
+    rows, cols = bpu.window_indices(picture_shape, origin, size, padding)
     mask[np.ix_(rows, cols)] = True
     return mask
 
@@ -715,13 +754,14 @@ def check_defined(case, results, noise):
                 other.merge[k] = tuple(int(v) for v in noise.integers(-32768, 32768, 2))
 
         masks = [np.zeros(p.shape, dtype=bool) for p in case.pictures]
-        masks[desc.ref_l0 % refs] |= read_mask(case.pictures[0].shape, bpu.window_origin(desc, on.mv0, 3), bpu.L0_SIZE)
-        masks[desc.ref_l1 % refs] |= read_mask(case.pictures[0].shape, bpu.window_origin(desc, on.mv1, 5), bpu.L1_SIZE)
+        shape = case.pictures[0].shape
+        masks[desc.ref_l0 % refs] |= read_mask(shape, bpu.window_origin(desc, on.mv0, 3), bpu.L0_SIZE, case.padding)
+        masks[desc.ref_l1 % refs] |= read_mask(shape, bpu.window_origin(desc, on.mv1, 5), bpu.L1_SIZE, case.padding)
         redrawn = [np.where(mask, picture, noise.integers(0, 1024, picture.shape))
                    for mask, picture in zip(masks, case.pictures)]
 
         for ctrl, result in ((1, on), (0, off)):
-            if outputs(bpu.predict(other, redrawn, ctrl)) != outputs(result):
+            if outputs(bpu.predict(other, redrawn, ctrl, case.padding)) != outputs(result):
                 raise AssertionError(f"{case.name} descriptor {index} depends on an unused value")
 
 
@@ -750,7 +790,9 @@ def check_consistent(case, results):
 
 def check_files(case, results):
     folder = OUTPUT / case.name
-    descs, pictures = bpu.load_case(folder)
+    descs, pictures, padding = bpu.load_case(folder)
+    if padding != case.padding:
+        raise AssertionError(f"{folder}/meta.hex gives padding {padding}")
     stored = {name: bpu.read_hex(folder / f"{name}.hex") for name in ("req", "rv1", "rv0", "smp1", "smp0")}
     lines = {"req": 2, "rv1": 1, "rv0": 1, "smp1": 64, "smp0": 64}
     for name, per in lines.items():
@@ -760,8 +802,8 @@ def check_files(case, results):
         raise AssertionError(f"{folder}/pic.hex size")
 
     for index, desc in enumerate(descs):
-        on = bpu.predict(desc, pictures, 1)
-        off = bpu.predict(desc, pictures, 0)
+        on = bpu.predict(desc, pictures, 1, padding)
+        off = bpu.predict(desc, pictures, 0, padding)
         if (on.requests != stored["req"][2 * index:2 * index + 2]
                 or [on.rv, off.rv] != [stored["rv1"][index], stored["rv0"][index]]
                 or on.beats != stored["smp1"][64 * index:64 * index + 64]
@@ -782,6 +824,16 @@ def check_coverage(case, results):
                 raise AssertionError(f"extremes: no refined vector at {end} in x and y")
         if not any(desc.bx == 1023 for desc in case.descs) or not any(desc.by == 1023 for desc in case.descs):
             raise AssertionError("extremes: bx or by 1023 missing")
+
+    if case.name == "range":
+        for index, (on, _) in enumerate(results):
+            raw = bpu.match_costs(on.p0, on.window1, (0, 0))
+            lowest = minimum_set(raw)
+            dx, dy = bpu.offset_of(min(lowest))
+            if len(lowest) != 1 or bpu.in_vector_range(bpu.refined_vector(on.mv1, (dx, dy))):
+                raise AssertionError(f"range descriptor {index}: lowest cost at {lowest}, not one rejected offset")
+            if max(on.refined) <= 32767 - 8:
+                raise AssertionError(f"range descriptor {index}: refined vector {on.refined} far from +32,767")
 
     if case.name == "phases":
         seen = {(name, list_index, pair) for name in [r[0] for r in PHASE_REGIONS]
@@ -829,7 +881,7 @@ def main():
         decided = sum(1 for on, _ in results if rejection_decides(on))
         print(f"{case.name:<10}{len(case.descs):>4}{refine_off:>10}{moved:>12}{decided:>11}"
               f"{time.time() - start:>9.1f}")
-        if case.name in ("ties", "extremes"):
+        if case.name in ("ties", "extremes", "range"):
             for index, ((on, _), note) in enumerate(zip(results, case.notes)):
                 print(f"    {index:>2} {str(on.offset):<9} {note}")
     return 0

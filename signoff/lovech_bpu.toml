@@ -88,3 +88,21 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains are 
 
 [power]
 workload = "test=workload,case=workload"
+
+# ----------------------------------------------------------------------------
+# Unit checks
+# ----------------------------------------------------------------------------
+
+# The top-level bench stays at the ports, as the netlist simulations run it.
+# This second build of it binds a check of the P0 reads, which no output
+# shows, to the P0 banks' macro pins, the only nets inside the design that
+# keep their names in the mutant runs.
+[[extra_bench]]
+top = "tb_lovech_bpu"
+files = ["rtl/models/fakeram7_128x64.v", "rtl/models/fakeregfile_128x64.v", "rtl/models/fakeram7_64x256.v",
+         "tests/tb_lovech_bpu.sv", "tests/unit_checks.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload +case=workload",
+            "+test=backpressure +case=workload",
+            "+test=core_reset +case=workload",
+            "+test=extremes +case=extremes +then=range"]

@@ -118,6 +118,8 @@ module tb_lovech_bpu;
 
   string  test_name      = "workload";
   string  case_name      = "";
+  string  then_case      = "";
+  string  cases_run      = "";
   real    core_period    = 1.0;
   real    ring_phase     = 1.3;
   int     seed           = 1;
@@ -138,7 +140,7 @@ module tb_lovech_bpu;
   // Case data
   // ==========================================================================
 
-  logic [31:0]  meta_mem [0:3];
+  logic [31:0]  meta_mem [0:4];
   logic [255:0] desc_mem [0:MAX_DESC-1];
   logic [9:0]   pic_mem  [0:MAX_PIC-1];
   logic [36:0]  req_mem  [0:2*MAX_DESC-1];
@@ -147,10 +149,11 @@ module tb_lovech_bpu;
   logic [39:0]  smp0_mem [0:64*MAX_DESC-1];
   logic [39:0]  smp1_mem [0:64*MAX_DESC-1];
 
-  int n_desc = 0;
-  int pic_w  = 0;
-  int pic_h  = 0;
-  int pic_r  = 0;
+  int n_desc   = 0;
+  int pic_w    = 0;
+  int pic_h    = 0;
+  int pic_r    = 0;
+  bit pic_wrap = 1'b0;
 
   // ==========================================================================
   // Errors and random numbers
@@ -331,14 +334,15 @@ module tb_lovech_bpu;
   task automatic load_case();
     string dir;
     dir = {"tests/cases/", case_name, "/"};
-    for (int i = 0; i < 4; i++) meta_mem[i] = '0;
+    for (int i = 0; i < 5; i++) meta_mem[i] = 32'hFFFF_FFFF;
     $readmemh({dir, "meta.hex"}, meta_mem);
-    n_desc = meta_mem[0];
-    pic_w  = meta_mem[1];
-    pic_h  = meta_mem[2];
-    pic_r  = meta_mem[3];
-    if (n_desc == 0 || pic_w == 0 || pic_h == 0 || pic_r == 0) begin
-      fail($sformatf("case %s: meta.hex missing or empty", case_name));
+    n_desc   = meta_mem[0];
+    pic_w    = meta_mem[1];
+    pic_h    = meta_mem[2];
+    pic_r    = meta_mem[3];
+    pic_wrap = meta_mem[4][0];
+    if (n_desc <= 0 || pic_w <= 0 || pic_h <= 0 || pic_r <= 0 || meta_mem[4] > 1) begin
+      fail($sformatf("case %s: meta.hex missing, short or out of range", case_name));
       $display("BENCH FAIL");
       $finish;
     end
@@ -355,6 +359,7 @@ module tb_lovech_bpu;
     $readmemh({dir, "rv1.hex"},  rv1_mem);
     $readmemh({dir, "smp0.hex"}, smp0_mem);
     $readmemh({dir, "smp1.hex"}, smp1_mem);
+    cases_run = (cases_run == "") ? case_name : {cases_run, " and ", case_name};
   endtask
 
   // ==========================================================================
@@ -431,6 +436,7 @@ module tb_lovech_bpu;
       end
     endcase
     if (!$value$plusargs("case=%s", case_name)) case_name = default_case;
+    void'($value$plusargs("then=%s", then_case));
     void'($value$plusargs("latency=%d", ret_latency));
     if (ret_latency < 1) ret_latency = 1;
   endtask
@@ -439,10 +445,17 @@ module tb_lovech_bpu;
   // Picture access and return beats
   // ==========================================================================
 
+  // Padding outside the picture, by clamping or, where the case asks for
+  // it, by wrapping around
   function automatic logic [9:0] sample_at(input int ref_sel, input int x, input int y);
     int xc, yc;
-    xc = (x < 0) ? 0 : (x >= pic_w) ? pic_w - 1 : x;
-    yc = (y < 0) ? 0 : (y >= pic_h) ? pic_h - 1 : y;
+    if (pic_wrap) begin
+      xc = ((x % pic_w) + pic_w) % pic_w;
+      yc = ((y % pic_h) + pic_h) % pic_h;
+    end else begin
+      xc = (x < 0) ? 0 : (x >= pic_w) ? pic_w - 1 : x;
+      yc = (y < 0) ? 0 : (y >= pic_h) ? pic_h - 1 : y;
+    end
     return pic_mem[(ref_sel * pic_h + yc) * pic_w + xc];
   endfunction
 
@@ -1199,6 +1212,15 @@ module tb_lovech_bpu;
     bg_ring_on = 1'b1;
     stream(0, n_desc);
     wait_drained("end of stream");
+
+    // second case, once every output of the first has been checked
+    if (then_case != "") begin
+      case_name = then_case;
+      load_case();
+      $display("then case %s: %0d descriptors", case_name, n_desc);
+      stream(0, n_desc);
+      wait_drained({"end of stream of case ", case_name});
+    end
   endtask
 
   task automatic run_tags();
@@ -1548,7 +1570,7 @@ module tb_lovech_bpu;
     end
 
     $display("test %s, case %s: %0d blocks, %0d ring flits checked, %0d errors",
-             test_name, case_name, total_blocks, ring_flits, errors);
+             test_name, cases_run, total_blocks, ring_flits, errors);
     run_done = 1'b1;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
