@@ -730,31 +730,84 @@ it to 54.16% (13,508.3 um2 of cells, run r06).
 9.2 Floorplan
 -------------
 
-The bands follow the data flow from west to east. Their widths come from
-the synthesized area of their units at 65% density after 15% growth, and
-the spare width is shared by logic. The positions below are from the core
-edge (run r05).
+The core is divided into vertical bands that follow the data flow from west
+to east. Logic bands hold standard cells, and column bands hold stacks of
+SRAM macros. Each logic band is sized for the units planned in it
+(``u_interp_l0`` in list0, ``u_matcher`` and the window store in matcher) at
+65% density after 15% growth, and the width left over in the core is shared
+by the logic bands in proportion to their logic. The bands of run r08 are
+given below, with positions from the core's west edge and the logic that
+placement put in them.
 
 ========= ================= =================================================
 Band      x (um)            Content
 ========= ================= =================================================
-west      0.00 to 34.73     queue macro in the south-west corner, descriptor,
-                            vector, fetch and refined-vector logic
-list0     34.73 to 57.34    ``u_interp_l0``
-banks     57.34 to 93.04    4 L0 banks facing west, 5 even L1 banks facing east
-matcher   93.04 to 182.65   ``u_matcher`` and the window store's buffers
-odd       182.65 to 210.00  5 odd L1 banks facing west, 2 P0 banks facing east
-east      210.00 to 239.33  ``u_interp_l1``, averager, sample port
+west      0.00 to 34.68     queue macro in the south-west corner, fetch,
+                            descriptor, vector and refined-vector logic
+list0     34.68 to 57.32    window store buffers and list 0 read register,
+                            input stage of ``u_interp_l0``
+banks     57.32 to 93.02    4 L0 banks facing west, 5 even L1 banks facing
+                            east, window store buffers above the L0 banks
+matcher   93.02 to 182.56   ``u_matcher``, with ``u_interp_l0`` and part of
+                            ``u_interp_l1`` south of it
+odd       182.56 to 209.91  5 odd L1 banks facing west, 2 P0 banks facing east
+east      209.91 to 239.33  ``u_interp_l1``, averager, P0 read register,
+                            sample port
 ========= ================= =================================================
 
+Every macro has its pins on one edge, and each column is turned so that its
+pins face the logic that uses them. The L0 banks face the list 0 return
+buffer and read register of the window store in the list0 band. The even and
+odd L1 banks face each other across the matcher band, from which the matcher
+reads all ten in one cycle. The P0 banks face the averager in the east band,
+and the queue macro faces east into the west band.
+
 The bank columns start 10.8 um above the core's south edge, which holds the
-ring node and the scan ports. Every macro has a 1.08 um keep-out. Stacked
-macros and neighbouring columns are two keep-outs apart, a gap that holds no
-row. Each column is moved east by whole sites until every SRAM pin edge has
-an M5 track just outside it (run r02). Pins are on M4 on the west and east
-edges and on M5 on the north and south edges. Signals route on M2 to M7.
-M8 and M9 carry only the supply mesh, with an M9 strap pitch of 12 um and a
-strap pair over every bank column.
+ring node and the scan ports, and the P0 column starts 21.6 um higher still.
+Every macro has a 1.08 um keep-out. Stacked macros and neighbouring columns
+are two keep-outs apart, a gap that holds no row. Each column is moved east
+by whole sites until every SRAM pin edge has an M5 track just outside it
+(run r02). Pins are on M4 on the west and east edges and on M5 on the north
+and south edges. The return ports lie on the north edge over the banks,
+matcher and odd bands, and the request ports over the west band.
+Signals route on M2 to M7. M8 and M9 carry only the supply mesh, with an M9
+strap pitch of 12 um and a strap pair over every bank column.
+
+The units are placed without regions, so their positions come from their
+connections and timing rather than from the bands. The table gives, for the
+larger units of run r08 after placement, the centre of the cell area and the
+span of the middle 80% of the cells, from the core's south-west corner.
+
+=================== ============== ================ ================
+Unit                Centre (um)    x span (um)      y span (um)
+=================== ============== ================ ================
+``u_matcher``       141.9, 113.5   102.7 to 176.8   72.5 to 150.5
+``u_interp_l0``     107.4, 26.0    43.2 to 155.5    8.0 to 44.7
+``u_interp_l1``     191.2, 45.0    140.4 to 231.9   19.6 to 75.7
+``u_window_store``  60.2, 107.5    32.0 to 96.4     65.5 to 144.3
+``u_averager``      223.4, 98.2    213.2 to 235.4   64.9 to 115.4
+``u_fetch_ctrl``    40.9, 114.1    15.0 to 74.0     64.4 to 156.2
+``u_desc_queue``    23.3, 36.4     7.6 to 40.0      3.4 to 58.2
+=================== ============== ================ ================
+
+Two units stand away from their bands. The input stage of ``u_interp_l0``
+lies at the west face of the L0 banks, beside the window store's read
+register, and the rest of the unit lies south of the matcher, where it is
+nearer its two 64-bit outputs, the P0 write and the matcher's capture of
+even rows. The window store lies west of and above the bank columns, next to
+the fetch controller, so its list 1 write data reach the odd banks across
+the matcher band. The even and odd banks share these 300 write bits, which
+therefore span the 90 um between the two columns wherever they are driven
+from.
+
+No placement region is used. Run r08 compared this placement at global
+route with three that held units in their bands by regions. Each had more
+wire (827,510 to 881,445 um against 799,874 um) and less setup slack, and
+two had far more overflow. A region keeps every cell that is not a member
+out of its box, the buffers, tree cells and hold cells added after global
+placement too. Holding ``u_interp_l0`` in the list0 band fenced the window
+store's list 0 logic out of it, tripled the L0 read wire and left 2.2 ps of
+hold at FF.
 
 9.3 Timing exceptions
 ---------------------

@@ -31,7 +31,7 @@ CHECK_STAGE  ?= final
 CHECK_DIR    := $(BUILD_DIR)/checks/$(CHECK_STAGE)
 SCAN_NETLIST ?= $(BUILD_DIR)/final.v
 
-.PHONY: cts grt route eco finish gds checks checks-selftest scan-shift scan-shift-selftest \
+.PHONY: cts grt dataflow route eco finish gds checks checks-selftest scan-shift scan-shift-selftest \
         reset-sim reset-sim-selftest
 
 cts:    $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/4_cts_tree.png
@@ -73,6 +73,13 @@ $(BUILD_DIR)/5_1_grt.def: $(STAMPS)/grt.sig
 $(BUILD_DIR)/5_1_congestion.png: $(BUILD_DIR)/5_1_grt.def flow/congestion.tcl
 	$(call run_stage,congestion,PICTURE_DEF=$< PICTURE_IMAGE=$@ $(VIEWER) flow/congestion.tcl)
 	@test -s $@
+
+# Unit places and the wire and slack of the data-flow nets, on the placement
+# and on the global route
+dataflow: $(BUILD_DIR)/5_1_grt.def
+	$(call run_stage,dataflow_place,DATAFLOW_STAGE=place $(PNR) flow/dataflow.tcl)
+	$(call run_stage,dataflow_grt,DATAFLOW_STAGE=grt $(PNR) flow/dataflow.tcl)
+	@cat $(BUILD_DIR)/reports/dataflow_grt.txt
 
 $(STAMPS)/route.sig: $(BUILD_DIR)/4_cts.odb flow/route.tcl $(BACKEND) FORCE
 	$(signature)

@@ -27,8 +27,11 @@ r04   95c4ef1   detail route +22.9     0         -2.6     8 tracks   0     13,85
 r05   b877bcd   sign-off     +22.8     0         +7.4     8 tracks   0     14,865.2
 r06   79c63f9   sign-off     +26.9     0         +11.6    9 tracks   0     15,040.6
 r07   9fbe913   partial      +18.2     0         +11.4    8 tracks   0     15,091.2
+r08   79c63f9   global route +25.7     0         +12.6    9 tracks   --    --
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
 
 Run r05's sign-off run was stopped after its first checks (its record says
 why), so its slack is the flow's figure after the ECO stage. Run r07 ran only the
-sign-off command's slack, electrical, clock and constraint checks.
+sign-off command's slack, electrical, clock and constraint checks. Run r08
+compared floorplans at global route on the r06 netlist and kept r06's, whose
+figures it lists.
