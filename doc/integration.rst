@@ -7,8 +7,9 @@ hardened block in ASAP7, 250.776 x 171.450 um, with 17 SRAM macros inside.
 It runs on ``core_clk`` at 1.0 GHz and ``ring_clk`` at 200 MHz, and takes a
 single supply pair, ``VDD`` and ``VSS``, on M9. This document gives what the
 top needs to place, connect, time and test it. The figures are from run r06
-unless stated otherwise. The ports themselves are described in the
-Lovech-BPU interface document.
+unless stated otherwise, and those that rest on the abstract SRAM models are
+estimates (section 9). The ports themselves are described in the Lovech-BPU
+interface document.
 
 1 Views
 =======
@@ -17,24 +18,27 @@ Lovech-BPU interface document.
 ---------
 
 ``make views`` writes the views from the final layout into
-``build/lovech_bpu/views/`` and then reads them back (section 1.3). The
-final layout is rebuilt first if any of its inputs has changed. The files
-are listed below.
+``build/lovech_bpu/views/``, reads them back and compares their timing with
+the block's own (section 1.4). The final layout is rebuilt first if any of
+its inputs has changed. The files are listed below.
 
-========================== ==============================================================
-File                       Content
-========================== ==============================================================
-``lovech_bpu.lef``         abstract with pins, supply pins and obstructions
-``lovech_bpu.v``           routed netlist, without fill, decap and tap cells
-``lovech_bpu.gds``         layout, with the SRAMs as empty cells (section 9)
-``lovech_bpu_ss.lib``      timing model at SS, 0.63 V, 100 C
-``lovech_bpu_tt.lib``      timing model at TT, 0.70 V, 25 C
-``lovech_bpu_ff.lib``      timing model at FF, 0.77 V, 0 C
-``lovech_bpu_ss.spef``     extracted parasitics for the slow corner
-``lovech_bpu_ff.spef``     extracted parasitics for the fast corner
-``lovech_bpu_func.sdc``    constraints of the functional mode
-``lovech_bpu_shift.sdc``   constraints of the scan shift mode
-========================== ==============================================================
+=============================== ==============================================================
+File                            Content
+=============================== ==============================================================
+``lovech_bpu.lef``              abstract with pins, supply pins and obstructions
+``lovech_bpu.v``                routed netlist, without fill, decap and tap cells
+``lovech_bpu.gds``              layout, with the SRAMs as empty cells (section 9)
+``lovech_bpu_ss.lib``           timing model at SS, 0.63 V, 100 C
+``lovech_bpu_tt.lib``           timing model at TT, 0.70 V, 25 C
+``lovech_bpu_ff.lib``           timing model at FF, 0.77 V, 0 C
+``lovech_bpu_ss.spef``          extracted parasitics for the slow corner
+``lovech_bpu_ff.spef``          extracted parasitics for the fast corner
+``lovech_bpu_func_ss.sdc``      constraints of the functional mode at SS, and likewise
+                                ``_func_tt.sdc`` and ``_func_ff.sdc``
+``lovech_bpu_shift_ss.sdc``     constraints of the scan shift mode at SS, and likewise
+                                ``_shift_tt.sdc`` and ``_shift_ff.sdc``
+``lovech_bpu_scan_chains.txt``  every scan chain's flip-flops in shift order (section 8)
+=============================== ==============================================================
 
 The abstract blocks every layer from M1 to M9 over the whole die, so the
 top's wires cross the block only on Pad, the layer above M9. The signal pins
@@ -42,51 +46,111 @@ lie on the die edge, where the top's wires reach them from outside.
 
 ASAP7 has one set of extraction rules, so the two SPEF files hold the same
 extraction. They are given under both names so that a top with a slow and a
-fast RC corner reads one file for each.
+fast RC corner reads one file for each, and the TT views use the slow one.
 
-Both SDC files take the reference point of the port delays from the
-procedure ``at_mean_arrival`` of the sign-off tool, which they source from
-its installation. A top that reads them as they are needs the same
-procedure file.
+1.2 Constraints
+---------------
 
-1.2 Timing models
+Each SDC file stands alone. It sources no other file and holds every value
+as a number, with the reasons for its exceptions as comments. It is written
+by ``flow/views_resolve.tcl`` from the project's constraints, which OpenROAD
+reads on the hand-off netlist and SPEF of that corner as the sign-off run
+does, with the clock trees built.
+
+The project's constraints count each port budget from the mean clock
+arrival at the block's flip-flops. They name as reference the flip-flop
+whose arrival is nearest that mean, and the timer then takes that
+flip-flop's late arrival for a maximum delay and its early arrival for a
+minimum delay. The hand-off files hold the sum instead, with the budget
+plus the reference arrival for an input and the budget less the reference
+arrival for an output. The arrival differs by corner, so each mode has one
+file for each corner. The reference arrivals at the clock pin, with the
+sign-off's input driver on it, are given below for the functional mode
+(ps).
+
+======== ====== ======= ======= =======
+Clock    Corner Mean    Early   Late
+======== ====== ======= ======= =======
+core_clk SS     305.617 281.240 329.994
+core_clk TT     224.953 207.757 242.148
+core_clk FF     180.287 166.197 194.377
+ring_clk SS     66.231  60.754  71.701
+ring_clk TT     49.061  45.095  53.022
+ring_clk FF     39.170  36.149  42.179
+======== ====== ======= ======= =======
+
+The shift mode's mean and reference flip-flop are taken again under that
+mode's case analysis. Its reference arrivals lie within 2.0 ps of these and
+are given in the header of each file.
+
+1.3 Timing models
 -----------------
 
 Each model describes the block as one cell, ``lovech_bpu``, in a library of
 its own name (``lovech_bpu_ss`` and so on). Each is written in a session in
-which only its own corner's libraries are loaded. With several corners
-loaded, every model would take the slow corner's clock-to-output delays,
-which hides hold misses at the top.
+which only its own corner's libraries are loaded, from that corner's
+functional constraints with the ``set_driving_cell`` line removed, so the
+top's own drivers are counted once. With several corners loaded, every model
+would take the slow corner's clock-to-output delays, which hides hold misses
+at the top. ``test_mode`` is held at 0 in that mode, so it has no arcs. The
+model writer leaves out the exceptions that name an end point (``-to``), so
+those paths are timed in full. The only such exceptions are the bounds on
+the crossings between the two clocks, whose paths lie inside the block, and
+the bounds on the scan outputs.
 
-The models are written from the functional constraints with the
-``set_driving_cell`` lines removed. The top's own drivers are then counted
-once. ``scan_en`` and ``test_mode`` are held at 0 in that mode, so they have
-no arcs. The model writer leaves out the exceptions that name an end point
-(``-to``), so those paths are timed in full. The only such exceptions are
-the bounds on the crossings between the two clocks, whose paths lie inside
-the block.
+The setup and hold arcs already hold the derates of the constraints that
+they were written with. The clock-to-output arcs hold no derate. The top
+must therefore derate the block's cell delays as it derates its own cells
+(0.95 early, 1.05 late), and leave the block's setup and hold checks without
+a derate, as is the default. The table below compares a few arcs of each
+model, timed in sta in a wrapper with the top's derates, with flat timing of
+the netlist and SPEF at the same corner. Setup and hold are the block's
+requirement at the pin and the clock to output is the delay from the clock
+pin, all against the clock edge at the clock pin, in ps.
+
+=================== ====================== ======== ======= ======== =======
+Port                Arc                    SS model SS flat FF model FF flat
+=================== ====================== ======== ======= ======== =======
+``desc_valid``      setup                  104.5    104.4   20.5     20.5
+``desc_valid``      hold                   150.3    144.3   113.5    107.1
+``fetch_ret_data``  setup                  -11.5    -11.6   -43.5    -43.6
+``fetch_ret_data``  hold                   154.0    154.0   118.0    118.0
+``rv_ready``        setup                  -11.5    -11.6   -29.5    -29.5
+``rv_ready``        hold                   171.7    171.7   119.3    119.4
+``fetch_req_valid`` clock to output, late  566.7    566.2   313.0    312.9
+``fetch_req_valid`` clock to output, early 456.9    457.1   259.7    259.8
+``rv_data``         clock to output, late  447.6    447.1   257.2    257.2
+``rv_data``         clock to output, early 363.8    364.1   214.6    214.8
+``smp_valid``       clock to output, late  661.2    660.7   374.8    374.7
+``smp_valid``       clock to output, early 460.3    460.5   255.8    255.9
+=================== ====================== ======== ======= ======== =======
+
+The models agree with flat timing within 0.5 ps, except for hold at
+``desc_valid``, where they ask 6 to 7.5 ps more than the flat netlist
+needs. Without the top's derates the latest clock to output would be 12 to
+32 ps short of the flat figure and the earliest one 11 to 24 ps long,
+which would hide setup and hold misses at the top. The full table is
+``build/lovech_bpu/model_arcs.rst``.
 
 The models give the clock tree from each clock pin to the registers as
-minimum and maximum clock tree path tables, without timing derates, against
-the transition at the pin. The first point of each table, at zero
-transition, is given below with the minimum period of ``core_clk`` and one
-clock-to-output delay, at zero transition and the smallest load.
+minimum and maximum clock tree path tables, against the transition at the
+pin. The first point of each table, at zero transition, is given below with
+the minimum period of ``core_clk``.
 
-====== ================ ===================== ===================== ===================
-Corner core_clk minimum core_clk tree (ps)    ring_clk tree (ps)    core_clk to
-       period (ps)      min / max             min / max             smp_valid (ps)
-====== ================ ===================== ===================== ===================
-SS     978.5            97.0 / 283.1          73.3 / 80.5           493.4
-TT     691.5            77.7 / 216.8          54.8 / 61.0           352.9
-FF     537.1            66.6 / 179.1          44.3 / 50.1           273.2
-====== ================ ===================== ===================== ===================
+====== ============================ ============================= =============================
+Corner core_clk minimum period (ps) core_clk tree, min / max (ps) ring_clk tree, min / max (ps)
+====== ============================ ============================= =============================
+SS     973.8                        84.8 / 288.7                  55.6 / 61.0
+TT     690.6                        68.9 / 217.3                  42.0 / 45.8
+FF     536.8                        59.6 / 178.7                  34.1 / 37.0
+====== ============================ ============================= =============================
 
 The minimum tree path of ``core_clk`` ends at an SRAM clock pin, since the
 SRAMs are clocked ahead of the flip-flops (specification, section 6.4). It
 and the minimum period are estimates (section 9).
 
-1.3 Read-back check
--------------------
+1.4 Read-back and comparison
+----------------------------
 
 ``make views`` ends with a check that reads each view back the way the top
 will. It passes only if all of the items below hold:
@@ -99,12 +163,25 @@ will. It passes only if all of the items below hold:
   than ``scan_en`` and ``test_mode`` without an arc,
 * the clock-to-output delay from ``core_clk`` to ``smp_valid`` falls from
   SS to TT to FF,
-* the ports of each SPEF file match the netlist.
+* the ports of each SPEF file match the netlist,
+* no SDC file sources another file or names a reference pin, the mean
+  arrival or a switch of the flow, and each creates its clocks, propagates
+  them and sets port delays,
+* in each mode at SS and FF, the worst setup and hold slack of every port
+  and of the whole block in sta with the hand-off constraints lie within
+  1 ps of those in OpenROAD with the project's constraints.
+
+In run r06 the largest difference in the last item was 0.001 ps. The
+comparison and the worst slack of each port group are in
+``build/lovech_bpu/port_slacks.rst``, and the pin, supply and scan chain
+tables of sections 3, 4 and 8 in ``build/lovech_bpu/handoff.rst``.
 
 ``make views-selftest`` runs the check on broken copies of the views. It
 must fail on a model without ``smp_last``, on an abstract without
-``smp_last`` and on a slow and a fast model that have changed places. The
-filter that removes the driving cells must also refuse one that it cannot
+``smp_last``, on a slow and a fast model that have changed places and on
+functional constraints that source the sign-off helper. The comparison must
+fail on hand-off constraints in which one input budget is 20 ps longer, and
+the filter that removes the driving cells must refuse one that it cannot
 remove.
 
 2 Outline
@@ -119,9 +196,9 @@ Item                           Value
 Die                            250.776 x 171.450 um
 Core                           239.328 x 159.570 um at (5.724, 5.940)
 Rows                           591, 0.270 um high, site 0.054 um
-Starting utilization           53.96%
+Starting utilization           54.16%
 SRAM macros                    17, 7174.0 um2
-Logic cells after layout       94,204, 14,754 um2
+Logic cells after layout       96,196, 15,040.6 um2
 Signal layers                  M2 to M7
 Supply layers                  M8 and M9
 ============================== ==========================================
@@ -136,31 +213,32 @@ The signal pins are 0.024 x 0.084 um shapes at the die edge, on M4 on the
 west and east edges and on M5 on the north and south edges. They lie on the
 routing tracks (0.048 um pitch), at least two tracks apart, and keep 2 um
 clear of each corner. Each group sits beside the logic that it serves. The
-table gives each group's edge and its span along that edge, in um from the
-die's lower-left corner (y for west and east, x for north and south).
+table
+gives each group's edge and its span along that edge, in um from the die's
+lower-left corner (y on the west and east edges, x on the north and south
+edges). It is taken from the final DEF by ``flow/checks/handoff_tables.py``.
 
-====================================== ====== ===== ====== ===================
-Group                                  Edge   Layer Pins   Span (um)
-====================================== ====== ===== ====== ===================
-``desc_valid``, ``desc_data``,         west   M4    258    54.828 to 79.500
-``desc_ready``
-``rv_valid``, ``rv_data``,             west   M4    38     79.596 to 87.084
-``rv_ready``
-``fetch_req_*``                        north  M5    39     26.412 to 39.660
-``fetch_ret_*``                        north  M5    257    63.084 to 100.524
-``smp_data``, ``smp_last``,            east   M4    42     57.708 to 87.564
-``smp_ready``
-``smp_valid``                          east   M4    1      30.828
-``ring_in_*``, ``ring_out_*``          south  M5    98     53.196 to 80.268
-``ring_clk``                           south  M5    1      69.036
-``core_clk``                           south  M5    1      131.340
-``core_rst_n``                         south  M5    1      180.396
-``ring_rst_n``                         south  M5    1      213.900
-``scan_en``                            south  M5    1      89.580
-``test_mode``                          south  M5    1      143.340
-``scan_in``                            south  M5    17     7.692 to 234.540
-``scan_out``                           south  M5    17     106.764 to 116.940
-====================================== ====== ===== ====== ===================
+================================================ ===== ===== ==== ==============================
+Ports                                            Edge  Layer Pins Span (um)
+================================================ ===== ===== ==== ==============================
+desc_data, desc_ready, desc_valid                west  M4    258  54.828 to 79.500
+rv_data, rv_ready, rv_valid                      west  M4    38   79.596 to 84.300
+fetch_req_data, fetch_req_ready, fetch_req_valid north M5    39   25.452 to 40.332
+fetch_ret_data, fetch_ret_valid                  north M5    257  63.084 to 100.236
+smp_data, smp_last, smp_ready                    east  M4    42   59.244 to 77.004
+smp_valid                                        east  M4    1    89.676
+scan_in                                          south M5    17   6.252 to 232.812, in 13 places
+test_mode                                        south M5    1    41.388
+core_rst_n                                       south M5    1    48.204
+ring_rst_n                                       south M5    1    59.244
+ring_in_data, ring_in_valid                      south M5    49   79.212 to 105.708
+ring_out_data, ring_out_valid                    south M5    49   79.692 to 106.956
+ring_clk                                         south M5    1    91.404
+scan_en                                          south M5    1    101.580
+scan_out                                         south M5    12   110.220 to 114.828
+scan_out                                         south M5    5    125.388 to 125.964
+core_clk                                         south M5    1    129.036
+================================================ ===== ===== ==== ==============================
 
 Every port has a buffer or a register of its own at the edge. Sign-off
 times the inputs as driven by ``BUFx4_ASAP7_75t_L`` and the outputs with a
@@ -196,16 +274,18 @@ pitch over each macro.
 -------------------------
 
 The block's supply pins are its M9 shapes and nothing else. They are listed
-below, with x as the left edge of each 1.6 um wide shape.
+below from the final DEF, with x as the left edge of each shape.
 
-====== ============================================= ===================
-Net    Shapes                                        Extent in y (um)
-====== ============================================= ===================
-VDD    20 straps at x = 12.924 + 12k, k = 0..19      1.240 to 170.210
-VDD    ring sides at x = 1.024 and 248.044           1.240 to 170.210
-VSS    19 straps at x = 18.924 + 12k, k = 0..18      1.240 to 170.210
-VSS    ring sides at x = 3.624 and 245.444           3.840 to 167.610
-====== ============================================= ===================
+=== ===== =========================================== ================
+Net Layer Shapes                                      Extent in y (um)
+=== ===== =========================================== ================
+VDD M9    20 straps, 1.6 um wide, at x = 12.924 + 12k 1.240 to 170.210
+VDD M9    1 shape, 1.6 um wide, at x = 1.024          1.240 to 170.210
+VDD M9    1 shape, 1.6 um wide, at x = 248.152        1.240 to 170.210
+VSS M9    19 straps, 1.6 um wide, at x = 18.924 + 12k 1.240 to 170.210
+VSS M9    1 shape, 1.6 um wide, at x = 3.624          3.840 to 167.610
+VSS M9    1 shape, 1.6 um wide, at x = 245.552        3.840 to 167.610
+=== ===== =========================================== ================
 
 The top connects to these shapes from Pad, the layer above M9, through V9.
 The IR figures of section 4.3 take every shape as held at the supply along
@@ -221,15 +301,16 @@ whole path from the chip's supply to the cells. In a hierarchy the drops of
 the levels add, so the limit is shared out between the top and the block.
 The block's own drop is measured with an ideal supply on each of its M9
 pin shapes, which is what the top must deliver to within its share. The
-measured drop and the share left to the top are given below, at TT and
-0.70 V. They rest on the SRAM power figures and are estimates (section 9).
+measured drop, the share of the limit that it takes and the share left to
+the top are given below, at TT and 0.70 V on the workload. They rest on
+the SRAM power figures and are estimates (section 9).
 
-====== =================== ====================================
-Rail   Block's drop (r06)  Top's share, at the block's M9 pins
-====== =================== ====================================
-VDD    14.1 mV, 2.01%      6.9 mV, 0.99%
-VSS    12.5 mV, 1.78%      8.5 mV, 1.22%
-====== =================== ====================================
+====== =================== ================ ====================================
+Rail   Block's drop (r06)  Share of limit   Top's share, at the block's M9 pins
+====== =================== ================ ====================================
+VDD    14.1 mV, 2.01%      67%              6.9 mV, 0.99%
+VSS    12.5 mV, 1.78%      59%              8.5 mV, 1.22%
+====== =================== ================ ====================================
 
 The figures are those of the IR check in the sign-off report of r06. The
 worst drop of both rails lies at the P0 register files (``u_pred_store``)
@@ -246,10 +327,10 @@ between them. Clock uncertainty is 30 ps for setup and 8 ps for hold in
 every mode. In shift mode both clock ports are driven at 125 MHz.
 
 The arrival of each clock at the block's flip-flops is given below, as
-measured in r06 with the input driver of sign-off on the clock port and
-with the timing derates. The mean is taken midway between early and late
-arrival at each flip-flop, and the latest arrival is the insertion delay
-that the specification limits to 350 ps.
+measured in r06 by the own checks with the input driver of sign-off on the
+clock port and with the timing derates. The mean is taken midway between
+early and late arrival at each flip-flop, and the latest arrival is the
+insertion delay that the specification limits to 350 ps.
 
 ========== ====== ========= ============== ================ =========
 Clock      Corner Flops     Mean arrival   Latest arrival   Skew
@@ -261,19 +342,21 @@ ring_clk   SS     141       66.3           72.5             2.0
 ring_clk   FF     141       39.2           42.9             1.1
 ========== ====== ========= ============== ================ =========
 
-The driver on the clock port accounts for 38.5 ps of the latest
-``core_clk`` arrival at SS. The timing models leave it out, and the top
-counts its own tree to the clock pin instead. The 17 SRAM clock pins are
-reached earlier, at 139.8 ps on average at SS and 87.3 ps at FF.
+The top balances its own registers that talk to the block against the
+block's mean arrival, which is where the port budgets of section 6 count
+from. The 17 SRAM clock pins are reached earlier, at 149.6 ps on average at
+SS and 92.3 ps at FF, and are no concern of the top, since no SRAM pin is a
+port. The timing models give the tree without the input driver
+(section 1.3), and the top counts its own tree and driver to the clock pin
+instead.
 
 6 Port timing
 =============
 
 The port delays of the functional mode are budgets for the logic outside
 the block. Each is counted from the mean arrival of the port's clock at
-the block's flip-flops (section 5), not from the clock pin. The SDC names as
-reference the flip-flop clock pin nearest that mean. The block meets its
-side within the rest of the period, less the uncertainty. Every minimum
+the block's flip-flops (section 5), not from the clock pin. The block meets
+its side within the rest of the period, less the uncertainty. Every minimum
 delay is 0, so the block meets hold at its ports for data that changes no
 earlier than its mean clock arrival. The maximum delays are given below.
 
@@ -291,17 +374,18 @@ Ports                                      Edge   Clock     Input (ps)  Output (
 
 A top register that launches into ``desc_data``, for example, has 450 ps
 from the block's mean ``core_clk`` arrival to the pin, and the block has the
-remaining 550 ps less the 30 ps uncertainty. The top's clock arrival at its
-own registers, relative to the block's mean arrival, is part of its
-budget.
+remaining 550 ps less the 30 ps uncertainty. Seen from the block's clock
+pin, as the hand-off files give it, the same budget is a maximum input
+delay of 450 ps plus the late reference arrival of section 1.2, which is
+780.0 ps at SS and 644.4 ps at FF. The top's clock arrival at its own
+registers, relative to the block's mean arrival, is part of its budget.
 
 The reset inputs are bounded to 1.0 ns from the pin to the reset
 synchronizers and to the gated outputs, with clock latency ignored, and
-have no hold or removal check. In the functional mode the scan ports take
-no constraint, since ``scan_en`` at 0 cuts every path from and to them. The
-timing models still carry their arcs, which the top may leave unconstrained
-in that mode. In shift mode every port has 4.0 ns of the 8 ns period
-outside the block, on each side.
+have no hold or removal check. In the functional mode ``scan_en``, the scan
+inputs and the scan outputs are bounded to 1.0 ns in the same way, with no
+hold check, as they are static in that mode. In shift mode every port has
+4.0 ns of the 8 ns period outside the block, on each side.
 
 7 Resets
 ========
@@ -340,15 +424,31 @@ and the ring node takes a flit from the first ``ring_clk`` edge after
 The block has 17 scan chains. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. They shift with ``test_mode`` = 1 and ``scan_en`` = 1 on the
 rising edge of their clock. Every stage inverts, so a chain of odd length
-delivers its data inverted. The chains are listed below.
+delivers its data inverted. The chains are listed below with the flip-flop
+at each end. ``lovech_bpu_scan_chains.txt`` gives every chain's flip-flops
+in shift order, from ``scan_in`` on, for the top's test patterns.
 
-========== ========== ========= =============== ==============
-Chains     Clock      Length    Polarity        Flip-flops
-========== ========== ========= =============== ==============
-0 to 8     core_clk   1113      inverting       10,017
-9 to 15    core_clk   1112      non-inverting   7,784
-16         ring_clk   135       inverting       135
-========== ========== ========= =============== ==============
+===== ======== ====== ============= ======================================= =====================================================================
+Chain Clock    Length Polarity      First flip-flop                         Last flip-flop
+===== ======== ====== ============= ======================================= =====================================================================
+0     core_clk 1113   inverting     u_desc_queue.port_data[135]$_DFF_P_     u_desc_queue.port_data[0]$_DFF_P_
+1     core_clk 1113   inverting     u_desc_queue.dq_data[4]$_DFF_P_         u_interp_l0.h1_part[8][0]$_DFF_P_
+2     core_clk 1113   inverting     u_desc_queue.dq_data[2]$_DFF_P_         u_window_store.l1_head[51]$_DFF_P_
+3     core_clk 1113   inverting     u_desc_queue.dq_data[24]$_DFF_P_        u_window_store.l0_head[227]$_DFF_P_
+4     core_clk 1113   inverting     u_config_sync.ctrl_ack$_DFFE_PP_        u_fetch_ctrl.port_data[175]$_DFF_P_
+5     core_clk 1113   inverting     u_window_store.l0_rd_data[4]$_DFF_P_    u_window_store.l1_head[162]$_DFF_P_
+6     core_clk 1113   inverting     u_config_sync.status_hold[3]$_DFFE_PP_  u_matcher.g_distance_dy[3].g_distance_dx[2].g_group[3].sum[2]$_DFF_P_
+7     core_clk 1113   inverting     u_interp_l0.line[21][18]$_DFF_P_        u_window_store.even_read_data[192]$_DFF_P_
+8     core_clk 1113   inverting     u_interp_l0.line[21][26]$_DFF_P_        u_matcher.band_q[2][136]$_DFF_P_
+9     core_clk 1112   non-inverting u_interp_l0.line[9][3]$_DFF_P_          u_window_store.even_read_data[27]$_DFF_P_
+10    core_clk 1112   non-inverting u_interp_l0.line[15][1]$_DFF_P_         u_matcher.band_q[1][127]$_DFF_P_
+11    core_clk 1112   non-inverting u_interp_l0.line[26][4]$_DFF_P_         u_matcher.g_distance_dy[2].g_distance_dx[1].g_group[3].sum[2]$_DFF_P_
+12    core_clk 1112   non-inverting u_interp_l1.line[20][6]$_DFF_P_         u_matcher.g_store[16].samples[35]$_DFF_P_
+13    core_clk 1112   non-inverting u_interp_l1.line[2][32]$_DFF_P_         u_interp_l1.line[14][32]$_DFF_P_
+14    core_clk 1112   non-inverting u_interp_l1.line[22][32]$_DFF_P_        u_interp_l1.v1_part[8][1]$_DFF_P_
+15    core_clk 1112   non-inverting u_interp_l1.line[21][37]$_DFF_P_        u_averager.beat_data[36]$_DFF_P_
+16    ring_clk 135    inverting     u_config_sync.ctrl_request$_SDFFE_PP0P_ u_config_sync.ring_blocks[14]$_SDFFE_PP0P_
+===== ======== ====== ============= ======================================= =====================================================================
 
 The flip-flops of the reset and clock-crossing synchronizers are in no
 chain. The clock gates are transparent while ``scan_en`` is 1. In the
@@ -367,7 +467,8 @@ typical timing view and no layout. The following therefore rest on them and
 are estimates:
 
 * timing through every SRAM, which uses the one view at all three corners
-  with 10% on-chip variation on its cell delays,
+  with 10% on-chip variation on its cell delays, and with it the slacks of
+  section 1.4 and the design's worst slack,
 * the minimum period of ``core_clk`` and its minimum clock tree path in the
   timing models, which include the SRAMs' paths and clock pins,
 * the power of the block and the IR drop of section 4.3, in which each

@@ -26,6 +26,10 @@ MAX_SLVT_SHARE   := 28
 MACRO_COUNT      := 17
 SCAN_CHAINS      := 17
 
+# The margin of the clock tree stage's hold repair, against which the hold
+# buffers are counted
+FLOW_HOLD_MARGIN := $(shell sed -n 's/^set hold_margin \([0-9.]*\)$$/\1/p' flow/cts.tcl)
+
 FINISH_INPUT ?= 5_eco
 CHECK_STAGE  ?= final
 CHECK_DIR    := $(BUILD_DIR)/checks/$(CHECK_STAGE)
@@ -133,6 +137,8 @@ checks: $(CHECK_DIR)/source.tsv
 	    --max-hold-share $(MAX_HOLD_SHARE) --max-slvt-share $(MAX_SLVT_SHARE) || status=1; \
 	python3 flow/checks/macro_clocks.py $(CHECK_DIR) --table $(BUILD_DIR)/macro_clocks.rst \
 	    --macros $(MACRO_COUNT) || status=1; \
+	python3 flow/checks/hold_paths.py $(CHECK_DIR) --table $(BUILD_DIR)/hold_paths.rst \
+	    --flow-margin "$(FLOW_HOLD_MARGIN)" || status=1; \
 	exit $$status
 
 checks-selftest:

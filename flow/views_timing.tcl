@@ -31,10 +31,8 @@ foreach lib $macro_libs {
 # Design, constraints and parasitics
 # ----------------------------------------------------------------------------
 
-# The port budgets take their reference pin from the built tree only when
-# told that it is built
+# The corner's hand-off constraints, without input drivers
 read_db $::env(VIEWS_SOURCE)
-set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 

@@ -162,9 +162,80 @@ foreach inst [$block getInsts] {
 }
 close $out
 
+# ----------------------------------------------------------------------------
+# Hold buffers and the paths that they repair
+# ----------------------------------------------------------------------------
+
+# Timing repair names its hold buffers hold<N>, at the top of the hierarchy
+proc pin_role {pin} {
+    if {[get_property $pin is_port]} { return [list port [get_full_name $pin]] }
+    set cell [get_property $pin instance]
+    set port [get_name [get_property $pin liberty_port]]
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {[[$inst getMaster] isBlock]} { return [list macro $port] }
+    if {[get_property [get_property $cell liberty_cell] is_clock_gate]} { return [list gate $port] }
+    return [list flop $port]
+}
+
+set hold_pattern {^hold[0-9]+$}
+set hold_names {}
+foreach inst [$block getInsts] {
+    if {[regexp $hold_pattern [$inst getName]]} { lappend hold_names [$inst getName] }
+}
+
+# Each buffer with the worst hold path through it at each corner: its slack,
+# the buffer's own delay on it, both ends, and every hold buffer on it with
+# its delay there
+set out [open $data_dir/hold_buffers.tsv w]
+puts $out [join {instance master scene slack delay start start_kind start_port end end_kind end_port \
+    path_buffers} \t]
+foreach name $hold_names {
+    set master [[[$block findInst $name] getMaster] getName]
+    set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    foreach scene {slow fast} {
+        set path [lindex [find_timing_paths -through $output -path_delay min -scenes $scene \
+                              -group_path_count 1] 0]
+        if {$path eq ""} {
+            puts $out [join [list $name $master $scene - - - - - - - - -] \t]
+            continue
+        }
+        set arrivals {}
+        foreach point [get_property $path points] {
+            dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+        }
+        set on_path {}
+        set own_delay -
+        dict for {pin_name arrival} $arrivals {
+            if {![regexp {^(hold[0-9]+)/Y$} $pin_name -> buffer]} continue
+            set delay [expr {$arrival - [dict get $arrivals $buffer/A]}]
+            lappend on_path "$buffer:[format %.3f $delay]"
+            if {$buffer eq $name} { set own_delay [format %.3f $delay] }
+        }
+        set start [get_property $path startpoint]
+        set end [get_property $path endpoint]
+        puts $out [join [list $name $master $scene [format %.3f [get_property $path slack]] $own_delay \
+            [get_full_name $start] {*}[pin_role $start] [get_full_name $end] {*}[pin_role $end] \
+            [join $on_path ,]] \t]
+    }
+}
+close $out
+
+set out [open $data_dir/slack.tsv w]
+puts $out "scene\tcheck\tworst\ttotal\tfailing"
+foreach scene {slow fast} {
+    foreach {check delay} {setup max hold min} {
+        lassign [scene_slack $scene $delay] worst total count
+        puts $out "$scene\t$check\t[format %.3f $worst]\t[format %.3f $total]\t$count"
+    }
+}
+close $out
+
 # Written last, it tells that the collection is whole
 set out [open $data_dir/source.tsv w]
 puts $out "stage\t$stage"
+puts $out "database\t$build_dir/$stage.odb"
+puts $out "constraints\t$sdc_file"
 puts $out "parasitics\t$parasitics"
+puts $out "corners\tslow SS, fast FF"
 close $out
 puts "collected $stage ($parasitics) into $data_dir"

@@ -15,6 +15,7 @@ LIMITS = {
     "clock_tree.py": ["--max-skew", "80", "--max-insertion", "350"],
     "cell_area.py": ["--max-hold-share", "10", "--max-slvt-share", "28", "--table", "{dir}/hold.rst"],
     "macro_clocks.py": ["--macros", "2", "--table", "{dir}/macros.rst"],
+    "hold_paths.py": ["--flow-margin", "15", "--table", "{dir}/hold_paths.rst"],
 }
 
 CLOCK_PINS = [
@@ -52,13 +53,31 @@ MACROS = [
     "m2\tfakeram7_128x64\tfast\t100\t110\t170\t190\t170\t190\t10\t20\t700\t20\t700\t80",
 ]
 
-SOURCE = ["stage\tselftest", "parasitics\tnone"]
+HOLD_BUFFERS = [
+    "instance\tmaster\tscene\tslack\tdelay\tstart\tstart_kind\tstart_port\tend\tend_kind\tend_port"
+    "\tpath_buffers",
+    "hold1\tBUFx2_ASAP7_75t_R\tslow\t40.0\t30.0\tm/rd_out[0]\tmacro\trd_out[0]\tu2/D\tflop\tD\thold1:30.0",
+    "hold1\tBUFx2_ASAP7_75t_R\tfast\t20.0\t15.0\tm/rd_out[0]\tmacro\trd_out[0]\tu2/D\tflop\tD\thold1:15.0",
+]
+
+SLACK = [
+    "scene\tcheck\tworst\ttotal\tfailing",
+    "slow\tsetup\t30.0\t0.0\t0",
+    "slow\thold\t25.0\t0.0\t0",
+    "fast\tsetup\t150.0\t0.0\t0",
+    "fast\thold\t12.0\t0.0\t0",
+]
+
+SOURCE = ["stage\tselftest", "database\tselftest.odb", "constraints\tselftest.sdc", "parasitics\tnone",
+          "corners\tslow SS, fast FF"]
 
 GOOD = {
     "clock_pins.tsv": CLOCK_PINS,
     "clock_gates.tsv": CLOCK_GATES,
     "cells.tsv": CELLS,
     "macros.tsv": MACROS,
+    "hold_buffers.tsv": HOLD_BUFFERS,
+    "slack.tsv": SLACK,
     "source.tsv": SOURCE,
 }
 
@@ -93,6 +112,12 @@ CASES = [
      replaced(MACROS, "\t700\t20\t700\t80", "\t700\t-3\t700\t80"), False),
     ("macro missing", "macro_clocks.py", "macros.tsv", MACROS[:3], False),
     ("collection not whole", "macro_clocks.py", "source.tsv", None, False),
+    ("good hold paths", "hold_paths.py", None, None, True),
+    ("hold buffer not traced", "hold_paths.py", "hold_buffers.tsv", HOLD_BUFFERS[:1], False),
+    ("hold buffer without a hold path", "hold_paths.py", "hold_buffers.tsv",
+     replaced(HOLD_BUFFERS, "\t20.0\t15.0\tm/rd_out[0]", "\t-\t-\tm/rd_out[0]"), False),
+    ("unparsed hold buffer line", "hold_paths.py", "hold_buffers.tsv", HOLD_BUFFERS + ["broken line"], False),
+    ("hold slack missing", "hold_paths.py", "slack.tsv", SLACK[:3], False),
 ]
 
 

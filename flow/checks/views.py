@@ -238,6 +238,39 @@ def check_spef(args, corner, expected):
     return compare_ports(ports, expected, f"SPEF {corner} ports ({nets} nets)")
 
 
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# A hand-off SDC holds its values. These words tie one to the project's
+# helper or to a switch of its flow.
+BOUND_WORDS = r"^\s*source\b|\bfree_test_ports\b|\bclock_tree_built\b|\bat_mean_arrival\b|" \
+              r"\bmean_clock_arrival\b|-reference_pin\b"
+
+
+def check_sdc(args):
+    failures = 0
+    for suffix in (suffix for suffix in args.files if suffix.endswith(".sdc")):
+        path = os.path.join(args.views, f"{args.design}{suffix}")
+        if not os.path.isfile(path):
+            print(f"FAIL SDC {suffix}: {path} is missing")
+            failures += 1
+            continue
+        with open(path) as handle:
+            lines = [line for line in handle.read().splitlines() if not line.lstrip().startswith("#")]
+        bound = [line.strip() for line in lines if re.search(BOUND_WORDS, line)]
+        needed = [word for word in ("create_clock", "set_propagated_clock", "set_input_delay", "set_output_delay")
+                  if not any(line.startswith(word) for line in lines)]
+        verdict = "FAIL" if bound or needed else "PASS"
+        failures += verdict == "FAIL"
+        print(f"{verdict} SDC {suffix}: "
+              + (f"not standing alone: {bound[0]}" if bound else "")
+              + ("; " if bound and needed else "")
+              + (f"no {', '.join(needed)}" if needed else "")
+              + ("" if verdict == "FAIL" else f"{len(lines)} lines, no helper or flow switch"))
+    return failures
+
+
 def check_files(args):
     names = [f"{args.design}{suffix}" for suffix in args.files]
     missing = [name for name in names if not os.path.isfile(os.path.join(args.views, name))
@@ -272,6 +305,7 @@ def main():
     failures += check_corner_order(args)
     for corner in args.spef_corners:
         failures += check_spef(args, corner, expected)
+    failures += check_sdc(args)
     return failures
 
 

@@ -50,6 +50,9 @@ def main():
     cases.append((f"{args.pin} removed from the LEF", {lef: text if count else None}, False))
     cases.append((f"{args.slow} and {args.fast} Liberty swapped",
                   {lib_slow: read(lib_fast), lib_fast: read(lib_slow)}, False))
+    sdc = f"{args.design}_func_{args.slow}.sdc"
+    cases.append(("constraints that source the sign-off helper",
+                  {sdc: "source /opt/signoff/sdc.tcl\n" + read(sdc)}, False))
 
     results = []
     for name, changes, should_pass in cases:
