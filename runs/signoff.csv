@@ -2,16 +2,16 @@ name,figure,value
 lovech_bpu,bench_cycles_per_block,96
 lovech_bpu,bench_steady_from_ns,624.5
 lovech_bpu,bench_steady_to_ns,4080.5
-lovech_bpu,cell_area_um2,15040.6
+lovech_bpu,cell_area_um2,15091.2
 lovech_bpu,core_area_um2,38189.6
 lovech_bpu,die_area_um2,42995.5
 lovech_bpu,excepted_endpoints,36248
 lovech_bpu,exceptions,18
-lovech_bpu,hold_slack_ns,0.011556
+lovech_bpu,hold_slack_ns,0.01142
 lovech_bpu,max_delays_ns,1
 lovech_bpu,period_ns,1
-lovech_bpu,power_mw,142.512
-lovech_bpu,setup_slack_ns,0.026935
+lovech_bpu,power_mw,142.735
+lovech_bpu,setup_slack_ns,0.018235
 lovech_bpu,synth_cells,80034
 lovech_bpu,timed_endpoints,93039
-lovech_bpu,wire_length_um,623810
+lovech_bpu,wire_length_um,630780
