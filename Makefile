@@ -244,10 +244,12 @@ CI_STEPS := model-test bench-units bench-units-selftest signoff-ci ci-flow check
             reset-sim-selftest scan-shift scan-shift-selftest
 CI_ARGS  := SCAN_NETLIST=$(BUILD_DIR)/3_2_scan_stitch.v
 
-# All stages to GDS, then the whole sign-off run and the own checks of the
-# final layout. The finish stage starts from the ECO stage, or from the
-# routed layout with FINISH_INPUT=5_route.
-SIGNOFF_STEPS := signoff-full checks scan-shift reset-sim
+# All stages to GDS, then the own checks of the final layout, the whole
+# sign-off run and the hand-off views. The checks come first because the
+# sign-off run compares their tables with the committed ones. The finish
+# stage starts from the ECO stage, or from the routed layout with
+# FINISH_INPUT=5_route.
+SIGNOFF_STEPS := checks signoff-full scan-shift reset-sim views views-selftest
 
 define count_steps
 	@passed=0; failed=0; \

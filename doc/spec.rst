@@ -630,6 +630,28 @@ flip-flop, which covers most of the macros' input hold without buffer chains.
 Flop-to-macro setup keeps about 500 ps, and the macro-to-flop read path gains
 the lead. The remaining hold buffers are counted in the hold-buffer share.
 
+6.5 Clock tree
+--------------
+
+``core_clk`` enters at x = 129 um on the south edge. A BUFx24 beside the pin
+drives the trunk, which runs on M6 and M7 at twice the width and spacing to
+the tree's root in the middle of the core, 65 um north. The port's driver
+then sees one buffer input, and the root buffer gets a sharp edge. The tree
+below the root is built by the tree builder from BUFx4 to BUFx24, 5 to 6
+buffers deep, with the clock gates balanced against the free branches. The
+end of the trunk also feeds one buffer for each column of SRAMs, and each
+SRAM hangs on it, or on a nearby net of the tree, through a tap buffer
+beside its clock pin (section 6.4). The tree's figures with extracted
+parasitics are given below (run r09).
+
+============================== ========== ==========
+Figure                         SS         FF
+============================== ========== ==========
+Insertion delay, latest flop   294.0 ps   193.5 ps
+Skew across flops              23.8 ps    19.7 ps
+SRAM lead on earliest launch   --         35 to 62 ps
+============================== ========== ==========
+
 7 Derived sizes
 ===============
 
@@ -710,7 +732,7 @@ Total               80,034    17,948      12,200.7
 =================== ========= =========== ============
 
 The scan swap adds 1,307.5 um2, and clock trees, hold buffers and repair
-bring the routed block to 96,196 cells and 15,040.6 um2 of logic (run r06).
+bring the routed block to 97,037 cells and 15,091.2 um2 of logic (run r09).
 
 9 Implementation
 ================

@@ -15,7 +15,7 @@ capacity. Area is the logic cell area at the last stage measured, without
 fill and taps: after the scan swap for r01, after placement for r02 and
 r04, and routed for the others. Each run has a record of its own in this
 folder, and ``signoff.csv`` holds the figures that the sign-off command
-recorded from r06.
+recorded from r09, the closing run.
 
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
 Run   Commit    Stage        WNS (ps)  TNS (ps)  Hold     Overflow   DRC   Area (um2)
@@ -28,6 +28,7 @@ r05   b877bcd   sign-off     +22.8     0         +7.4     8 tracks   0     14,86
 r06   79c63f9   sign-off     +26.9     0         +11.6    9 tracks   0     15,040.6
 r07   9fbe913   partial      +18.2     0         +11.4    8 tracks   0     15,091.2
 r08   79c63f9   global route +25.7     0         +12.6    9 tracks   --    --
+r09   ec2c9ca   sign-off     +18.2     0         +11.4    8 tracks   0     15,091.2
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
 
 Run r05's sign-off run was stopped after its first checks (its record says

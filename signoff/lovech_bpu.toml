@@ -106,3 +106,17 @@ plusargs = ["+test=workload +case=workload",
             "+test=backpressure +case=workload",
             "+test=core_reset +case=workload",
             "+test=extremes +case=extremes +then=range"]
+
+# ----------------------------------------------------------------------------
+# Committed tables
+# ----------------------------------------------------------------------------
+
+# The macro clock and hold-buffer tables of the closing run, made by make
+# checks from the final layout
+[[rebuilt]]
+committed = "runs/r09_macro_clocks.rst"
+built = "build/lovech_bpu/macro_clocks.rst"
+
+[[rebuilt]]
+committed = "runs/r09_hold_paths.rst"
+built = "build/lovech_bpu/hold_paths.rst"
