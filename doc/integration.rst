@@ -6,7 +6,7 @@ Lovech-BPU (``lovech_bpu``) is delivered to the decoder's top level as one
 hardened block in ASAP7, 250.776 x 171.450 um, with 17 SRAM macros inside.
 It runs on ``core_clk`` at 1.0 GHz and ``ring_clk`` at 200 MHz, and takes a
 single supply pair, ``VDD`` and ``VSS``, on M9. This document gives what the
-top needs to place, connect, time and test it. The figures are from run r06
+top needs to place, connect, time and test it. The figures are from run r09
 unless stated otherwise, and those that rest on the abstract SRAM models are
 estimates (section 9). The ports themselves are described in the Lovech-BPU
 interface document.
@@ -71,16 +71,16 @@ sign-off's input driver on it, are given below for the functional mode
 ======== ====== ======= ======= =======
 Clock    Corner Mean    Early   Late
 ======== ====== ======= ======= =======
-core_clk SS     305.617 281.240 329.994
-core_clk TT     224.953 207.757 242.148
-core_clk FF     180.287 166.197 194.377
-ring_clk SS     66.231  60.754  71.701
-ring_clk TT     49.061  45.095  53.022
-ring_clk FF     39.170  36.149  42.179
+core_clk SS     260.596 239.487 281.705
+core_clk TT     201.636 184.431 218.841
+core_clk FF     168.599 154.553 182.644
+ring_clk SS     66.266  60.755  71.779
+ring_clk TT     49.742  45.737  53.747
+ring_clk FF     40.293  37.176  43.408
 ======== ====== ======= ======= =======
 
 The shift mode's mean and reference flip-flop are taken again under that
-mode's case analysis. Its reference arrivals lie within 2.0 ps of these and
+mode's case analysis. Its reference arrivals lie within 3.0 ps of these and
 are given in the header of each file.
 
 1.3 Timing models
@@ -111,26 +111,26 @@ pin, all against the clock edge at the clock pin, in ps.
 =================== ====================== ======== ======= ======== =======
 Port                Arc                    SS model SS flat FF model FF flat
 =================== ====================== ======== ======= ======== =======
-``desc_valid``      setup                  104.5    104.4   20.5     20.5
-``desc_valid``      hold                   150.3    144.3   113.5    107.1
-``fetch_ret_data``  setup                  -11.5    -11.6   -43.5    -43.6
-``fetch_ret_data``  hold                   154.0    154.0   118.0    118.0
-``rv_ready``        setup                  -11.5    -11.6   -29.5    -29.5
-``rv_ready``        hold                   171.7    171.7   119.3    119.4
-``fetch_req_valid`` clock to output, late  566.7    566.2   313.0    312.9
-``fetch_req_valid`` clock to output, early 456.9    457.1   259.7    259.8
-``rv_data``         clock to output, late  447.6    447.1   257.2    257.2
-``rv_data``         clock to output, early 363.8    364.1   214.6    214.8
-``smp_valid``       clock to output, late  661.2    660.7   374.8    374.7
-``smp_valid``       clock to output, early 460.3    460.5   255.8    255.9
+``desc_valid``      setup                  72.0     71.9    1.6      1.6
+``desc_valid``      hold                   136.8    131.3   113.2    110.1
+``fetch_ret_data``  setup                  -19.3    -19.3   -51.2    -51.2
+``fetch_ret_data``  hold                   141.7    141.6   118.1    118.0
+``rv_ready``        setup                  20.1     20.1    -19.8    -19.8
+``rv_ready``        hold                   159.5    156.1   117.5    117.2
+``fetch_req_valid`` clock to output, late  576.5    576.2   317.3    317.0
+``fetch_req_valid`` clock to output, early 443.2    443.4   257.4    257.4
+``rv_data``         clock to output, late  423.5    423.2   252.9    252.6
+``rv_data``         clock to output, early 343.0    343.3   210.1    210.1
+``smp_valid``       clock to output, late  660.3    660.0   371.7    371.5
+``smp_valid``       clock to output, early 432.6    432.6   248.8    248.8
 =================== ====================== ======== ======= ======== =======
 
-The models agree with flat timing within 0.5 ps, except for hold at
-``desc_valid``, where they ask 6 to 7.5 ps more than the flat netlist
-needs. Without the top's derates the latest clock to output would be 12 to
-32 ps short of the flat figure and the earliest one 11 to 24 ps long,
-which would hide setup and hold misses at the top. The full table is
-``build/lovech_bpu/model_arcs.rst``.
+The models agree with flat timing within 0.3 ps, except for hold at
+``desc_valid`` and ``rv_ready``, where they ask up to 5.5 ps and 3.4 ps more
+than the flat netlist needs. Without the top's derates the latest clock to
+output would be 12 to 32 ps short of the flat figure and the earliest one
+11 to 23 ps long, which would hide setup and hold misses at the top. The
+full table, with TT, is ``build/lovech_bpu/model_arcs.rst``.
 
 The models give the clock tree from each clock pin to the registers as
 minimum and maximum clock tree path tables, against the transition at the
@@ -140,9 +140,9 @@ the minimum period of ``core_clk``.
 ====== ============================ ============================= =============================
 Corner core_clk minimum period (ps) core_clk tree, min / max (ps) ring_clk tree, min / max (ps)
 ====== ============================ ============================= =============================
-SS     973.8                        84.8 / 288.7                  55.6 / 61.0
-TT     690.6                        68.9 / 217.3                  42.0 / 45.8
-FF     536.8                        59.6 / 178.7                  34.1 / 37.0
+SS     976.0                        110.2 / 270.7                 52.8 / 58.2
+TT     689.6                        88.5 / 212.0                  40.6 / 44.6
+FF     541.7                        76.1 / 179.8                  33.8 / 37.1
 ====== ============================ ============================= =============================
 
 The minimum tree path of ``core_clk`` ends at an SRAM clock pin, since the
@@ -171,7 +171,7 @@ will. It passes only if all of the items below hold:
   and of the whole block in sta with the hand-off constraints lie within
   1 ps of those in OpenROAD with the project's constraints.
 
-In run r06 the largest difference in the last item was 0.001 ps. The
+In run r09 the largest difference in the last item was below 0.05 ps. The
 comparison and the worst slack of each port group are in
 ``build/lovech_bpu/port_slacks.rst``, and the pin, supply and scan chain
 tables of sections 3, 4 and 8 in ``build/lovech_bpu/handoff.rst``.
@@ -306,16 +306,16 @@ the top are given below, at TT and 0.70 V on the workload. They rest on
 the SRAM power figures and are estimates (section 9).
 
 ====== =================== ================ ====================================
-Rail   Block's drop (r06)  Share of limit   Top's share, at the block's M9 pins
+Rail   Block's drop (r09)  Share of limit   Top's share, at the block's M9 pins
 ====== =================== ================ ====================================
 VDD    14.1 mV, 2.01%      67%              6.9 mV, 0.99%
 VSS    12.5 mV, 1.78%      59%              8.5 mV, 1.22%
 ====== =================== ================ ====================================
 
-The figures are those of the IR check in the sign-off report of r06. The
+The figures are those of the IR check in the sign-off report of r09. The
 worst drop of both rails lies at the P0 register files (``u_pred_store``)
 in the east column, at (212.7, 55.3) um for VDD and (212.7, 90.8) um for
-VSS. The block drew 142.5 mW in that run, with each SRAM at the fixed figure
+VSS. The block drew 142.7 mW in that run, with each SRAM at the fixed figure
 given in section 9.
 
 5 Clocks
@@ -327,7 +327,7 @@ between them. Clock uncertainty is 30 ps for setup and 8 ps for hold in
 every mode. In shift mode both clock ports are driven at 125 MHz.
 
 The arrival of each clock at the block's flip-flops is given below, as
-measured in r06 by the own checks with the input driver of sign-off on the
+measured in r09 by the own checks with the input driver of sign-off on the
 clock port and with the timing derates. The mean is taken midway between
 early and late arrival at each flip-flop, and the latest arrival is the
 insertion delay that the specification limits to 350 ps.
@@ -336,16 +336,16 @@ insertion delay that the specification limits to 350 ps.
 Clock      Corner Flops     Mean arrival   Latest arrival   Skew
                             (ps)           (ps)             (ps)
 ========== ====== ========= ============== ================ =========
-core_clk   SS     17,807    305.6          342.6            18.4
-core_clk   FF     17,807    180.2          202.2            16.2
-ring_clk   SS     141       66.3           72.5             2.0
-ring_clk   FF     141       39.2           42.9             1.1
+core_clk   SS     17,807    260.6          294.0            23.8
+core_clk   FF     17,807    168.6          193.5            19.7
+ring_clk   SS     141       66.3           73.0             2.5
+ring_clk   FF     141       40.3           44.6             1.6
 ========== ====== ========= ============== ================ =========
 
 The top balances its own registers that talk to the block against the
 block's mean arrival, which is where the port budgets of section 6 count
-from. The 17 SRAM clock pins are reached earlier, at 149.6 ps on average at
-SS and 92.3 ps at FF, and are no concern of the top, since no SRAM pin is a
+from. The 17 SRAM clock pins are reached earlier, at 138.3 ps on average at
+SS and 96.8 ps at FF, and are no concern of the top, since no SRAM pin is a
 port. The timing models give the tree without the input driver
 (section 1.3), and the top counts its own tree and driver to the clock pin
 instead.
@@ -377,7 +377,7 @@ from the block's mean ``core_clk`` arrival to the pin, and the block has the
 remaining 550 ps less the 30 ps uncertainty. Seen from the block's clock
 pin, as the hand-off files give it, the same budget is a maximum input
 delay of 450 ps plus the late reference arrival of section 1.2, which is
-780.0 ps at SS and 644.4 ps at FF. The top's clock arrival at its own
+731.7 ps at SS and 632.6 ps at FF. The top's clock arrival at its own
 registers, relative to the block's mean arrival, is part of its budget.
 
 The reset inputs are bounded to 1.0 ns from the pin to the reset
@@ -456,7 +456,7 @@ functional mode ``scan_en`` and ``test_mode`` must be held at 0.
 
 The paths from each ``scan_in`` pin to the first flip-flop of its chain
 meet hold in shift mode at every corner, with the port delays counted from
-the block's mean clock arrival (run r06). In run r03 they missed by up to
+the block's mean clock arrival (run r09). In run r03 they missed by up to
 51 ps, before the flow timed the scan ports for hold repair.
 
 9 Estimates

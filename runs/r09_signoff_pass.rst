@@ -131,7 +131,25 @@ The sign-off command noted what it left out or estimated:
   is not proved by the command; the specification's section 9.3 gives the
   proof.
 
-6 Not checked
+6 Hand-off views
+================
+
+``make views`` and ``make views-selftest`` passed on this layout:
+
+.. code-block:: text
+
+   PASS views present: 15 files
+   PASS func ss: 773 ports and the design, setup differs by up to 0.0 ps
+   PASS func ff: 773 ports and the design, setup differs by up to 0.0 ps
+   PASS shift ss: 773 ports and the design, setup differs by up to 0.0 ps
+   PASS shift ff: 773 ports and the design, setup differs by up to 0.0 ps
+   port slack comparison fails on a changed budget, as it must
+
+The timing models agree with flat timing within 0.3 ps at SS, TT and FF,
+except for hold at ``desc_valid`` and ``rv_ready``, where they ask up to
+5.5 ps more (integration notes, section 1.3).
+
+7 Not checked
 =============
 
 The mutant check counts the P0 read check of the second bench build, which
