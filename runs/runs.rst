@@ -29,10 +29,11 @@ r06   79c63f9   sign-off     +26.9     0         +11.6    9 tracks   0     15,04
 r07   9fbe913   partial      +18.2     0         +11.4    8 tracks   0     15,091.2
 r08   79c63f9   global route +25.7     0         +12.6    9 tracks   --    --
 r09   ec2c9ca   sign-off     +18.2     0         +11.4    8 tracks   0     15,091.2
+r10   c83506d   release      +18.2     0         +11.4    8 tracks   0     15,091.2
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
 
 Run r05's sign-off run was stopped after its first checks (its record says
 why), so its slack is the flow's figure after the ECO stage. Run r07 ran only the
 sign-off command's slack, electrical, clock and constraint checks. Run r08
 compared floorplans at global route on the r06 netlist and kept r06's, whose
-figures it lists.
+figures it lists. Run r10 is the release run on the layout of r09.
