@@ -18,9 +18,10 @@ SYNTH_FATAL := ^Warning: \[SDC-
 CTS_TOOL_ARGS     := -max_skew 60
 
 # Simulator for the netlist and four-state checks
-SIM               := poppy sim
-SIM_NETLIST_FLAGS := -nospecify
+SIM                  := poppy sim
+SIM_NETLIST_FLAGS    := -nospecify
 
-# The bench runs in two states from a random start, as in four states the
-# read spacing assertion of u_interp_l1 fails at its first block (README.rst)
-SIM_BENCH_FLAGS   := --threads 1 --two-state=random:1 --two-state-module lovech_bpu
+# Bench runs from a random two-state start, and in four states in the ECO
+# copy, whose row address has a reset
+SIM_BENCH_FLAGS      := --threads 1 --two-state=random:1 --two-state-module lovech_bpu
+SIM_FOUR_STATE_FLAGS := --threads 1
