@@ -22,7 +22,7 @@ SETUP     := flow/setup.tcl $(SETTINGS) $(SDC_FILES)
 
 .PHONY: all synth floorplan place picture check-floorplan check-floorplan-selftest \
         ci-flow ci model-test bench-units bench-units-selftest signoff-ci signoff-early \
-        signoff-full signoff clean FORCE
+        signoff-full signoff signoff-release1 clean FORCE
 
 all: place picture check-floorplan
 
@@ -181,12 +181,21 @@ include flow/views.mk
 include tools/equivalence.mk
 
 # ----------------------------------------------------------------------------
+# ECOs on the released layout
+# ----------------------------------------------------------------------------
+
+include eco/eco1.mk
+
+# ----------------------------------------------------------------------------
 # Sign-off runs
 # ----------------------------------------------------------------------------
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_JOBS   := 4
-SIGNOFF_CI     := lock,design,bench,coverage,mutants
+
+# The RTL of release 1.0 is frozen, so CI runs its bench alone. Coverage and
+# mutants run on the ECO copy (eco1-signoff-ci).
+SIGNOFF_CI     := lock,design,bench
 
 # --record or --release for the whole run, given on make's command line
 SIGNOFF_FLAGS  ?=
@@ -239,17 +248,20 @@ signoff-full: $(BUILD_DIR)/final.gds
 
 # Every step runs, also after a failure, and counts once. The scan flush
 # runs on the stitched netlist, as CI builds no routed design.
-CI_STEPS := model-test bench-units bench-units-selftest signoff-ci ci-flow check-floorplan \
-            check-floorplan-selftest equivalence signoff-early checks-selftest reset-sim \
-            reset-sim-selftest scan-shift scan-shift-selftest
+CI_STEPS := model-test bench-units bench-units-selftest signoff-ci eco1-signoff-ci eco1-bench \
+            eco1-bench-selftest ci-flow check-floorplan check-floorplan-selftest equivalence \
+            signoff-early checks-selftest reset-sim reset-sim-selftest scan-shift scan-shift-selftest
 CI_ARGS  := SCAN_NETLIST=$(BUILD_DIR)/3_2_scan_stitch.v
 
-# All stages to GDS, then the own checks of the final layout, the whole
-# sign-off run and the hand-off views. The checks come first because the
-# sign-off run compares their tables with the committed ones. The finish
-# stage starts from the ECO stage, or from the routed layout with
-# FINISH_INPUT=5_route.
-SIGNOFF_STEPS := checks signoff-full scan-shift reset-sim views views-selftest
+# Release 1.0 and its ECO to GDS, then the own checks of the ECO layout,
+# the whole sign-off run on it and its hand-off views. The checks come first
+# because the sign-off run compares their tables with the committed ones.
+SIGNOFF_STEPS := eco1-checks eco1-signoff eco1-scan-shift eco1-reset-sim eco1-bench eco1-views \
+                 eco1-views-selftest
+
+# The same on the layout of release 1.0 alone. Its finish stage starts from
+# the timing ECO stage, or from the routed layout with FINISH_INPUT=5_route.
+RELEASE1_STEPS := checks signoff-full scan-shift reset-sim views views-selftest
 
 define count_steps
 	@passed=0; failed=0; \
@@ -270,5 +282,9 @@ ci:
 	+$(call count_steps,ci,$(CI_STEPS),$(CI_ARGS))
 
 signoff:
-	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory gds eco1
 	+$(call count_steps,signoff,$(SIGNOFF_STEPS),)
+
+signoff-release1:
+	$(MAKE) --no-print-directory gds
+	+$(call count_steps,signoff-release1,$(RELEASE1_STEPS),)
