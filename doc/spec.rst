@@ -213,10 +213,10 @@ Module              Function                                                    
 
 Every unit in the core domain has ``clk`` and ``rst_n``, the synchronized core
 reset, and a unit with clock gates also has ``scan_en`` for their test
-enable, and every flip-flop other than those in ``reset_sync`` resets
-synchronously (ASAP7's scan flip-flops have no reset pin). Data registers
-that need no reset have none. Valid signals between units come from
-registers. A stage reads the slot context (table 5.4) with its own slot
+enable. Every reset other than that of the ``reset_sync`` stages is
+synchronous (ASAP7's scan flip-flops have no reset pin), and data registers
+that need no reset have none (section 6.2). Valid signals between units come
+from registers. A stage reads the slot context (table 5.4) with its own slot
 pointer. Widths are in bits; ``[4][5]`` means four 5-bit fields packed into a
 20-bit vector, field 0 lowest.
 
@@ -262,7 +262,7 @@ Port                 Width Dir Function
 ==================== ===== === ==========================================================
 ``desc_valid``       1     in  from the port
 ``desc_data``        256   in  from the port
-``desc_ready``       1     out register; the top ANDs it with ``rst_n``
+``desc_ready``       1     out register; gated in the top (section 6.2)
 ``ctrl_seen``        1     in  CTRL received since the core reset; no read before it
 ``dq_valid``         1     out descriptor for the vector unit
 ``dq_data``          256   out
@@ -302,7 +302,7 @@ Port                 Width Dir Function
 Port                 Width    Dir Function
 ==================== ======== === ======================================================
 ``cmd_*``            as above in  command from the vector unit, ``cmd_ready`` out
-``fetch_req_valid``  1        out port register; the top ANDs it with ``rst_n``
+``fetch_req_valid``  1        out port register; gated in the top (section 6.2)
 ``fetch_req_data``   37       out port register
 ``fetch_req_ready``  1        in
 ``fetch_ret_valid``  1        in  from the port, registered here
@@ -497,7 +497,7 @@ Port                 Width Dir Function
 ``p0_rd_row``        4     out
 ``p0_rd_group``      2     out
 ``p0_rd_data``       64    in
-``smp_valid``        1     out port register; the top ANDs it with ``rst_n``
+``smp_valid``        1     out port register; gated in the top (section 6.2)
 ``smp_data``         40    out
 ``smp_last``         1     out
 ``smp_ready``        1     in
@@ -513,7 +513,7 @@ Port                 Width Dir Function
 ``in_data``          36    in
 ``in_ready``         1     out room in the queue
 ``last_read``        1     in  from the matcher, for the latency assertion
-``rv_valid``         1     out port register; the top ANDs it with ``rst_n``
+``rv_valid``         1     out port register; gated in the top (section 6.2)
 ``rv_data``          36    out
 ``rv_ready``         1     in
 ==================== ===== === ==========================================================
@@ -570,7 +570,7 @@ Wrapper           Ports
 ``sram_64x256``   ``clk``, ``ce``, ``we``, ``addr[5:0]``, ``wdata[255:0]``, ``rdata[255:0]``
 ``clock_gate``    ``clk``, ``enable``, ``test_enable``, ``rst_n``, ``gclk``
 ``sync_2ff``      ``clk``, ``d``, ``q``
-``reset_sync``    ``clk``, ``rst_n_in``, ``test_mode``, ``rst_n_out``
+``reset_sync``    ``clk``, ``rst_n_in``, ``test_mode``, ``rst_n_out``, ``gate_n``
 ================= ========================================================================================
 
 Read data of a macro appear after the clock edge that captures the address
@@ -598,18 +598,131 @@ ignored, and their hold checks are removed.
 ----------
 
 Each domain has its own reset, asserted asynchronously and released through a
-``reset_sync``. Every other flip-flop resets synchronously. ``desc_ready``,
-``fetch_req_valid``, ``smp_valid`` and ``rv_valid`` are ANDed with the core
-synchronizer's output, which is asserted asynchronously, so no handshake
-completes at an edge during reset. The gate is held open in test mode, so no
-path runs from a reset input to an output port in shift mode.
-``ring_out_valid`` is not gated (design review, S5). Each
-``clock_gate`` ORs its domain's synchronized reset into the enable, so every
-gated register sees its reset. In test mode the reset input reaches the
-registers at once in both directions, through an OR term gated by
-``test_mode`` after the stages. A multiplexer is not used there, because
-synthesis covers it against glitches with a term that joins the raw input
-to the output in any mode, which is a path around the synchronizer.
+``reset_sync``. The two stages of a synchronizer are cleared asynchronously by
+its reset input. Every other reset is synchronous, taken from the
+synchronizer's ``rst_n_out`` at the edges of the domain's clock. Every
+control register resets, and so do the request, return tag and slot context
+registers of the fetch controller. Data, tag and pipeline registers that are
+loaded before they are used have no reset. The registers of each unit are
+listed below, with ``u_config_sync`` split by clock domain.
+
+================================= ================================================== ============================================ ============================
+Unit                              Reset, to 0 unless given                           No reset                                     Used only with
+================================= ================================================== ============================================ ============================
+``lovech_bpu``                    none                                               ``l1_parity_delayed``, ``l1_parity_select``, ``return_valid`` of
+                                                                                     ``l1_column_delayed``, ``l1_column_select``  ``u_interp_l1``
+``u_core_reset_sync``             ``stages``, cleared asynchronously by              none
+                                  ``core_rst_n``
+``u_ring_reset_sync``             ``stages``, cleared asynchronously by              none
+                                  ``ring_rst_n``
+``u_desc_queue``                  ``port_valid``, ``count``, ``write_pointer``,      ``port_data``, ``dq_data`` (gated)           ``port_valid``, ``dq_valid``
+                                  ``read_pointer``, ``desc_ready``,
+                                  ``read_planned``, ``read_active``,
+                                  ``read_returned``, ``dq_valid``
+``u_vector_unit``                 ``stage_valid``, ``cmd_valid``                     vector stage fields, command fields          ``stage_valid``,
+                                                                                                                                  ``cmd_valid``
+``u_fetch_ctrl``                  ``request_state`` (idle), ``alloc_pointer``,       ``port_data``, ``ret_samples``               ``port_valid``,
+                                  ``alloc_valid``, ``alloc_slot``,                                                                ``ret_valid``
+                                  ``fetch_req_valid``, ``fetch_req_data``,
+                                  ``list1_request``, ``window_queue``,
+                                  ``queue_count``, ``port_valid``, ``expected_row``,
+                                  ``expected_seg``, ``status_err``, ``ret_valid``,
+                                  ``ret_list``, ``ret_slot``, ``ret_row``,
+                                  ``ret_seg``, slot flags, slot context
+``u_window_store``                head valids, pointers and counts of both return    buffer entries and heads,                    head valids, counts, the
+                                  buffers, ``l0_rows``, ``l1_full``,                 ``segment_samples``, ``l0_rd_data``,         readers' valids
+                                  ``l0_read_issued``, ``even_read_issued``,          ``even_read_data``, ``odd_read_data`` (all
+                                  ``odd_read_issued``                                gated)
+``u_interp_l0``, ``u_interp_l1``  ``active``, ``blk_slot``, ``row``, ``row_drain``,  ``frac``, read and return tags, row register the valid of the same stage
+                                  ``row_first_output``, ``row_has_output``,          and its tags (gated), partial sums,
+                                  ``wait_count``, ``row_arrived``, ``rd_valid``,     ``h_data``, stage tags, line buffer (gated),
+                                  ``out_reserve``, ``return_valid``, ``h_active``,   ``out_data``, output tags, ``done_slot``,
+                                  ``h_group``, ``h1_valid``, ``h_valid``,            ``read_last`` (list 1)
+                                  ``v1_valid``, ``out_valid``, ``done_valid``,
+                                  ``row_address`` to 31
+``u_pred_store``                  none                                               ``read_bank``, ``rd_data``                   ``p1_valid`` of
+                                                                                                                                  ``u_averager``
+``u_matcher``                     ``busy``, ``blk_slot``, ``rd_valid``, ``rd_pair``, ``mv1``, ``refine``, ``ref_l1``, range       the stage valids,
+                                  ``e0_valid``, ``e1_valid``, ``e2_valid``,          flags, pair tags, ``e2_first``, even-row     ``e2_live``,
+                                  ``e2_live``, ``e3_last``, ``e4_valid``,            store, ``band_q``, group sums and costs      ``result_valid``
+                                  ``e5_valid``, ``last_read``, ``result_valid``,     (gated), E4 and E5 minimum registers,
+                                  ``store_free`` to 1                                ``match_slot``, ``match_offset``,
+                                                                                     ``rv_data``
+``u_rv_port``                     ``read_pointer``, ``write_pointer``, ``count``,    ``entry``, ``rv_data``                       ``count``, ``rv_valid``
+                                  ``rv_valid``
+``u_averager``                    ``p1_valid``, ``sum_valid``, ``beat_valid``,       ``p1_data_early``, ``p1_data``, ``sum``,     the stage valids,
+                                  ``write_pointer``, ``read_pointer``,               ``beat_data``, ``p1_last``, ``sum_last``,    ``fifo_count``,
+                                  ``fifo_count``, ``reserved``, ``smp_valid``,       ``beat_last``, ``fifo_entry``, ``smp_data``, ``smp_valid``
+                                  ``block_done``, ``space_ok`` to 1                  ``smp_last``
+``u_config_sync``, core side      ``core_ctrl_seen``, ``block_count``,               ``status_hold``                              a new request toggle
+                                  ``settle_count``, ``status_request``,
+                                  ``core_ctrl_refine`` to 1, ``ctrl_ack`` to the
+                                  synchronized request
+``u_config_sync``, ring side      ``ctrl_request``, ``ring_status_err``,             ``ctrl_hold``                                a new request toggle
+                                  ``ring_blocks``, ``status_ack`` to the
+                                  synchronized request
+``u_ring_node``                   ``ctrl_bit`` to 1, ``in_valid``,                   ``in_data``, ``ring_out_data``               ``in_valid``,
+                                  ``ring_out_valid``                                                                              ``ring_out_valid``
+four ``sync_2ff``                 none                                               ``stage1``, ``stage2``                       none, see below
+================================= ================================================== ============================================ ============================
+
+A register without a reset is used only in a cycle in which the last column,
+whose registers reset, shows that it has been loaded. Its state after
+a reset therefore cannot reach a valid, ready, pulse or slot flag, between
+units or at a port. It can reach only the data outputs ``rv_data``,
+``smp_data``, ``smp_last`` and ``ring_out_data``, and only while their valid
+is low. Each cost of ``u_matcher`` starts from 0 at the first pair of its band
+(``e2_first``), so an earlier total never enters a cost. The macros have no
+reset either. A word is read only after it has been written, as the slot
+flags (section 5.3) and the queue's ``count`` ensure.
+
+The four ``sync_2ff`` of ``u_config_sync`` have no reset. Each follows its
+input, a register with a reset, within two edges of its clock. While the
+receiver's domain is in reset, its acknowledgement (``ctrl_ack`` or
+``status_ack``) follows the synchronized request without a capture, and after
+the reset only a new toggle captures the holding register. The sender loads
+its holding register (``ctrl_hold`` or ``status_hold``) at the edge at which
+it toggles the request, so that register is loaded and stable when it is
+captured. After a core reset the status sender waits 32 core cycles
+(``settle_count``) before it loads ``status_hold`` again, because the ring
+may still be capturing it for the request that the reset cleared.
+
+``desc_ready``, ``fetch_req_valid``, ``smp_valid`` and ``rv_valid`` are ANDed
+with ``gate_n`` of ``u_core_reset_sync``, which falls with the reset input,
+so no handshake completes at an edge during reset. ``gate_n`` is held at 1 in
+test mode, and no path then runs from a reset input to an output port in
+shift mode. ``ring_out_valid`` is not gated (design review, S5). Its register
+clears at the first ``ring_clk`` edge of a ring reset, and a flit already on
+the port is delivered.
+
+Each ``clock_gate`` ORs the synchronized core reset into its enable, so a
+gated register is clocked at every edge of a reset. The gated registers are
+all data registers without a reset, and load whatever their inputs hold
+during the reset. The enable latch of the gate has no reset. The ring domain
+has no clock gates.
+
+In test mode the reset input reaches the registers at once in both
+directions, through an OR term gated by ``test_mode`` after the stages. A
+multiplexer is not used there, because synthesis covers it against glitches
+with a term that joins the raw input to the output in any mode, which is a
+path around the synchronizer.
+
+An interpolator decides on a row with ``row_arrived``, the compare of
+``rows_avail`` with ``row_address``, registered one cycle earlier. After a
+reset ``wait_count`` is 0, so the first decision falls in the first cycle of
+the first block and uses the compare registered at the start edge. That
+compare was made on the reset address 31, which no row count exceeds, and
+fails. The first row is therefore issued in the second cycle of the block at
+the earliest, after a compare against its own address. For ``u_interp_l0``
+that row is window row 0. It is issued in the second cycle if ``l0_rows`` of
+its slot exceeds 0 in the first, and otherwise in the cycle after the count
+first does. ``u_interp_l1`` has all 27 rows of its window before it
+starts (``rows_avail`` is tied to 27) and issues its first row in the second
+cycle. Release 1.0 left ``row_address`` without a reset, and its first
+compare was made on an unknown address. In two-state simulation this was
+harmless, because a compare that passes for ``u_interp_l0`` means that row 0
+has been written, and every row of ``u_interp_l1`` is present. In four-state
+simulation the first decision was unknown.
 
 6.3 Scan
 --------
