@@ -121,9 +121,10 @@ eco1-bench: eco1-source
 	+$(ECO1_MAKE) bench-four-state
 	+$(ECO1_MAKE) bench-units-four-state
 	+$(ECO1_MAKE) interp-reset
+	+$(ECO1_MAKE) interp-reset-verilator
 
 # The copy's bench must fail on the RTL of release 1.0 in this folder, and
-# its reset case with the row address reset low
+# its reset case on each planted fault, the row address reset low among them
 eco1-bench-selftest: eco1-source
 	+$(ECO1_MAKE) bench-release-selftest RELEASE_ROOT=$(CURDIR)
 	+$(ECO1_MAKE) interp-reset-selftest

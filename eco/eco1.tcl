@@ -104,6 +104,7 @@ puts "ECO1 reset tree: [llength $reset_tree] nets from [[lindex $bypass 0] getNa
 set or_master [[ord::get_db] findMaster OR2x2_ASAP7_75t_R]
 set new_cells {}
 set rewired_nets {}
+set reset_sources {}
 
 foreach unit {u_interp_l0 u_interp_l1} {
     set flops {}
@@ -146,6 +147,7 @@ foreach unit {u_interp_l0 u_interp_l1} {
     puts [format "ECO1 %s reset complement from net %s, %.1f um away" \
               $unit [$source getName] [expr {double($source_distance) / $dbu}]]
     dict set rewired_nets [$source getName] 1
+    lappend reset_sources [$source getName]
 
     foreach entry $flops {
         lassign $entry bit flop
@@ -256,10 +258,14 @@ check_placement -verbose
 # Incremental routing
 # ----------------------------------------------------------------------------
 
-# Only the rewired nets lose their wires. The router keeps every other wire,
-# though it may shift a neighbour to make way.
+# The next-state nets lose their wires, which end at the registers' D pins
+# that the OR gates now drive. The reset nets keep theirs, and the router
+# adds the branches to their new loads, so their long wires stay in place.
+# The router keeps every other wire, though it may shift a neighbour to make
+# way.
 global_route -start_incremental
 foreach name [dict keys $rewired_nets] {
+    if {$name in $reset_sources} continue
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -273,6 +279,11 @@ detailed_route \
     -top_routing_layer $top_signal_layer \
     -verbose 1
 set violations [detailed_route_num_drvs]
+set open_wires [check_wiring]
+if {$open_wires > 0} {
+    write_db $build_dir/eco1_failed.odb
+    error "the ECO's wiring has $open_wires opens or dead ends"
+}
 if {$violations > 0} {
     write_db $build_dir/eco1_failed.odb
     error "the ECO's detailed route leaves $violations violations, see $build_dir/reports/eco1_drc.rpt"
@@ -335,6 +346,10 @@ foreach entry $new_cells {
                        expr {double($value) / $dbu}
                    }]]
 }
+close $out
+
+set out [open $build_dir/eco1_nets.txt w]
+puts $out [join [lsort [dict keys $rewired_nets]] \n]
 close $out
 
 write_db $build_dir/final.odb
