@@ -93,3 +93,42 @@ S5    serious  R5 gates ``ring_out_valid`` with the ring reset  The ring output 
                way in shift mode, whose budgets are 4 ns each
                way.
 ===== ======== ================================================ ================================================ ==========================================
+
+4 Review of ECO 1
+=================
+
+ECO 1 gives the interpolators' row address a reset on the layout of release
+1.0. The change was reviewed by a reviewer who had no part in it and
+received only the requirements, the specification and the change. The
+reviewer worked the first block after a core reset, a ring reset and both,
+a core reset in the middle of a block with reads in flight, and the first
+cycle after a reset through the changed logic, cycle by cycle, and found no
+fault in it. The reset value of 31 fails the first compare for every row
+offset that the ports allow (0 to 7), and a later block still starts from
+the address that the previous block left (24 or more). The defect that the
+ECO removes and the findings on its tests are listed below.
+
+===== ======== ================================================ ================================================ ==========================================
+Item  Severity Failing case                                     Fix                                              Covered by
+===== ======== ================================================ ================================================ ==========================================
+E1    moderate In release 1.0 ``row_address`` has no reset. In  ``row_address`` resets to 31, which no row count ``bench-four-state`` and
+               four states the first arrival compare after a    exceeds, so the first compare after a reset      ``bench-units-four-state`` (pass) and
+               reset is unknown, ``rd_valid`` of both           fails and the first row issues in the second     ``bench-release-selftest`` (release 1.0
+               interpolators is unknown for one cycle, and the  cycle of the block at the earliest               fails) in ``make eco1-bench`` and
+               read spacing assertion fails in ``u_interp_l1``. (specification, section 6.2).                    ``eco1-bench-selftest``; ``interp-reset``
+               A reset value of 0 would issue row 3 of an                                                        with the reset value 0 planted
+               interpolator at offset 3 when one row has
+               arrived.
+E2    moderate The new four-state runs and the planted low      ``make eco1-bench`` and ``eco1-bench-selftest``  CI steps ``eco1-bench`` and
+               reset value are make targets of the patched copy run them on the patched copy, in CI and in       ``eco1-bench-selftest``; ``make signoff``
+               that no rule of the patch runs, so the only case ``make signoff``.
+               that reaches the hazard would run by hand.
+E3    minor    ``bench-release-selftest`` reads the release 1.0 None needed. The project's own ``rtl/`` holds    CI step ``eco1-bench-selftest``
+               RTL from a folder outside the copy.              release 1.0, and ``eco1-bench-selftest`` names
+                                                                the project's root.
+E4    minor    The unit case checks only ``rd_valid`` for       The case checks ``rd_valid``, ``done_valid``,    ``interp-reset`` and
+               unknown values, runs one row offset (3) and      ``out_valid``, ``out_reserve`` and ``blk_slot``  ``interp-reset-selftest`` (four planted
+               never starts with the window present, so the     in every cycle, runs offsets 0, 3 and 4, and     faults, each must fail)
+               first row's latency is not checked.              checks that the first row is read two edges
+                                                                after the start edge with the window full.
+===== ======== ================================================ ================================================ ==========================================
