@@ -22,7 +22,8 @@ ECO1_COPIED  := Makefile design.json constraints eco flow model rtl signoff test
 ECO1_SOURCES := $(shell find $(ECO1_COPIED) -type f ! -path '*/__pycache__/*' | sort)
 
 # The copy's make takes the ECO layout as built and never remakes it from
-# the copy's own flow
+# the copy's own flow. It does not see a new ECO layout either, so the
+# checks and views of the ECO are made afresh each time.
 ECO1_LAYOUT  := final.odb final.def final.v final.gds scan_chains.txt
 ECO1_MAKE    := $(MAKE) -C $(ECO1_ROOT) --no-print-directory $(addprefix -o $(BUILD_DIR)/,$(ECO1_LAYOUT))
 
@@ -105,6 +106,7 @@ eco1-signoff-ci: eco1-source
 	$(call signoff_verdict,eco1_signoff_ci)
 
 eco1-checks: $(ECO1_BUILD)/final.odb
+	rm -rf $(ECO1_BUILD)/checks/final
 	+$(ECO1_MAKE) checks
 
 eco1-scan-shift: $(ECO1_BUILD)/final.v
@@ -130,6 +132,7 @@ eco1-bench-selftest: eco1-source
 	+$(ECO1_MAKE) interp-reset-selftest
 
 eco1-views: $(ECO1_BUILD)/final.gds
+	rm -rf $(ECO1_BUILD)/views $(ECO1_BUILD)/views_work
 	+$(ECO1_MAKE) views
 
 eco1-views-selftest: $(ECO1_BUILD)/final.gds
