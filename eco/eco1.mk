@@ -28,6 +28,7 @@ ECO1_LAYOUT  := final.odb final.def final.v final.gds scan_chains.txt
 ECO1_MAKE    := $(MAKE) -C $(ECO1_ROOT) --no-print-directory $(addprefix -o $(BUILD_DIR)/,$(ECO1_LAYOUT))
 
 .PHONY: eco1 eco1-source eco1-synth eco1-checks eco1-signoff eco1-scan-shift eco1-reset-sim \
+        eco1-drc-seeds eco1-drc-windows \
         eco1-views eco1-views-selftest eco1-bench eco1-bench-selftest eco1-signoff-ci
 
 ECO1_PICTURES := $(foreach unit,u_interp_l0 u_interp_l1,$(ECO1_BUILD)/eco1_cells_$(unit).png)
@@ -137,3 +138,31 @@ eco1-views: $(ECO1_BUILD)/final.gds
 
 eco1-views-selftest: $(ECO1_BUILD)/final.gds
 	+$(ECO1_MAKE) views-selftest
+
+# ----------------------------------------------------------------------------
+# DRC windows of the ECO
+# ----------------------------------------------------------------------------
+
+# The sign-off run checks a fifth of the die's DRC windows. These runs draw
+# others, and the table lists the windows that hold the ECO's cells or
+# changed wires with the runs that checked each. It fails while one is
+# unchecked.
+ECO1_DRC_SEEDS := 2 3
+ECO1_DRC_RUNS  := sign-off build/signoff/$(DESIGN)-eco1/drc \
+                  $(foreach seed,$(ECO1_DRC_SEEDS),seed-$(seed) build/signoff-drc-s$(seed)/drc)
+
+eco1-drc-seeds: $(ECO1_BUILD)/final.gds
+	@mkdir -p $(LOGS)
+	@for seed in $(ECO1_DRC_SEEDS); do \
+	    signoff run $(ECO1_CONFIG) --only drc --seed $$seed -j $(SIGNOFF_JOBS) --out build/signoff-drc-s$$seed \
+	        > $(LOGS)/eco1_drc_s$$seed.log 2>&1 & \
+	done; wait
+	@for seed in $(ECO1_DRC_SEEDS); do grep -E "^(PASS|FAIL|ERROR)  drc" $(LOGS)/eco1_drc_s$$seed.log \
+	    | sed "s/^/seed $$seed: /"; grep -q "^PASS  drc" $(LOGS)/eco1_drc_s$$seed.log || exit 1; done
+
+eco1-drc-windows: $(ECO1_BUILD)/final.def
+	$(PYTHON_EXE) eco/drc_windows.py --def $(ECO1_BUILD)/final.def --start-def $(BUILD_DIR)/final.def \
+	    --cells $(ECO1_BUILD)/eco1_cells.txt --nets $(ECO1_BUILD)/eco1_nets.txt \
+	    $(foreach index,$(shell seq 1 2 $(words $(ECO1_DRC_RUNS))),\
+	        --drc $(word $(index),$(ECO1_DRC_RUNS)) $(word $(shell expr $(index) + 1),$(ECO1_DRC_RUNS))) \
+	    --table $(ECO1_BUILD)/drc_windows.rst
