@@ -15,3 +15,19 @@ lovech_bpu,setup_slack_ns,0.018235
 lovech_bpu,synth_cells,80034
 lovech_bpu,timed_endpoints,93039
 lovech_bpu,wire_length_um,630780
+lovech_bpu-eco1,bench_cycles_per_block,96
+lovech_bpu-eco1,bench_steady_from_ns,625.5
+lovech_bpu-eco1,bench_steady_to_ns,4081.5
+lovech_bpu-eco1,cell_area_um2,15092.1
+lovech_bpu-eco1,core_area_um2,38189.6
+lovech_bpu-eco1,die_area_um2,42995.5
+lovech_bpu-eco1,excepted_endpoints,36248
+lovech_bpu-eco1,exceptions,18
+lovech_bpu-eco1,hold_slack_ns,0.01142
+lovech_bpu-eco1,max_delays_ns,1
+lovech_bpu-eco1,period_ns,1
+lovech_bpu-eco1,power_mw,142.753
+lovech_bpu-eco1,setup_slack_ns,0.017901
+lovech_bpu-eco1,synth_cells,82756
+lovech_bpu-eco1,timed_endpoints,93039
+lovech_bpu-eco1,wire_length_um,630810
