@@ -299,13 +299,33 @@ read_spef -corner slow $build_dir/eco1.spef
 read_spef -corner fast $build_dir/eco1.spef
 report_stage eco1
 
-foreach scene {slow fast} {
-    foreach delay {max min} {
-        lassign [scene_slack $scene $delay] worst
-        if {$worst < 0} {
-            error "the ECO leaves $scene $delay slack at $worst ps"
+# The start layout meets timing, so a slack below zero here is the ECO's.
+# The routed repair then sizes and buffers, routes its nets again and
+# extracts, and the fill is laid again around its cells.
+proc missed_scenes {} {
+    set missed {}
+    foreach scene {slow fast} {
+        foreach delay {max min} {
+            lassign [scene_slack $scene $delay] worst
+            if {$worst < 0} {
+                lappend missed "$scene $delay $worst ps"
+            }
         }
     }
+    return $missed
+}
+
+if {[llength [missed_scenes]]} {
+    puts "ECO1 repair: [join [missed_scenes] {, }]"
+    remove_fillers
+    repair_routed_timing -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules"
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    report_stage eco1_repaired
+}
+if {[llength [missed_scenes]]} {
+    error "the ECO leaves slack below zero: [join [missed_scenes] {, }]"
 }
 
 # ----------------------------------------------------------------------------
