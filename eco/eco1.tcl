@@ -322,6 +322,10 @@ if {[llength [missed_scenes]]} {
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/eco1.spef
+    read_spef -corner slow $build_dir/eco1.spef
+    read_spef -corner fast $build_dir/eco1.spef
     report_stage eco1_repaired
 }
 if {[llength [missed_scenes]]} {
