@@ -6,8 +6,9 @@ Lovech-BPU (``lovech_bpu``) is delivered to the decoder's top level as one
 hardened block in ASAP7, 250.776 x 171.450 um, with 17 SRAM macros inside.
 It runs on ``core_clk`` at 1.0 GHz and ``ring_clk`` at 200 MHz, and takes a
 single supply pair, ``VDD`` and ``VSS``, on M9. This document gives what the
-top needs to place, connect, time and test it. The figures are from run r09
-unless stated otherwise, and those that rest on the abstract SRAM models are
+top needs to place, connect, time and test it. It describes release 1.1,
+which is release 1.0 with ECO 1 (section 1.5). The figures are from run r11,
+the closing run of release 1.1, unless stated otherwise, and those that rest on the abstract SRAM models are
 estimates (section 9). The ports themselves are described in the Lovech-BPU
 interface document.
 
@@ -17,10 +18,11 @@ interface document.
 1.1 Files
 ---------
 
-``make views`` writes the views from the final layout into
-``build/lovech_bpu/views/``, reads them back and compares their timing with
-the block's own (section 1.4). The final layout is rebuilt first if any of
-its inputs has changed. The files are listed below.
+``make eco1-views`` writes the views of release 1.1 from the ECO layout into
+``build/lovech_bpu_eco1/build/lovech_bpu/views/``, reads them back and compares their timing with the block's
+own (section 1.4). ``make views`` does the same for release 1.0 in
+``build/lovech_bpu/views/``. The layout is rebuilt first if any of its
+inputs has changed. The files are listed below.
 
 =============================== ==============================================================
 File                            Content
@@ -130,7 +132,7 @@ The models agree with flat timing within 0.3 ps, except for hold at
 than the flat netlist needs. Without the top's derates the latest clock to
 output would be 12 to 32 ps short of the flat figure and the earliest one
 11 to 23 ps long, which would hide setup and hold misses at the top. The
-full table, with TT, is ``build/lovech_bpu/model_arcs.rst``.
+full table, with TT, is ``build/lovech_bpu_eco1/build/lovech_bpu/model_arcs.rst``.
 
 The models give the clock tree from each clock pin to the registers as
 minimum and maximum clock tree path tables, against the transition at the
@@ -152,7 +154,7 @@ and the minimum period are estimates (section 9).
 1.4 Read-back and comparison
 ----------------------------
 
-``make views`` ends with a check that reads each view back the way the top
+The views end with a check that reads each view back the way the top
 will. It passes only if all of the items below hold:
 
 * every view file is present and not empty,
@@ -171,18 +173,43 @@ will. It passes only if all of the items below hold:
   and of the whole block in sta with the hand-off constraints lie within
   1 ps of those in OpenROAD with the project's constraints.
 
-In run r09 the largest difference in the last item was below 0.05 ps. The
+In run r11 the largest difference in the last item was below 0.05 ps. The
 comparison and the worst slack of each port group are in
-``build/lovech_bpu/port_slacks.rst``, and the pin, supply and scan chain
-tables of sections 3, 4 and 8 in ``build/lovech_bpu/handoff.rst``.
+``build/lovech_bpu_eco1/build/lovech_bpu/port_slacks.rst``, and the pin, supply and scan chain tables of
+sections 3, 4 and 8 in ``build/lovech_bpu_eco1/build/lovech_bpu/handoff.rst``.
 
-``make views-selftest`` runs the check on broken copies of the views. It
+``make eco1-views-selftest`` (``make views-selftest`` for release 1.0) runs the check on broken copies of the views. It
 must fail on a model without ``smp_last``, on an abstract without
 ``smp_last``, on a slow and a fast model that have changed places and on
 functional constraints that source the sign-off helper. The comparison must
 fail on hand-off constraints in which one input budget is 20 ps longer, and
 the filter that removes the driving cells must refuse one that it cannot
 remove.
+
+1.5 Changes from release 1.0
+----------------------------
+
+Release 1.1 adds ten ``OR2x2_ASAP7_75t_R`` cells to the layout of release
+1.0, five in each interpolator (``u_interp_l0.row_address_reset_0`` to
+``_4`` and likewise in ``u_interp_l1``), in sites that held fill, and
+reroutes 22 nets beside them. No other cell moved or changed, and the
+outline, pins and clock tree are those of release 1.0. The views of the two
+releases differ as listed below (run r11 against run r09).
+
+========================= ===================================================================
+View                      Difference
+========================= ===================================================================
+LEF abstract              none
+Netlist and SPEF          the ten cells and the 22 nets
+Scan chains               none
+Timing models             area 0.875 um2 larger; clock to output of ``fetch_req_data[16]``
+                          and ``[20]`` up to 0.29 ps later at SS, 0.18 ps at TT and 0.12 ps
+                          at FF; setup at ``desc_valid`` up to 0.14 ps larger; every other
+                          value within 0.01 ps
+Constraints               the reference arrival in the header of the shift mode's SS file,
+                          0.001 ps later; the functional files are the same
+GDS                       the ten cells, their wires and the fill around them
+========================= ===================================================================
 
 2 Outline
 =========
@@ -198,7 +225,7 @@ Core                           239.328 x 159.570 um at (5.724, 5.940)
 Rows                           591, 0.270 um high, site 0.054 um
 Starting utilization           54.16%
 SRAM macros                    17, 7174.0 um2
-Logic cells after layout       96,196, 15,040.6 um2
+Logic cells after layout       97,047, 15,092.1 um2
 Signal layers                  M2 to M7
 Supply layers                  M8 and M9
 ============================== ==========================================
@@ -306,16 +333,16 @@ the top are given below, at TT and 0.70 V on the workload. They rest on
 the SRAM power figures and are estimates (section 9).
 
 ====== =================== ================ ====================================
-Rail   Block's drop (r09)  Share of limit   Top's share, at the block's M9 pins
+Rail   Block's drop (r11)  Share of limit   Top's share, at the block's M9 pins
 ====== =================== ================ ====================================
 VDD    14.1 mV, 2.01%      67%              6.9 mV, 0.99%
 VSS    12.5 mV, 1.78%      59%              8.5 mV, 1.22%
 ====== =================== ================ ====================================
 
-The figures are those of the IR check in the sign-off report of r09. The
+The figures are those of the IR check in the sign-off report of r11. The
 worst drop of both rails lies at the P0 register files (``u_pred_store``)
 in the east column, at (212.7, 55.3) um for VDD and (212.7, 90.8) um for
-VSS. The block drew 142.7 mW in that run, with each SRAM at the fixed figure
+VSS. The block drew 142.8 mW in that run, with each SRAM at the fixed figure
 given in section 9.
 
 5 Clocks
@@ -327,7 +354,7 @@ between them. Clock uncertainty is 30 ps for setup and 8 ps for hold in
 every mode. In shift mode both clock ports are driven at 125 MHz.
 
 The arrival of each clock at the block's flip-flops is given below, as
-measured in r09 by the own checks with the input driver of sign-off on the
+measured in r11 by the own checks with the input driver of sign-off on the
 clock port and with the timing derates. The mean is taken midway between
 early and late arrival at each flip-flop, and the latest arrival is the
 insertion delay that the specification limits to 350 ps.
@@ -456,7 +483,7 @@ functional mode ``scan_en`` and ``test_mode`` must be held at 0.
 
 The paths from each ``scan_in`` pin to the first flip-flop of its chain
 meet hold in shift mode at every corner, with the port delays counted from
-the block's mean clock arrival (run r09). In run r03 they missed by up to
+the block's mean clock arrival (run r11). In run r03 they missed by up to
 51 ps, before the flow timed the scan ports for hold repair.
 
 9 Estimates
