@@ -15,7 +15,8 @@ capacity. Area is the logic cell area at the last stage measured, without
 fill and taps: after the scan swap for r01, after placement for r02 and
 r04, and routed for the others. Each run has a record of its own in this
 folder, and ``signoff.csv`` holds the figures that the sign-off command
-recorded from r09, the closing run.
+recorded in r09, the closing run of release 1.0, and in r11, the closing
+run of ECO 1 (release 1.1).
 
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
 Run   Commit    Stage        WNS (ps)  TNS (ps)  Hold     Overflow   DRC   Area (um2)
@@ -30,6 +31,8 @@ r07   9fbe913   partial      +18.2     0         +11.4    8 tracks   0     15,09
 r08   79c63f9   global route +25.7     0         +12.6    9 tracks   --    --
 r09   ec2c9ca   sign-off     +18.2     0         +11.4    8 tracks   0     15,091.2
 r10   c83506d   release      +18.2     0         +11.4    8 tracks   0     15,091.2
+r11   8d70b70   ECO sign-off +17.9     0         +11.4    8 tracks   0     15,092.1
+r12   288f4d1   ECO release  +17.9     0         +11.4    8 tracks   0     15,092.1
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
 
 Run r05's sign-off run was stopped after its first checks (its record says
@@ -37,3 +40,9 @@ why), so its slack is the flow's figure after the ECO stage. Run r07 ran only th
 sign-off command's slack, electrical, clock and constraint checks. Run r08
 compared floorplans at global route on the r06 netlist and kept r06's, whose
 figures it lists. Run r10 is the release run on the layout of r09.
+
+Run r11 is ECO 1 on the final layout of release 1.0, with the sign-off
+command on ``signoff/lovech_bpu_eco1.toml``. The ECO reroutes 22 nets
+incrementally and leaves the global route of r09, whose overflow it lists.
+Its two extra DRC draws (seeds 2 and 3, same layout) passed and are part of
+its record. Run r12 is the release run on the layout of r11.
