@@ -21,8 +21,9 @@ SETTINGS  := flow/config.tcl flow/settings.mk tools/tools.mk
 SETUP     := flow/setup.tcl $(SETTINGS) $(SDC_FILES)
 
 .PHONY: all synth floorplan place picture check-floorplan check-floorplan-selftest \
-        ci-flow ci model-test bench-units bench-units-selftest signoff-ci signoff-early \
-        signoff-full signoff signoff-release1 clean FORCE
+        ci-flow ci model-test bench-units bench-units-selftest bench-four-state \
+        bench-units-four-state bench-four-state-selftest interp-reset interp-reset-verilator \
+        interp-reset-selftest signoff-ci signoff-early signoff-full signoff clean FORCE
 
 all: place picture check-floorplan
 
@@ -181,21 +182,14 @@ include flow/views.mk
 include tools/equivalence.mk
 
 # ----------------------------------------------------------------------------
-# ECOs on the released layout
-# ----------------------------------------------------------------------------
-
-include eco/eco1.mk
-
-# ----------------------------------------------------------------------------
 # Sign-off runs
 # ----------------------------------------------------------------------------
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_JOBS   := 4
 
-# The RTL of release 1.0 is frozen, so CI runs its bench alone. Coverage and
-# mutants run on the ECO copy (eco1-signoff-ci).
-SIGNOFF_CI     := lock,design,bench
+# The function checks, which need no layout
+SIGNOFF_CI     := lock,design,bench,coverage,mutants
 
 # --record or --release for the whole run, given on make's command line
 SIGNOFF_FLAGS  ?=
@@ -217,12 +211,51 @@ bench-units:
 # Each planted fault must fail a run of the bench (exit code 1), not keep it
 # from running (2)
 bench-units-selftest:
-	@for fault in p0_extra_read row_gate_open range_unchecked; do \
+	@for fault in p0_extra_read row_gate_open range_unchecked row_early; do \
 	    python3 tests/bench_units.py --sim "$(SIM) $(SIM_BENCH_FLAGS)" \
 	        --work $(BUILD_DIR)/bench_units_$$fault --plant $$fault; status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "bench with $$fault planted ended with $$status, not 1"; exit 1; fi; \
 	done
 	@echo "bench fails on every planted fault, as it must"
+
+# The bench of design.json and the bench with the unit checks, in four states
+bench-four-state:
+	python3 tests/bench_units.py --plain --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" \
+	    --work $(BUILD_DIR)/bench_four_state
+
+bench-units-four-state:
+	python3 tests/bench_units.py --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" \
+	    --work $(BUILD_DIR)/bench_units_four_state
+
+# The four-state bench must fail (exit code 1) on RTL whose row address has
+# no reset, as in release 1.0
+bench-four-state-selftest:
+	@python3 tests/bench_units.py --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" --plant row_unreset \
+	    --work $(BUILD_DIR)/bench_units_row_unreset; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "bench with row_unreset planted ended with $$status, not 1"; exit 1; fi
+	@echo "four-state bench fails on a row address without reset, as it must"
+
+# Rows of the first block after a reset, in the interpolator alone
+interp-reset:
+	python3 tests/reset/interp_reset.py --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" --work $(BUILD_DIR)/interp_reset
+
+# The same case in Verilator, where no value is unknown
+interp-reset-verilator:
+	python3 tests/reset/interp_reset.py --sim verilator --work $(BUILD_DIR)/interp_reset_verilator
+
+# Each planted fault must fail the case (exit code 1). The row address reset
+# to row 0 runs twice, the second time with the window full at offset 0,
+# where only the first row's latency shows it.
+INTERP_RESET_FAULTS := reset_row_low reset_row_low,--offset,0,--case,window_full \
+                       blk_slot_unreset out_reserve_unreset
+
+interp-reset-selftest:
+	@for fault in $(INTERP_RESET_FAULTS); do \
+	    python3 tests/reset/interp_reset.py --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" \
+	        --work $(BUILD_DIR)/interp_reset_$${fault//[,-]/} --plant $${fault//,/ }; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "reset case with $${fault//,/ } planted ended with $$status, not 1"; exit 1; fi; \
+	done
+	@echo "reset case fails on every planted fault, as it must"
 
 signoff-ci:
 	@mkdir -p $(LOGS)
@@ -248,20 +281,17 @@ signoff-full: $(BUILD_DIR)/final.gds
 
 # Every step runs, also after a failure, and counts once. The scan flush
 # runs on the stitched netlist, as CI builds no routed design.
-CI_STEPS := model-test bench-units bench-units-selftest signoff-ci eco1-signoff-ci eco1-bench \
-            eco1-bench-selftest ci-flow check-floorplan check-floorplan-selftest equivalence \
+CI_STEPS := model-test bench-units bench-units-selftest signoff-ci bench-four-state \
+            bench-units-four-state bench-four-state-selftest interp-reset interp-reset-verilator \
+            interp-reset-selftest ci-flow check-floorplan check-floorplan-selftest equivalence \
             signoff-early checks-selftest reset-sim reset-sim-selftest scan-shift scan-shift-selftest
 CI_ARGS  := SCAN_NETLIST=$(BUILD_DIR)/3_2_scan_stitch.v
 
-# Release 1.0 and its ECO to GDS, then the own checks of the ECO layout,
-# the whole sign-off run on it and its hand-off views. The checks come first
+# The layout to GDS, then the own checks, the whole sign-off run, the scan
+# flush, the four-state runs and the hand-off views. The checks come first
 # because the sign-off run compares their tables with the committed ones.
-SIGNOFF_STEPS := eco1-checks eco1-signoff eco1-scan-shift eco1-reset-sim eco1-bench eco1-views \
-                 eco1-views-selftest
-
-# The same on the layout of release 1.0 alone. Its finish stage starts from
-# the timing ECO stage, or from the routed layout with FINISH_INPUT=5_route.
-RELEASE1_STEPS := checks signoff-full scan-shift reset-sim views views-selftest
+SIGNOFF_STEPS := checks signoff-full scan-shift reset-sim bench-four-state bench-units-four-state \
+                 interp-reset views views-selftest
 
 define count_steps
 	@passed=0; failed=0; \
@@ -282,9 +312,5 @@ ci:
 	+$(call count_steps,ci,$(CI_STEPS),$(CI_ARGS))
 
 signoff:
-	$(MAKE) --no-print-directory gds eco1
-	+$(call count_steps,signoff,$(SIGNOFF_STEPS),)
-
-signoff-release1:
 	$(MAKE) --no-print-directory gds
-	+$(call count_steps,signoff-release1,$(RELEASE1_STEPS),)
+	+$(call count_steps,signoff,$(SIGNOFF_STEPS),)

@@ -44,7 +44,7 @@
       "+test=zero_gap +case=workload",
       "+test=long_latency +case=workload",
       "+test=backpressure +case=workload",
-      "+test=core_reset +case=workload",
+      "+test=core_reset +case=workload +early_rows",
       "+test=ring_reset +case=workload",
       "+test=ctrl +case=ctrl",
       "+test=tags +case=workload",

@@ -964,10 +964,11 @@ asynchronous loads), with a gated OR term. From then on an
 RTL change needs a reason from a report, a review finding or a failing
 test, and the same review as the plan.
 
-After release 1.0 the RTL in ``rtl/`` stays as released, so that the
-release's layout can be rebuilt. A later change is an ECO: a patch in
-``eco/`` that make applies to a copy of the project, and a script that
-edits the released layout. ECO 1 (release 1.1) resets ``row_address`` of
-``interp`` (section 6.2, design review E1). Its layout keeps the pins,
-outline, placement and clock tree of release 1.0 and adds ten OR gates.
+Release 1.0 (commit c83506d) and release 1.1 (commit 288f4d1) each rebuild
+from their own commit. Release 1.1 added a reset to ``row_address`` of
+``interp`` (section 6.2, design review E1) as an ECO on the layout of
+release 1.0: ten OR gates, with the pins, outline, placement and clock tree
+of release 1.0. That change is now part of ``rtl/`` and ``tests/``, and
+release 2.0 is a new layout of the same function, with the same ports, pin
+positions and outline.
 

@@ -51,6 +51,7 @@ module interp #(
     localparam [4:0]  FIRST_OUT   = 5'd7;
     localparam [4:0]  LAST_ROW    = 5'd22;
     localparam [16:0] H_OFFSET    = 17'h18000;
+    localparam [4:0]  RESET_ROW   = 5'd31;
 
     // ------------------------------------------------------------------------
     // Filter terms
@@ -183,12 +184,21 @@ module interp #(
 
     // Block fields
     always @(posedge clk) begin
-        if (start) begin
-            frac        <= blk_frac;
+        if (start)
+            frac <= blk_frac;
+    end
+
+    // Row address
+    // The reset value lies above every window row, so the first arrival
+    // compare after a reset fails and the first row waits for a compare
+    // against its own address.
+    always @(posedge clk) begin
+        if (!rst_n)
+            row_address <= RESET_ROW;
+        else if (start)
             row_address <= {2'd0, blk_off_y};
-        end else if (take_slot) begin
+        else if (take_slot)
             row_address <= row_address + 5'd1;
-        end
     end
 
     // Row arrival, registered

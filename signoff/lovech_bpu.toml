@@ -96,7 +96,9 @@ workload = "test=workload,case=workload"
 # The top-level bench stays at the ports, as the netlist simulations run it.
 # This second build of it binds a check of the P0 reads, which no output
 # shows, to the P0 banks' macro pins, the only nets inside the design that
-# keep their names in the mutant runs.
+# keep their names in the mutant runs. It also binds a row arrival check
+# into interp. The flat design of the mutant runs holds no interp, so of the
+# sign-off runs only the coverage runs make that check.
 [[extra_bench]]
 top = "tb_lovech_bpu"
 files = ["rtl/models/fakeram7_128x64.v", "rtl/models/fakeregfile_128x64.v", "rtl/models/fakeram7_64x256.v",
@@ -104,7 +106,7 @@ files = ["rtl/models/fakeram7_128x64.v", "rtl/models/fakeregfile_128x64.v", "rtl
 timescale = "1ns/1ps"
 plusargs = ["+test=workload +case=workload",
             "+test=backpressure +case=workload",
-            "+test=core_reset +case=workload",
+            "+test=core_reset +case=workload +early_rows",
             "+test=extremes +case=extremes +then=range"]
 
 # ----------------------------------------------------------------------------

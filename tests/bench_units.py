@@ -35,6 +35,19 @@ PLANTS = {
     "range_unchecked": ("rtl/matcher.v",
                         "x_fits <= x_biased <= HIGHEST;",
                         "x_fits <= 1'b1;"),
+    "row_early": ("rtl/interp.v",
+                  "row_arrived <= (rows_avail > row_address);",
+                  "row_arrived <= (rows_avail >= row_address);"),
+    # Not caught at the top, where list 0 starts at row 0 with no row
+    # written and list 1 only once its whole window is written. The
+    # interpolator's own reset case catches it.
+    # The row address of release 1.0, with no reset
+    "row_unreset": ("rtl/interp.v",
+                    "if (!rst_n)\n            row_address <= RESET_ROW;\n        else if (start)",
+                    "if (start)"),
+    "reset_row_low": ("rtl/interp.v",
+                      "RESET_ROW   = 5'd31;",
+                      "RESET_ROW   = 5'd0;"),
 }
 
 
@@ -52,14 +65,25 @@ def unit_bench():
     stop(f"no extra bench of {os.path.relpath(CONFIG, ROOT)} holds {CHECKS}")
 
 
-def design_files():
+def design():
     with open(os.path.join(ROOT, "design.json")) as handle:
-        return json.load(handle)["files"]
+        return json.load(handle)
 
 
-def planted_copy(name, work):
+def design_files():
+    return design()["files"]
+
+
+def plain_bench():
+    bench = design()["bench"]
+    if not bench or not bench.get("plusargs"):
+        stop("design.json has no bench runs")
+    return bench
+
+
+def planted_copy(name, root, work):
     path, old, new = PLANTS[name]
-    with open(os.path.join(ROOT, path)) as handle:
+    with open(os.path.join(root, path)) as handle:
         text = handle.read()
     if text.count(old) != 1:
         stop(f"{path} no longer holds '{old}' once")
@@ -70,7 +94,7 @@ def planted_copy(name, work):
     return path, copy
 
 
-def judge(log, returncode):
+def judge(log, returncode, plain):
     # The bench's verdict, and the summaries that show every check ran
     with open(log) as handle:
         text = handle.read()
@@ -78,15 +102,20 @@ def judge(log, returncode):
     verdicts = re.findall(r"^BENCH (PASS|FAIL)$", text, re.MULTILINE)
     banks = re.findall(r"u_bank_check: (\d+) P0 blocks read, (\d+) reads", text)
     gates = re.findall(r"u_gate_check: (\d+) row register edges, (\d+) line buffer edges", text)
+    arrivals = re.findall(r"u_arrival_check: (\d+) rows issued", text)
     if not verdicts:
         return BROKEN, f"no BENCH line, exit code {returncode}"
     if verdicts[-1] == "FAIL" or errors or returncode != 0:
         return FAILED, errors[0] if errors else f"BENCH {verdicts[-1]}, exit code {returncode}"
-    if len(banks) != 2 or len(gates) != 2:
-        return BROKEN, f"{len(banks)} P0 bank and {len(gates)} clock gate summaries, expected 2 of each"
+    if plain:
+        return 0, "BENCH PASS"
+    if len(banks) != 2 or len(gates) != 2 or len(arrivals) != 2:
+        return BROKEN, (f"{len(banks)} P0 bank, {len(gates)} clock gate and {len(arrivals)} row arrival "
+                        "summaries, expected 2 of each")
     reads = ", ".join(f"{blocks} blocks in {count} reads" for blocks, count in banks)
     edges = ", ".join(f"{row} row and {line} line edges" for row, line in gates)
-    return 0, f"P0 banks {reads}; interpolators {edges}"
+    issues = " and ".join(arrivals)
+    return 0, f"P0 banks {reads}; interpolators {edges}; {issues} rows issued after arrival"
 
 
 def main():
@@ -94,19 +123,26 @@ def main():
     parser.add_argument("--sim", required=True, help="simulator command that takes -f and --top")
     parser.add_argument("--work", required=True)
     parser.add_argument("--plant", choices=sorted(PLANTS))
+    parser.add_argument("--plain", action="store_true", help="the bench of design.json, with no checks bound")
+    parser.add_argument("--rtl-from", help="project folder whose RTL files replace this project's")
     parser.add_argument("--timeout", type=int, default=300)
     args = parser.parse_args()
     args.work = os.path.abspath(args.work)
     os.makedirs(args.work, exist_ok=True)
 
-    bench = unit_bench()
-    files = [os.path.join(ROOT, path) for path in design_files() + bench["files"] + [GATE_CHECKS]]
+    bench = plain_bench() if args.plain else unit_bench()
+    rtl_root = os.path.abspath(args.rtl_from) if args.rtl_from else ROOT
+    checks = [] if args.plain else [GATE_CHECKS]
+    files = ([os.path.join(rtl_root, path) for path in design_files()]
+             + [os.path.join(ROOT, path) for path in bench["files"] + checks])
     missing = [path for path in files if not os.path.isfile(path)]
     if missing:
         stop(f"missing sources: {', '.join(missing)}")
+    if args.rtl_from:
+        print(f"RTL taken from {rtl_root}")
     if args.plant:
-        path, copy = planted_copy(args.plant, args.work)
-        files[files.index(os.path.join(ROOT, path))] = copy
+        path, copy = planted_copy(args.plant, rtl_root, args.work)
+        files[files.index(os.path.join(rtl_root, path))] = copy
 
     file_list = os.path.join(args.work, "files.f")
     with open(file_list, "w") as handle:
@@ -125,7 +161,7 @@ def main():
             with open(log, "w") as handle:
                 result = subprocess.run(words, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
                                         timeout=args.timeout)
-            status, text = judge(log, result.returncode)
+            status, text = judge(log, result.returncode, args.plain)
         except FileNotFoundError:
             stop(f"simulator {command[0]} is not installed")
         except subprocess.TimeoutExpired:

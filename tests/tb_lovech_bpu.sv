@@ -135,6 +135,7 @@ module tb_lovech_bpu;
   int     smp_ready_pct  = 100;
   bit     print_figure   = 1'b0;
   bit     check_figure   = 1'b0;
+  bit     early_rows     = 1'b0;
 
   // ==========================================================================
   // Case data
@@ -223,6 +224,8 @@ module tb_lovech_bpu;
   realtime reset_start [0:MAX_RESETS-1];
   realtime reset_end   [0:MAX_RESETS-1];
   int      first_count    = -1;
+  int      first_request_up = -1;
+  int      first_return_up  = -1;
 
   // descriptor driver
   bit      desc_enable    = 1'b0;
@@ -439,6 +442,12 @@ module tb_lovech_bpu;
     void'($value$plusargs("then=%s", then_case));
     void'($value$plusargs("latency=%d", ret_latency));
     if (ret_latency < 1) ret_latency = 1;
+    early_rows = $test$plusargs("early_rows");
+    if (early_rows && test_name != "core_reset") begin
+      fail($sformatf("+early_rows follows test core_reset only, not '%s'", test_name));
+      $display("BENCH FAIL");
+      $finish;
+    end
   endtask
 
   // ==========================================================================
@@ -644,6 +653,7 @@ module tb_lovech_bpu;
 
         // fetch requests
         if (fetch_req_valid && fetch_req_ready) begin
+          if (first_request_up < 0) first_request_up = core_up_edges;
           pos  = req_next / 2;
           list = req_next % 2;
           if (pos >= acc_count) begin
@@ -670,6 +680,7 @@ module tb_lovech_bpu;
 
         // return beats taken
         if (fetch_ret_valid) begin
+          if (first_return_up < 0) first_return_up = core_up_edges;
           if (ret_last) windows_done++;
           if (ret_bad) begin
             corrupt_taken++;
@@ -835,6 +846,8 @@ module tb_lovech_bpu;
     corrupt_taken = 0;
     add_history(HIST_BLOCKS, 32'd0);
     add_history(HIST_STATUS, 32'd0);
+    first_request_up = -1;
+    first_return_up  = -1;
 
     core_down_edges = 0;
     #0.001;
@@ -1461,6 +1474,41 @@ module tb_lovech_bpu;
     $display("core reset 3 in test mode at %0.1f ns, restart at stream index %0d", $realtime, restart);
     pulse_core_reset(restart, 1'b0, 40);
     wait_drained("end of stream");
+
+    if (early_rows) run_early_rows();
+  endtask
+
+  // Fourth reset, in functional mode and in mid-traffic. Every request of
+  // the blocks after it is taken at once and its window returned from the
+  // next edge without gaps, so the first block's rows reach both
+  // interpolators as early as the fetch port allows.
+  task automatic run_early_rows();
+    int restart, waited;
+
+    test_mode    = 1'b0;
+    desc_gap_pct = 0;
+    ret_latency  = 1;
+    ret_jitter   = 0;
+    ret_gap_pct  = 0;
+    wait_core(4);
+    stream(desc_stop, desc_stop + n_desc / 2);
+    wait_blocks(blocks_done + 2, "before the early rows core reset");
+    restart = first_unfinished();
+    $display("core reset 4 at %0.1f ns, returns at the next edge, restart at stream index %0d", $realtime, restart);
+    pulse_core_reset(restart, 1'b0, 20);
+
+    waited = 0;
+    while (first_return_up < 0 && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (first_return_up < 0 || first_return_up != first_request_up + 1)
+      fail($sformatf("early rows: first request taken at edge e%0d after release, first return at e%0d, expected the next edge",
+                     first_request_up, first_return_up));
+    else
+      $display("early rows: first request taken at edge e%0d after release, first row returned at e%0d",
+               first_request_up, first_return_up);
+    wait_drained("end of the early rows stream");
   endtask
 
   task automatic wait_for_pending(input int which, input string name);

@@ -1,6 +1,6 @@
 // ============================================================================
 // unit_checks.sv
-// P0 bank reads at the macro pins
+// P0 bank reads and interpolator row arrival
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -76,4 +76,59 @@ bind fakeregfile_128x64 p0_bank_check u_bank_check (
   .waddr_in (waddr_in),
   .ren_in   (ren_in),
   .raddr_in (raddr_in)
+);
+
+// Bound into interp. A row may issue only once the window store holds it,
+// that is while rows_avail is above its address, and the issue decision
+// must be known whenever the reset is high. In the flat design of the mutant
+// runs interp is gone and this check is not bound.
+module interp_arrival_check (
+  input wire       clk,
+  input wire       rst_n,
+  input wire       issue,
+  input wire [4:0] row_address,
+  input wire [4:0] rows_avail
+);
+
+  localparam int REPORTED = 10;
+
+  int issues  = 0;
+  int early   = 0;
+  int unknown = 0;
+  int misses  = 0;
+
+  task automatic miss(input string message);
+    misses++;
+    if (misses <= REPORTED) tb_lovech_bpu.fail(message);
+  endtask
+
+  always @(posedge clk) begin : row_issues
+    if (rst_n === 1'b1) begin
+      if ($isunknown(issue)) begin
+        unknown++;
+        miss($sformatf("%m: issue decision unknown at %0.1f ns", $realtime));
+      end else if (issue) begin
+        issues++;
+        if ((rows_avail > row_address) !== 1'b1) begin
+          early++;
+          miss($sformatf("%m: row %0d issued at %0.1f ns with %0d rows arrived",
+                         row_address, $realtime, rows_avail));
+        end
+      end
+    end
+  end
+
+  final begin
+    $display("%m: %0d rows issued, %0d before arrival, %0d unknown decisions", issues, early, unknown);
+    if (issues == 0) $error("%m: no row issue was checked");
+  end
+
+endmodule
+
+bind interp interp_arrival_check u_arrival_check (
+  .clk         (clk),
+  .rst_n       (rst_n),
+  .issue       (issue),
+  .row_address (row_address),
+  .rows_avail  (rows_avail)
 );

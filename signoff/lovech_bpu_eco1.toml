@@ -1,162 +1,0 @@
-# ============================================================================
-# lovech_bpu_eco1.toml
-# Sign-off configuration of ECO 1 on release 1.0
-# ============================================================================
-
-include = "signoff/lovech_bpu.limits.toml"
-name = "lovech_bpu-eco1"
-
-# The patched copy of the project and its build, made by make eco1
-design = "build/lovech_bpu_eco1/design_eco1.json"
-
-[files]
-synth = "build/lovech_bpu_eco1/build/lovech_bpu/synth.v"
-def = "build/lovech_bpu_eco1/build/lovech_bpu/final.def"
-gds = "build/lovech_bpu_eco1/build/lovech_bpu/final.gds"
-
-# ----------------------------------------------------------------------------
-# Frozen layout and the ECO's own targets
-# ----------------------------------------------------------------------------
-
-# The ECO starts from the final layout of release 1.0. Fill cells are not
-# counted among the start cells, so those that the new cells displace need
-# no entry.
-[frozen]
-start = "build/lovech_bpu/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-
-# Ten OR gates, one for each bit of the two row addresses
-[[goal]]
-figure = "cells_added"
-max = 10
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# Ten next-state nets cut at the OR gates, ten new nets into the registers
-# and two nets of the reset tree with five loads more
-[[goal]]
-figure = "nets_rerouted"
-max = 22
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["build/lovech_bpu_eco1/rtl/models/fakeram7_128x64.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["build/lovech_bpu_eco1/rtl/models/fakeregfile_128x64.v"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["build/lovech_bpu_eco1/rtl/models/fakeram7_64x256.v"]
-
-# ----------------------------------------------------------------------------
-# Crossings
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset inputs, released through reset_sync"
-
-[[crossing]]
-scheme = "static"
-from = ["scan_en"]
-modes = ["func"]
-reason = "scan enable is held static at 0 in functional use"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config_sync.ctrl_request", "u_config_sync.ctrl_ack", "u_config_sync.status_request", "u_config_sync.status_ack"]
-reason = "request and acknowledgement toggles of the continuous CTRL and STATUS handshakes, each into a sync_2ff"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config_sync.ctrl_hold"]
-to = ["u_config_sync.core_ctrl_refine"]
-reason = "CTRL holding register, captured only after the synchronized request toggles"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config_sync.status_hold"]
-to = ["u_config_sync.ring_blocks", "u_config_sync.ring_status_err"]
-reason = "STATUS and BLOCKS holding register, captured only after the synchronized request toggles"
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after placement"
-
-# ----------------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------------
-
-[power]
-workload = "test=workload,case=workload"
-
-# ----------------------------------------------------------------------------
-# Unit checks
-# ----------------------------------------------------------------------------
-
-# The top-level bench stays at the ports, as the netlist simulations run it.
-# This second build of it binds a check of the P0 reads, which no output
-# shows, to the P0 banks' macro pins, the only nets inside the design that
-# keep their names in the mutant runs. It also binds a row arrival check
-# into interp. The flat design of the mutant runs holds no interp, so of the
-# sign-off runs only the coverage runs make that check.
-[[extra_bench]]
-top = "tb_lovech_bpu"
-files = ["build/lovech_bpu_eco1/rtl/models/fakeram7_128x64.v", "build/lovech_bpu_eco1/rtl/models/fakeregfile_128x64.v",
-         "build/lovech_bpu_eco1/rtl/models/fakeram7_64x256.v", "build/lovech_bpu_eco1/tests/tb_lovech_bpu.sv",
-         "build/lovech_bpu_eco1/tests/unit_checks.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=workload +case=workload",
-            "+test=backpressure +case=workload",
-            "+test=core_reset +case=workload +early_rows",
-            "+test=extremes +case=extremes +then=range"]
-
-# ----------------------------------------------------------------------------
-# Committed tables
-# ----------------------------------------------------------------------------
-
-# The macro clock and hold-buffer tables of the ECO's closing run, made by
-# make eco1-checks from the ECO layout
-[[rebuilt]]
-committed = "runs/r11_macro_clocks.rst"
-built = "build/lovech_bpu_eco1/build/lovech_bpu/macro_clocks.rst"
-
-[[rebuilt]]
-committed = "runs/r11_hold_paths.rst"
-built = "build/lovech_bpu_eco1/build/lovech_bpu/hold_paths.rst"
