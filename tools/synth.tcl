@@ -43,7 +43,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # ----------------------------------------------------------------------------
 
 file delete -force $build_dir/synth_stages
-synthesize -stages $build_dir/synth_stages
+synthesize -effort high -stages $build_dir/synth_stages
 
 write_netlist -flat -paths $build_dir/synth.v
 write_netlist $build_dir/synth_hier.v
