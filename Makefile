@@ -71,7 +71,7 @@ $(BUILD_DIR)/synth.v $(BUILD_DIR)/sync_instances.txt &: $(STAMPS)/synth.sig
 # ----------------------------------------------------------------------------
 
 $(STAMPS)/floorplan.sig: $(BUILD_DIR)/synth.v $(BUILD_DIR)/sync_instances.txt \
-        flow/floorplan.tcl flow/pins.tcl $(SETUP) FORCE
+        flow/floorplan.tcl flow/pins.tcl flow/pin_positions.tcl $(SETUP) FORCE
 	$(signature)
 
 $(BUILD_DIR)/2_1_floorplan.odb $(BUILD_DIR)/pin_regions.tcl $(BUILD_DIR)/bands.txt &: $(STAMPS)/floorplan.sig
@@ -97,17 +97,17 @@ $(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/pdn.sig
 # ----------------------------------------------------------------------------
 
 $(STAMPS)/global_place.sig: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/pin_regions.tcl \
-        flow/global_place.tcl flow/pins.tcl $(SETUP) FORCE
+        flow/global_place.tcl flow/pins.tcl flow/pin_positions.tcl $(SETUP) FORCE
 	$(signature)
 
 $(BUILD_DIR)/3_1_global_place.odb: $(STAMPS)/global_place.sig
 	$(call run_stage,global_place,$(PNR) flow/global_place.tcl)
 
 $(STAMPS)/scan_stitch.sig: $(BUILD_DIR)/3_1_global_place.odb $(BUILD_DIR)/pin_regions.tcl \
-        flow/scan_stitch.tcl flow/pins.tcl $(SETUP) FORCE
+        flow/scan_stitch.tcl $(SETUP) FORCE
 	$(signature)
 
-$(BUILD_DIR)/3_2_scan_stitch.odb: $(STAMPS)/scan_stitch.sig
+$(BUILD_DIR)/3_2_scan_stitch.odb $(BUILD_DIR)/scan_chains_place.txt &: $(STAMPS)/scan_stitch.sig
 	$(call run_stage,scan_stitch,$(PNR) flow/scan_stitch.tcl)
 
 # Netlist with the chains, for the scan flush and the equivalence check
@@ -285,7 +285,7 @@ CI_STEPS := model-test bench-units bench-units-selftest signoff-ci bench-four-st
             bench-units-four-state bench-four-state-selftest interp-reset interp-reset-verilator \
             interp-reset-selftest ci-flow check-floorplan check-floorplan-selftest equivalence \
             signoff-early checks-selftest reset-sim reset-sim-selftest scan-shift scan-shift-selftest
-CI_ARGS  := SCAN_NETLIST=$(BUILD_DIR)/3_2_scan_stitch.v
+CI_ARGS  := SCAN_NETLIST=$(BUILD_DIR)/3_2_scan_stitch.v SCAN_CHAINS=$(BUILD_DIR)/scan_chains_place.txt
 
 # The layout to GDS, then the own checks, the whole sign-off run, the scan
 # flush, the four-state runs and the hand-off views. The checks come first

@@ -24,16 +24,17 @@ MAX_INSERTION_PS := 350
 MAX_HOLD_SHARE   := 10
 MAX_SLVT_SHARE   := 28
 MACRO_COUNT      := 17
-SCAN_CHAINS      := 17
+SCAN_CHAIN_COUNT := 17
 
-# The margin of the clock tree stage's hold repair, against which the hold
-# buffers are counted
-FLOW_HOLD_MARGIN := $(shell sed -n 's/^set hold_margin \([0-9.]*\)$$/\1/p' flow/cts.tcl)
+# The margin of the flow's hold repair, against which the hold buffers are
+# counted
+FLOW_HOLD_MARGIN := $(shell sed -n 's/^set hold_margin *\([0-9.]*\)$$/\1/p' flow/config.tcl)
 
 FINISH_INPUT ?= 5_eco
 CHECK_STAGE  ?= final
 CHECK_DIR    := $(BUILD_DIR)/checks/$(CHECK_STAGE)
 SCAN_NETLIST ?= $(BUILD_DIR)/final.v
+SCAN_CHAINS  ?= $(BUILD_DIR)/scan_chains.txt
 
 .PHONY: cts grt dataflow route eco finish gds checks checks-selftest scan-shift scan-shift-selftest \
         reset-sim reset-sim-selftest
@@ -49,10 +50,12 @@ gds:    $(BUILD_DIR)/final.gds
 # Clock trees
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/cts.sig: $(BUILD_DIR)/3_place.odb flow/cts.tcl $(BACKEND) FORCE
+$(STAMPS)/cts.sig: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/scan_chains_place.txt flow/cts.tcl \
+        flow/scan_order.tcl $(BACKEND) FORCE
 	$(signature)
 
-$(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/4_cts.def &: $(STAMPS)/cts.sig
+# The tree stage stitches the scan chains again, in the order of its leaves
+$(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/4_cts.def $(BUILD_DIR)/scan_chains.txt &: $(STAMPS)/cts.sig
 	$(call run_stage,cts,CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" $(PNR) flow/cts.tcl)
 	@grep -E "^(4_cts |WARNING)" $(LOGS)/cts.log || true
 
@@ -148,16 +151,16 @@ checks-selftest:
 # Scan shift and reset simulations
 # ----------------------------------------------------------------------------
 
-SCAN_ARGS = --chains $(BUILD_DIR)/scan_chains.txt --netlist $(SCAN_NETLIST) \
+SCAN_ARGS = --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
     --cell-models $(PLATFORM_DIR)/verilog/stdcell \
     $(addprefix --macro-model ,$(wildcard rtl/models/*.v)) \
-    --expect-chains $(SCAN_CHAINS) --sim "$(SIM) $(SIM_NETLIST_FLAGS)"
+    --expect-chains $(SCAN_CHAIN_COUNT) --sim "$(SIM) $(SIM_NETLIST_FLAGS)"
 
-scan-shift: $(SCAN_NETLIST) $(BUILD_DIR)/scan_chains.txt
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	python3 tests/scan/scan_shift.py $(SCAN_ARGS) --work $(BUILD_DIR)/scan_shift
 
 # The flush must fail on a netlist with one chain cut in the middle
-scan-shift-selftest: $(SCAN_NETLIST) $(BUILD_DIR)/scan_chains.txt
+scan-shift-selftest: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	@if python3 tests/scan/scan_shift.py $(SCAN_ARGS) --work $(BUILD_DIR)/scan_shift_broken \
 	    --break-chain 5; then echo "scan shift passed a broken chain"; exit 1; fi
 	@echo "scan shift fails on a broken chain, as it must"

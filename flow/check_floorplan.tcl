@@ -8,7 +8,8 @@ source flow/config.tcl
 # CHECK_STAGE is floorplan (utilization at the start) or place (scan chains)
 set check_def   $::env(CHECK_DEF)
 set check_stage $::env(CHECK_STAGE)
-set chain_file  $build_dir/scan_chains.txt
+# The chains of the placement stage, or of the clock tree stage and after
+set chain_file  [expr {[info exists ::env(CHAIN_FILE)] ? $::env(CHAIN_FILE) : "$build_dir/scan_chains_place.txt"}]
 if {$check_stage ni {floorplan place}} {
     utl::error FLW 31 "CHECK_STAGE is floorplan or place, not $check_stage"
 }

@@ -207,3 +207,13 @@ set scan_enable           scan_en
 # ----------------------------------------------------------------------------
 
 set place_density         0.65
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Hold is repaired only on the routed layout, on extracted parasitics, to
+# this margin (ps). Sign-off's extraction read hold 0.9 ps worse than the
+# flow's at FF in runs r09 and r11 (+11.4 against +12.3 ps), and the margin
+# is that gap rounded up to 1 ps and doubled.
+set hold_margin           2.0

@@ -1,6 +1,6 @@
 # ============================================================================
 # cts.tcl
-# Clock trees with early macro clocks
+# Clock trees with early macro clocks, and scan chains in tree order
 # ============================================================================
 
 source flow/corners.tcl
@@ -368,6 +368,18 @@ trial_taps 6
 set_dont_touch [concat $root_buffers $tap_buffers [list $trunk_buffer]]
 
 # ----------------------------------------------------------------------------
+# Scan chains in the order of the tree's leaves
+# ----------------------------------------------------------------------------
+
+# Neighbours in a chain then share a leaf net or hang on sibling branches,
+# so that the shift paths need few hold buffers. The new scan wires get
+# their slew and load repaired.
+source flow/scan_order.tcl
+scan_order::restitch $build_dir/scan_chains_place.txt $build_dir/scan_chains.txt $core_chains $ring_chain
+estimate_parasitics -placement
+repair_design
+
+# ----------------------------------------------------------------------------
 # Timing repair on the built trees
 # ----------------------------------------------------------------------------
 
@@ -379,17 +391,17 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage 4_cts_tree
 
+# Hold is repaired after global routing and on the routed layout, where the
+# parasitics are known (route.tcl, eco.tcl)
 set start [clock seconds]
 set setup_margin 15.0
-set hold_margin 15.0
 repair_setup $setup_margin
+puts "repair_timing took [expr {[clock seconds] - $start}] s"
 
 # Setup repair resizes clock buffers and launching flops, so the taps are
-# measured again before hold is repaired.
+# measured again
 estimate_parasitics -placement
 trial_taps 4
-repair_timing -hold -hold_margin $hold_margin
-puts "repair_timing took [expr {[clock seconds] - $start}] s"
 
 detailed_placement
 check_placement -verbose

@@ -47,7 +47,7 @@ set before [cell_states]
 remove_fillers
 global_route -start_incremental
 repair_setup 0.0
-repair_timing -hold -hold_margin 0.0
+repair_timing -hold -hold_margin $hold_margin
 
 # Only new and resized cells move in legalization
 set changed {}

@@ -1,6 +1,6 @@
 # ============================================================================
 # global_place.tcl
-# First global placement and final pin placement
+# Global placement
 # ============================================================================
 
 set stage_input  build/lovech_bpu/2_floorplan.odb
@@ -9,15 +9,8 @@ source flow/setup.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# ----------------------------------------------------------------------------
-# Pins
-# ----------------------------------------------------------------------------
-
-# A placement with floating pins first, so that the pins go where their
-# logic lies within each edge's region
-global_placement -skip_io -density $place_density
-
-source flow/pins.tcl
+# The pins stand where the floorplan put them, at the positions of
+# release 1.1
 
 # ----------------------------------------------------------------------------
 # Global placement

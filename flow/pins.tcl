@@ -1,13 +1,9 @@
 # ============================================================================
 # pins.tcl
-# Pin placement within the floorplan's edge regions
+# Signal pins at the positions of release 1.1
 # ============================================================================
 
-source $build_dir/pin_regions.tcl
-
-place_pins \
-    -hor_layers $pin_layer_horizontal \
-    -ver_layers $pin_layer_vertical \
-    -corner_avoidance $pin_corner_avoidance \
-    -min_distance $pin_min_distance \
-    -min_distance_in_tracks
+# The ports, pin positions and outline are kept from release 1.1.
+# flow/pin_positions.tcl is generated from its final DEF by
+# flow/pin_positions.py.
+source flow/pin_positions.tcl

@@ -40,13 +40,12 @@ puts "global_route took [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
 report_stage 5_1_grt_tree
 
-# Repairs on global-route parasitics, rerouted incrementally
+# Setup repair where the slow corner fails, rerouted incrementally. Hold
+# waits for the extracted parasitics of the routed layout (eco.tcl).
 lassign [scene_slack slow max] setup_worst
-lassign [scene_slack fast min] hold_worst
-if {$setup_worst < 0 || $hold_worst < 0} {
+if {$setup_worst < 0} {
     global_route -start_incremental
     repair_setup 10.0
-    repair_timing -hold -hold_margin 10.0
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing

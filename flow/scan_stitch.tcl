@@ -3,6 +3,11 @@
 # Scan chains stitched by location after global placement
 # ============================================================================
 
+# These chains serve placement, the equivalence check and CI's scan flush
+# (scan_chains_place.txt). The clock tree stage stitches them again in the
+# order of the tree's leaves (flow/scan_order.tcl), and its chains are the
+# layout's (scan_chains.txt).
+
 set stage_input  build/lovech_bpu/3_1_global_place.odb
 set stage_output build/lovech_bpu/3_2_scan_stitch.odb
 source flow/setup.tcl
@@ -122,7 +127,7 @@ dict set chains $ring_chain [list ring_clk [dict get $domain_flops ring_clk]]
 # Chain i runs from scan_in[i] to scan_out[i]. The scan output port keeps
 # its buffer from synthesis, whose input moves from the tie cell to the
 # last flop of the chain.
-set chain_file [open $build_dir/scan_chains.txt w]
+set chain_file [open $build_dir/scan_chains_place.txt w]
 puts $chain_file "# chain domain length polarity flops (scan_in first)"
 set tie_nets {}
 dict for {chain entry} $chains {
@@ -193,12 +198,5 @@ foreach net [lsort -unique $tie_nets] {
         odb::dbNet_destroy $net
     }
 }
-
-# ----------------------------------------------------------------------------
-# Scan pins
-# ----------------------------------------------------------------------------
-
-# The scan ports had no loads at the first pin placement
-source flow/pins.tcl
 
 write_db $stage_output
