@@ -33,6 +33,9 @@ r09   ec2c9ca   sign-off     +18.2     0         +11.4    8 tracks   0     15,09
 r10   c83506d   release      +18.2     0         +11.4    8 tracks   0     15,091.2
 r11   8d70b70   ECO sign-off +17.9     0         +11.4    8 tracks   0     15,092.1
 r12   288f4d1   ECO release  +17.9     0         +11.4    8 tracks   0     15,092.1
+r13   288f4d1   power only   --        --        --       --         --    15,092.1
+r14a  (none)    equiv FAIL   +23.2     0         +5.3     --         --    --
+r14   be02195   partial      +23.2     0         +5.3     --         --    --
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
 
 Run r05's sign-off run was stopped after its first checks (its record says
@@ -46,3 +49,11 @@ command on ``signoff/lovech_bpu_eco1.toml``. The ECO reroutes 22 nets
 incrementally and leaves the global route of r09, whose overflow it lists.
 Its two extra DRC draws (seeds 2 and 3, same layout) passed and are part of
 its record. Run r12 is the release run on the layout of r11.
+
+Run r13 is the power check alone on the layout of release 1.1, rebuilt from
+its commit; it is the baseline of release 2.0. Run r14a was the first
+layout of the release 2.0 flow; its chain stitch moved functional loads and
+the equivalence check failed, so it has no commit. Run r14 is the same flow
+with the stitch repaired; only the power, gate simulation and equivalence
+checks ran, and its slack and hold are the flow's figures after the ECO
+stage.
