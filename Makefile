@@ -210,8 +210,11 @@ bench-units:
 
 # Each planted fault must fail a run of the bench (exit code 1), not keep it
 # from running (2)
+BENCH_FAULTS := p0_extra_read row_gate_open range_unchecked row_early line_entry_open \
+                line_entry_closed sample_entry_open sample_entry_closed
+
 bench-units-selftest:
-	@for fault in p0_extra_read row_gate_open range_unchecked row_early; do \
+	@for fault in $(BENCH_FAULTS); do \
 	    python3 tests/bench_units.py --sim "$(SIM) $(SIM_BENCH_FLAGS)" \
 	        --work $(BUILD_DIR)/bench_units_$$fault --plant $$fault; status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "bench with $$fault planted ended with $$status, not 1"; exit 1; fi; \

@@ -132,3 +132,45 @@ E4    minor    The unit case checks only ``rd_valid`` for       The case checks 
                first row's latency is not checked.              checks that the first row is read two edges
                                                                 after the start edge with the window full.
 ===== ======== ================================================ ================================================ ==========================================
+
+5 Review of release 2.0
+=======================
+
+Release 2.0 keeps the function, ports, pin positions and outline of release
+1.1 and changes the clocking of two register arrays and the back-end flow.
+The line buffer of each interpolator keeps a head group and three stored
+groups for each row, with the stored groups written in turn under three
+clock gates, and each entry of the averager's sample buffer has its own
+clock gate. The scan chains are stitched after the clock tree in the order of
+its leaves, and hold is repaired on the routed layout only. The change was
+reviewed by a reviewer who had no part in it and received only the
+requirements, the specification of release 1.1 and the change.
+
+The reviewer ran the interpolator and the averager of release 1.1 and of the
+change side by side on the same random inputs and compared every output in
+every cycle, with unknown values counted as differences. The cases were
+window rows arriving with gaps of up to 8,000 cycles, blocks back to back
+(the line pointer's phase moves by 2 at each block of 92 H groups), core
+resets in the middle of a block with H groups in flight, and long stalls of
+``smp_ready`` with the sample buffer full and with the bypass in use. No
+output differed, and a pointer that wraps at 3 in place of 2 was caught. The
+reviewer found no fault in scan shift and capture through the 22 new gates
+(each opens on ``scan_en``), in the change between modes, or in the new
+paths at the fast corner, which start at about 35 ps of clock to output
+against 20 ps of skew, so the sign-off hold check in both modes covers them.
+The faults found are listed below.
+
+===== ======== ================================================ ================================================ ==========================================
+Item  Severity Failing case                                     Fix                                              Covered by
+===== ======== ================================================ ================================================ ==========================================
+G1    minor    ``line_entry`` and ``fifo_entry`` are each       Each entry is a register of its own inside the   Lint of ``interp`` and ``averager`` with
+               written from several always blocks, one for      generate block, read through a wire array, so    all warnings (clean); ``bench-units``,
+               each gated clock, and a lint run with all        every register has one driver.                   the four-state benches and the sign-off
+               warnings reports them as driven more than once.                                                   equivalence check on the new netlist
+G2    minor    The specification still shows the line buffer    Sections 3.1, 3.2, 5.4, 6.2 and 6.3 describe the ``bench-units`` and its gate checks, which
+               as one shift register and lists ``line_pointer`` heads and entries, the three entry gates, the    count every head and entry edge, and the
+               nowhere, says that every gated register is a     pointer and its reset, the gated sample buffer   planted faults ``line_entry_open``,
+               data register without a reset, and gives no      entries and the chain lengths and order.         ``line_entry_closed``,
+               chain lengths, so a testbench written from it                                                     ``sample_entry_open`` and
+               would be given false statements.                                                                  ``sample_entry_closed``
+===== ======== ================================================ ================================================ ==========================================

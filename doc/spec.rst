@@ -106,7 +106,11 @@ index as the second, and the centre's flag is carried through both levels.
 Both interpolators are the same module. The horizontal pass reads one window
 row every 4 cycles and produces 4 samples ``H`` a cycle. The vertical pass
 keeps the 7 previous horizontal rows of 16 samples in a line buffer and
-produces 4 samples of P a cycle once 8 rows are present. Phase 0 is carried
+produces 4 samples of P a cycle once 8 rows are present. Each buffered row is
+a head group, which holds the group that the vertical filter reads next, and
+three stored groups. At every H group the heads are loaded from the stored
+groups and one stored group of each row is written, in turn, so that each
+stored group is clocked at one H group in three. Phase 0 is carried
 as the coefficient set (0, 0, 0, 64, 0, 0, 0, 0), so there is one datapath for
 all 16 phase pairs. The ranges are:
 
@@ -125,7 +129,9 @@ Cost          0..130,944            17 bits
 
 The averager computes ``clip((P0 + P1 + 16400) >>> 5, 0, 1023)`` on the 16-bit
 offset samples, four a beat, in two register stages. It reads P0 from the P0
-store two cycles ahead of the list 1 samples that it is combined with.
+store two cycles ahead of the list 1 samples that it is combined with. Beats
+that the port cannot take at once wait in a sample buffer of 16 entries, and
+each entry is clocked only when a beat is written to it.
 
 4 Memories
 ==========
@@ -413,16 +419,29 @@ last output for list 0.
 The row register and the line buffer are the gated registers of the unit. The
 enable of each gate is the load condition of its register, so the gated
 clock pulses only at the edges given below, counted from edge 0, the edge
-that raises ``rd_valid``. Both gates are also open during reset and while
+that raises ``rd_valid``. Every gate is also open during reset and while
 ``scan_en`` is high (sections 6.2 and 6.3).
 
-============= =============== ======== ==============================
-Register      Gate            Edges    Load
-============= =============== ======== ==============================
-row register  ``u_row_gate``  3        the returned row and its tags
-row register  ``u_row_gate``  4 to 7   shift by one group
-line buffer   ``u_line_gate`` 6 to 9   shift by one group of H
-============= =============== ======== ==============================
+====================== ========================== ========== ========================================
+Register               Gate                       Edges      Load
+====================== ========================== ========== ========================================
+row register           ``u_row_gate``             3          the returned row and its tags
+row register           ``u_row_gate``             4 to 7     shift by one group
+line buffer heads      ``u_line_gate``            6 to 9     the stored group at ``line_pointer``,
+                                                             and ``line_pointer`` advances
+line buffer entry e    ``g_line_entry[e].u_gate`` one of 6   the incoming group, when
+                                                  to 9       ``line_pointer`` is e
+====================== ========================== ========== ========================================
+
+The incoming group of the first buffered row (r-1) is ``h_data``, and that of
+each other row is the head of the row before it.
+
+``line_pointer`` counts the H groups modulo 3 from 0 after a reset, so entry
+0 is written at the first H group after a reset and the entries follow in
+turn. An entry written at one H group is loaded into its head at the third
+H group after it and is read by the filter at the fourth, exactly as the
+group would have reached the head of a shift register of four groups. The
+filter's taps read the heads directly.
 
 **pred_store**
 
@@ -503,6 +522,13 @@ Port                 Width Dir Function
 ``smp_ready``        1     in
 ``block_done``       1     out pulse when a last beat is transferred
 ==================== ===== === ==========================================================
+
+Each entry ``i`` of the sample buffer has its own gate
+``g_entry[i].u_gate``, with the enable ``beat_valid`` and ``write_pointer``
+equal to ``i``. The entry at the write pointer is free whenever a beat
+arrives, so a beat is written there whether it is pushed or passes to the
+port register, and the entry is clocked only at that edge. The gates are also
+open during reset and while ``scan_en`` is high.
 
 **rv_port**
 
@@ -639,7 +665,7 @@ Unit                              Reset, to 0 unless given                      
                                   ``out_reserve``, ``return_valid``, ``h_active``,   ``out_data``, output tags, ``done_slot``,
                                   ``h_group``, ``h1_valid``, ``h_valid``,            ``read_last`` (list 1)
                                   ``v1_valid``, ``out_valid``, ``done_valid``,
-                                  ``row_address`` to 31
+                                  ``row_address`` to 31, ``line_pointer``
 ``u_pred_store``                  none                                               ``read_bank``, ``rd_data``                   ``p1_valid`` of
                                                                                                                                   ``u_averager``
 ``u_matcher``                     ``busy``, ``blk_slot``, ``rd_valid``, ``rd_pair``, ``mv1``, ``refine``, ``ref_l1``, range       the stage valids,
@@ -652,8 +678,8 @@ Unit                              Reset, to 0 unless given                      
                                   ``rv_valid``
 ``u_averager``                    ``p1_valid``, ``sum_valid``, ``beat_valid``,       ``p1_data_early``, ``p1_data``, ``sum``,     the stage valids,
                                   ``write_pointer``, ``read_pointer``,               ``beat_data``, ``p1_last``, ``sum_last``,    ``fifo_count``,
-                                  ``fifo_count``, ``reserved``, ``smp_valid``,       ``beat_last``, ``fifo_entry``, ``smp_data``, ``smp_valid``
-                                  ``block_done``, ``space_ok`` to 1                  ``smp_last``
+                                  ``fifo_count``, ``reserved``, ``smp_valid``,       ``beat_last``, ``smp_data``, ``smp_last``,   ``smp_valid``
+                                  ``block_done``, ``space_ok`` to 1                  ``fifo_entry`` (gated)
 ``u_config_sync``, core side      ``core_ctrl_seen``, ``block_count``,               ``status_hold``                              a new request toggle
                                   ``settle_count``, ``status_request``,
                                   ``core_ctrl_refine`` to 1, ``ctrl_ack`` to the
@@ -697,8 +723,10 @@ the port is delivered.
 
 Each ``clock_gate`` ORs the synchronized core reset into its enable, so a
 gated register is clocked at every edge of a reset. The gated registers are
-all data registers without a reset, and load whatever their inputs hold
-during the reset. The enable latch of the gate has no reset. The ring domain
+data registers without a reset, which load whatever their inputs hold during
+the reset, except ``line_pointer`` of each interpolator. That pointer is
+clocked by ``u_line_gate`` and takes its reset value at those edges. The
+enable latch of the gate has no reset. The ring domain
 has no clock gates.
 
 In test mode the reset input reaches the registers at once in both
@@ -728,8 +756,11 @@ simulation the first decision was unknown.
 --------
 
 Every flip-flop outside ``reset_sync`` and ``sync_2ff`` is a scan flip-flop.
-The 16 core chains are balanced within one flip-flop. The ring chain holds the
-``ring_clk`` flip-flops and is shorter. No chain crosses a domain, and none
+The 16 core chains are balanced within one flip-flop, at 1,112 or 1,113
+flip-flops. The ring chain holds the 135 ``ring_clk`` flip-flops. The chains
+are stitched after the clock tree is built, in the order of the tree's
+leaves, so that neighbours in a chain share a leaf buffer or hang on sibling
+branches. No chain crosses a domain, and none
 ends on a synchronizer's first stage. ASAP7's SDFH cells have only an inverted
 output, so a chain inverts at every stage. Clock gates are ICGs behind
 ``clock_gate``, with SE on ``scan_en``.

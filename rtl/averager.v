@@ -8,6 +8,7 @@
 module averager (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire        in_valid,
     input  wire [1:0]  in_slot,
@@ -119,10 +120,10 @@ module averager (
     // Sample buffer and port register
     // ------------------------------------------------------------------------
 
-    reg [40:0] fifo_entry [0:15];
-    reg [3:0]  write_pointer;
-    reg [3:0]  read_pointer;
-    reg [4:0]  fifo_count;
+    wire [40:0] fifo_entry [0:15];
+    reg  [3:0]  write_pointer;
+    reg  [3:0]  read_pointer;
+    reg  [4:0]  fifo_count;
 
     wire fifo_empty = (fifo_count == 5'd0);
     wire port_load  = !smp_valid || smp_ready;
@@ -134,11 +135,29 @@ module averager (
     wire pop    = port_load && !fifo_empty;
 
     // The entry at the write pointer is free whenever a beat arrives, so it
-    // is written without waiting for the late smp_ready.
-    always @(posedge clk) begin
-        if (beat_valid)
-            fifo_entry[write_pointer] <= {beat_last, beat_data};
-    end
+    // is written without waiting for the late smp_ready. Each entry has its
+    // own clock gate, which opens only for a beat written to it.
+    wire [15:0] entry_clock;
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 16; entry = entry + 1) begin : g_entry
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (beat_valid && write_pointer == entry),
+                .test_enable (scan_en),
+                .rst_n       (rst_n),
+                .gclk        (entry_clock[entry])
+            );
+
+            reg [40:0] stored;
+
+            always @(posedge entry_clock[entry])
+                stored <= {beat_last, beat_data};
+
+            assign fifo_entry[entry] = stored;
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (!rst_n) begin

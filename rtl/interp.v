@@ -398,9 +398,11 @@ module interp #(
     // Line buffer
     // ------------------------------------------------------------------------
 
-    // Seven rows of 16 columns. Every H group shifts each row by one group
-    // and moves the head group of a row into the tail of the next, so the
-    // heads always hold the current group of rows r-1..r-7.
+    // Seven rows of 16 columns, one head group and three stored groups each.
+    // The heads hold the current group of rows r-1..r-7 and are loaded at
+    // every H group. The stored groups are written in turn, one entry at each
+    // H group, so an entry is read back into the head three H groups after it
+    // was written, which is when that group is next due.
     wire line_clock;
 
     clock_gate u_line_gate (
@@ -411,22 +413,59 @@ module interp #(
         .gclk        (line_clock)
     );
 
-    reg [16*COLUMNS-1:0] line [0:27];
+    reg [1:0] line_pointer;
 
-    genvar depth, position;
+    always @(posedge line_clock) begin
+        if (!rst_n || line_pointer == 2'd2)
+            line_pointer <= 2'd0;
+        else
+            line_pointer <= line_pointer + 2'd1;
+    end
+
+    wire [2:0] entry_clock;
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 3; entry = entry + 1) begin : g_line_entry
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (h_valid && line_pointer == entry),
+                .test_enable (scan_en),
+                .rst_n       (rst_n),
+                .gclk        (entry_clock[entry])
+            );
+        end
+    endgenerate
+
+    reg  [16*COLUMNS-1:0] line_head  [0:6];
+    wire [16*COLUMNS-1:0] line_entry [0:20];
+
+    genvar depth;
     generate
         for (depth = 0; depth < 7; depth = depth + 1) begin : g_line_row
-            for (position = 0; position < 4; position = position + 1) begin : g_line_group
-                if (position < 3) begin : g_shift
-                    always @(posedge line_clock)
-                        line[4*depth+position] <= line[4*depth+position+1];
-                end else if (depth == 0) begin : g_fill
-                    always @(posedge line_clock)
-                        line[3] <= h_data;
-                end else begin : g_carry
-                    always @(posedge line_clock)
-                        line[4*depth+3] <= line[4*(depth-1)];
-                end
+            wire [16*COLUMNS-1:0] incoming;
+
+            if (depth == 0) begin : g_fill
+                assign incoming = h_data;
+            end else begin : g_carry
+                assign incoming = line_head[depth-1];
+            end
+
+            always @(posedge line_clock) begin
+                case (line_pointer)
+                    2'd0:    line_head[depth] <= line_entry[3*depth];
+                    2'd1:    line_head[depth] <= line_entry[3*depth+1];
+                    default: line_head[depth] <= line_entry[3*depth+2];
+                endcase
+            end
+
+            for (entry = 0; entry < 3; entry = entry + 1) begin : g_store
+                reg [16*COLUMNS-1:0] stored;
+
+                always @(posedge entry_clock[entry])
+                    stored <= incoming;
+
+                assign line_entry[3*depth+entry] = stored;
             end
         end
     endgenerate
@@ -448,7 +487,7 @@ module interp #(
             wire [21:0] tap [0:7];
             genvar i;
             for (i = 0; i < 7; i = i + 1) begin : g_tap
-                wire [15:0] sample = line[4*(6-i)][16*lane +: 16];
+                wire [15:0] sample = line_head[6-i][16*lane +: 16];
                 assign tap[i] = {{6{sample[15]}}, sample};
             end
             wire [15:0] newest = h_data[16*lane +: 16];

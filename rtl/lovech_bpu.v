@@ -494,6 +494,7 @@ module lovech_bpu (
     averager u_averager (
         .clk         (core_clk),
         .rst_n       (core_rst_n_sync),
+        .scan_en     (scan_en),
         .in_valid    (l1_out_valid),
         .in_slot     (l1_out_slot),
         .in_row      (l1_out_row),

@@ -48,6 +48,20 @@ PLANTS = {
     "reset_row_low": ("rtl/interp.v",
                       "RESET_ROW   = 5'd31;",
                       "RESET_ROW   = 5'd0;"),
+    # Each line buffer entry and sample buffer entry gate held open and
+    # held closed
+    "line_entry_open": ("rtl/interp.v",
+                        ".enable      (h_valid && line_pointer == entry),",
+                        ".enable      (1'b1),"),
+    "line_entry_closed": ("rtl/interp.v",
+                          ".enable      (h_valid && line_pointer == entry),",
+                          ".enable      (1'b0),"),
+    "sample_entry_open": ("rtl/averager.v",
+                          ".enable      (beat_valid && write_pointer == entry),",
+                          ".enable      (1'b1),"),
+    "sample_entry_closed": ("rtl/averager.v",
+                            ".enable      (beat_valid && write_pointer == entry),",
+                            ".enable      (1'b0),"),
 }
 
 
@@ -101,7 +115,9 @@ def judge(log, returncode, plain):
     errors = [line for line in text.splitlines() if re.search(r"\berror\b", line, re.IGNORECASE)]
     verdicts = re.findall(r"^BENCH (PASS|FAIL)$", text, re.MULTILINE)
     banks = re.findall(r"u_bank_check: (\d+) P0 blocks read, (\d+) reads", text)
-    gates = re.findall(r"u_gate_check: (\d+) row register edges, (\d+) line buffer edges", text)
+    gates = re.findall(r"u_gate_check: (\d+) row register edges, (\d+) line buffer edges, "
+                       r"(\d+) line entry edges", text)
+    buffers = re.findall(r"u_gate_check: (\d+) sample buffer entry edges", text)
     arrivals = re.findall(r"u_arrival_check: (\d+) rows issued", text)
     if not verdicts:
         return BROKEN, f"no BENCH line, exit code {returncode}"
@@ -109,13 +125,14 @@ def judge(log, returncode, plain):
         return FAILED, errors[0] if errors else f"BENCH {verdicts[-1]}, exit code {returncode}"
     if plain:
         return 0, "BENCH PASS"
-    if len(banks) != 2 or len(gates) != 2 or len(arrivals) != 2:
-        return BROKEN, (f"{len(banks)} P0 bank, {len(gates)} clock gate and {len(arrivals)} row arrival "
-                        "summaries, expected 2 of each")
+    if len(banks) != 2 or len(gates) != 2 or len(arrivals) != 2 or len(buffers) != 1:
+        return BROKEN, (f"{len(banks)} P0 bank, {len(gates)} interpolator gate, {len(buffers)} sample buffer "
+                        f"gate and {len(arrivals)} row arrival summaries, expected 2, 2, 1 and 2")
     reads = ", ".join(f"{blocks} blocks in {count} reads" for blocks, count in banks)
-    edges = ", ".join(f"{row} row and {line} line edges" for row, line in gates)
+    edges = ", ".join(f"{row} row, {line} line and {entry} entry edges" for row, line, entry in gates)
     issues = " and ".join(arrivals)
-    return 0, f"P0 banks {reads}; interpolators {edges}; {issues} rows issued after arrival"
+    return 0, (f"P0 banks {reads}; interpolators {edges}; sample buffer {buffers[0]} entry edges; "
+               f"{issues} rows issued after arrival")
 
 
 def main():
