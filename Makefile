@@ -287,14 +287,15 @@ signoff-full: $(BUILD_DIR)/final.gds
 CI_STEPS := model-test bench-units bench-units-selftest signoff-ci bench-four-state \
             bench-units-four-state bench-four-state-selftest interp-reset interp-reset-verilator \
             interp-reset-selftest ci-flow check-floorplan check-floorplan-selftest equivalence \
-            signoff-early checks-selftest reset-sim reset-sim-selftest scan-shift scan-shift-selftest
+            signoff-early checks-selftest reset-sim reset-sim-selftest power-up-sim \
+            power-up-sim-selftest scan-shift scan-shift-selftest
 CI_ARGS  := SCAN_NETLIST=$(BUILD_DIR)/3_2_scan_stitch.v SCAN_CHAINS=$(BUILD_DIR)/scan_chains_place.txt
 
 # The layout to GDS, then the own checks, the whole sign-off run, the scan
 # flush, the four-state runs and the hand-off views. The checks come first
 # because the sign-off run compares their tables with the committed ones.
-SIGNOFF_STEPS := checks signoff-full scan-shift reset-sim bench-four-state bench-units-four-state \
-                 interp-reset views views-selftest
+SIGNOFF_STEPS := checks signoff-full scan-shift reset-sim power-up-sim bench-four-state \
+                 bench-units-four-state interp-reset views views-selftest
 
 define count_steps
 	@passed=0; failed=0; \

@@ -435,10 +435,21 @@ core_rst_n    ``desc_ready``, ``fetch_req_valid``,         out of reset at e2, `
 ring_rst_n    flits on ``ring_in`` dropped,                first flit taken at e3, CTRL at its reset value in
               ``ring_out_valid`` low from the first        the core within 40 ``ring_clk`` cycles
               ``ring_clk`` edge after the fall
+power-up      both inputs low together, with both clocks   released in either order, the copies of CTRL,
+              running, for at least four ``ring_clk``      STATUS and BLOCKS at their reset values until
+              cycles                                       the first transfer
 ============= ============================================ =================================================
 
 ``ring_out_valid`` is not gated by the reset input, so a flit that is on
 ``ring_out`` when ``ring_rst_n`` falls is delivered whole.
+
+The power-up row is a requirement on the top. Once it has been met, the
+inputs may rise in either order and at any interval, and from then on each
+domain may be reset alone. A domain that is reset while the other has not yet
+been reset, because the other clock is stopped or its reset input has not yet
+fallen, can later capture an arbitrary CTRL value into the core or arbitrary
+STATUS and BLOCKS values into the ring. Section 6.2 (Resets) of the
+specification derives the count of four cycles.
 
 In test mode (``test_mode`` = 1) both reset inputs reach the registers
 directly and the outputs are not gated. The core then leaves reset at e1,

@@ -713,6 +713,22 @@ captured. After a core reset the status sender waits 32 core cycles
 (``settle_count``) before it loads ``status_hold`` again, because the ring
 may still be capturing it for the request that the reset cleared.
 
+At power-up both reset inputs must be asserted together, with both clocks
+running, for at least four ``ring_clk`` cycles, and can then be released in
+either order. A domain that is reset alone before then follows a request
+register that has never been reset. When the other domain is reset later
+and that request clears from 1, the receiver sees a toggle at the third edge
+of its own clock and captures a holding register that was never loaded, so
+``core_ctrl_refine`` and ``core_ctrl_seen``, or ``ring_status_err`` and
+``ring_blocks``, are arbitrary until the next transfer. In four-state
+simulation the unknown acknowledgement blocks the capture and stops the
+handshake instead. A sender clears its request at its first edge in reset,
+the receiver follows it with the acknowledgement three edges of its own clock
+later, and the sender sees the acknowledgement two edges after that. This
+takes at most three cycles of each clock (18 ns) in either direction, and the
+two edges for which ``reset_sync`` holds a domain after its input rises are
+left as margin.
+
 ``desc_ready``, ``fetch_req_valid``, ``smp_valid`` and ``rv_valid`` are ANDed
 with ``gate_n`` of ``u_core_reset_sync``, which falls with the reset input,
 so no handshake completes at an edge during reset. ``gate_n`` is held at 1 in

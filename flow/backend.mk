@@ -37,7 +37,7 @@ SCAN_NETLIST ?= $(BUILD_DIR)/final.v
 SCAN_CHAINS  ?= $(BUILD_DIR)/scan_chains.txt
 
 .PHONY: cts grt dataflow route eco finish gds checks checks-selftest scan-shift scan-shift-selftest \
-        reset-sim reset-sim-selftest
+        reset-sim reset-sim-selftest power-up-sim power-up-sim-selftest
 
 cts:    $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/4_cts_tree.png
 grt:    $(BUILD_DIR)/5_1_congestion.png
@@ -174,3 +174,29 @@ reset-sim-selftest:
 	@if python3 tests/reset/reset_x.py --sim "$(SIM)" --work $(BUILD_DIR)/reset_x_broken \
 	    --break-reset; then echo "reset simulation passed a register without reset"; exit 1; fi
 	@echo "reset simulation fails on a register without reset, as it must"
+
+# Both resets held together, released in either order
+POWER_UP_ORDERS := core-first ring-first
+
+power-up-sim:
+	@status=0; \
+	for order in $(POWER_UP_ORDERS); do \
+	    python3 tests/reset/power_up.py --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" --order $$order \
+	        --work $(BUILD_DIR)/power_up_$$order || status=1; \
+	done; \
+	exit $$status
+
+# A domain reset alone while the other clock is stopped must fail the check
+# (exit code 1) with an unknown crossing output, in both directions
+POWER_UP_BROKEN := ring-early core-early
+
+power-up-sim-selftest:
+	@for order in $(POWER_UP_BROKEN); do \
+	    work=$(BUILD_DIR)/power_up_$$order; mkdir -p $$work; log=$$work/verdict.txt; \
+	    python3 tests/reset/power_up.py --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" --order $$order \
+	        --work $$work > $$log; status=$$?; \
+	    cat $$log; \
+	    if [ $$status -ne 1 ]; then echo "power-up run $$order ended with $$status, not 1"; exit 1; fi; \
+	    if ! grep -q "^FAIL [a-z_]*: unknown" $$log; then echo "power-up run $$order shows no unknown output"; exit 1; fi; \
+	done
+	@echo "power-up check fails on a domain reset alone, as it must"
