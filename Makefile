@@ -291,10 +291,11 @@ CI_STEPS := model-test bench-units bench-units-selftest signoff-ci bench-four-st
             power-up-sim-selftest scan-shift scan-shift-selftest
 CI_ARGS  := SCAN_NETLIST=$(BUILD_DIR)/3_2_scan_stitch.v SCAN_CHAINS=$(BUILD_DIR)/scan_chains_place.txt
 
-# The layout to GDS, then the own checks, the whole sign-off run, the scan
-# flush, the four-state runs and the hand-off views. The checks come first
-# because the sign-off run compares their tables with the committed ones.
-SIGNOFF_STEPS := checks signoff-full scan-shift reset-sim power-up-sim bench-four-state \
+# The layout to GDS, then the own checks, the whole sign-off run, the hold
+# comparison with it, the scan flush, the four-state runs and the hand-off
+# views. The checks come first because the sign-off run compares their
+# tables with the committed ones.
+SIGNOFF_STEPS := checks signoff-full hold-gap scan-shift reset-sim power-up-sim bench-four-state \
                  bench-units-four-state interp-reset views views-selftest
 
 define count_steps

@@ -23,6 +23,12 @@ MAX_SKEW_PS      := 80
 MAX_INSERTION_PS := 350
 MAX_HOLD_SHARE   := 10
 MAX_SLVT_SHARE   := 28
+
+# Goals of release 2.0: hold buffers at most 2.0% of logic cell area, and
+# logic cell area at most 14,640 um2
+GOAL_HOLD_SHARE  := 2.0
+GOAL_LOGIC_AREA  := 14640
+
 MACRO_COUNT      := 17
 SCAN_CHAIN_COUNT := 17
 
@@ -36,7 +42,7 @@ CHECK_DIR    := $(BUILD_DIR)/checks/$(CHECK_STAGE)
 SCAN_NETLIST ?= $(BUILD_DIR)/final.v
 SCAN_CHAINS  ?= $(BUILD_DIR)/scan_chains.txt
 
-.PHONY: cts grt dataflow route eco finish gds checks checks-selftest scan-shift scan-shift-selftest \
+.PHONY: cts grt dataflow route eco finish gds checks checks-selftest hold-gap scan-shift scan-shift-selftest \
         reset-sim reset-sim-selftest power-up-sim power-up-sim-selftest
 
 cts:    $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/4_cts_tree.png
@@ -95,7 +101,7 @@ $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.def &: $(STAMPS)/route.sig
 	$(call run_stage,route,$(PNR) flow/route.tcl)
 	@grep -E "^5_route |took" $(LOGS)/route.log
 
-$(STAMPS)/eco.sig: $(BUILD_DIR)/5_route.odb flow/eco.tcl $(BACKEND) FORCE
+$(STAMPS)/eco.sig: $(BUILD_DIR)/5_route.odb flow/eco.tcl tools/repair_options.tcl $(BACKEND) FORCE
 	$(signature)
 
 $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/5_eco.def &: $(STAMPS)/eco.sig
@@ -137,7 +143,8 @@ checks: $(CHECK_DIR)/source.tsv
 	python3 flow/checks/clock_tree.py $(CHECK_DIR) --max-skew $(MAX_SKEW_PS) \
 	    --max-insertion $(MAX_INSERTION_PS) || status=1; \
 	python3 flow/checks/cell_area.py $(CHECK_DIR) --table $(BUILD_DIR)/hold_buffers.rst \
-	    --max-hold-share $(MAX_HOLD_SHARE) --max-slvt-share $(MAX_SLVT_SHARE) || status=1; \
+	    --max-hold-share $(MAX_HOLD_SHARE) --max-slvt-share $(MAX_SLVT_SHARE) \
+	    --goal-hold-share $(GOAL_HOLD_SHARE) --goal-logic-area $(GOAL_LOGIC_AREA) || status=1; \
 	python3 flow/checks/macro_clocks.py $(CHECK_DIR) --table $(BUILD_DIR)/macro_clocks.rst \
 	    --macros $(MACRO_COUNT) || status=1; \
 	python3 flow/checks/hold_paths.py $(CHECK_DIR) --table $(BUILD_DIR)/hold_paths.rst \
@@ -146,6 +153,14 @@ checks: $(CHECK_DIR)/source.tsv
 
 checks-selftest:
 	python3 flow/checks/selftest.py $(BUILD_DIR)/checks/selftest
+
+# The flow's hold slack at FF against the sign-off run's, end by end, once
+# the sign-off run has timed the final layout
+SIGNOFF_TIMING ?= build/signoff/$(DESIGN)/timing
+
+hold-gap: $(CHECK_DIR)/source.tsv
+	python3 flow/checks/hold_gap.py $(CHECK_DIR) $(SIGNOFF_TIMING) --margin $(FLOW_HOLD_MARGIN) \
+	    --table $(BUILD_DIR)/hold_gap.rst
 
 # ----------------------------------------------------------------------------
 # Scan shift and reset simulations

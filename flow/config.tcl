@@ -213,7 +213,8 @@ set place_density         0.65
 # ----------------------------------------------------------------------------
 
 # Hold is repaired only on the routed layout, on extracted parasitics, to
-# this margin (ps). Sign-off's extraction read hold 0.9 ps worse than the
-# flow's at FF in runs r09 and r11 (+11.4 against +12.3 ps), and the margin
-# is that gap rounded up to 1 ps and doubled.
-set hold_margin           2.0
+# this margin (ps). Run r15b compared the flow's hold slack at FF with
+# sign-off's end by end in both modes. Sign-off was at most 5.4 ps worse
+# (4.7 ps at 99.9% of the 27,343 ends compared), so the margin is that gap
+# rounded up.
+set hold_margin           6.0

@@ -391,8 +391,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage 4_cts_tree
 
-# Hold is repaired after global routing and on the routed layout, where the
-# parasitics are known (route.tcl, eco.tcl)
+# Hold is repaired on the routed layout only, where the parasitics are known
+# (eco.tcl)
 set start [clock seconds]
 set setup_margin 15.0
 repair_setup $setup_margin
@@ -402,6 +402,18 @@ puts "repair_timing took [expr {[clock seconds] - $start}] s"
 # measured again
 estimate_parasitics -placement
 trial_taps 4
+
+# A root buffer whose taps all found a better point on the tree is removed
+foreach buffer $root_buffers {
+    set inst [$block findInst [get_full_name $buffer]]
+    set net [[$inst findITerm Y] getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        puts "CTS [$inst getName] drives no tap and is removed"
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+}
 
 detailed_placement
 check_placement -verbose

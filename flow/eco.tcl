@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/corners.tcl
+source tools/repair_options.tcl
 load_design $build_dir/$::env(ECO_INPUT).odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -47,7 +48,7 @@ set before [cell_states]
 remove_fillers
 global_route -start_incremental
 repair_setup 0.0
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 # Only new and resized cells move in legalization
 set changed {}

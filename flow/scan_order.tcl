@@ -195,7 +195,9 @@ proc scan_order::sweep {} {
             if {$net ne "NULL"} {
                 set loads [expr {[llength [$net getBTerms]] + [llength [$net getITerms]] - 1}]
             }
-            if {$loads == 0} {
+            # The macro taps' root buffers are dont_touch and may be
+            # without a load between tap trials
+            if {$loads == 0 && ![$inst isDoNotTouch]} {
                 odb::dbInst_destroy $inst
                 if {$net ne "NULL"} { odb::dbNet_destroy $net }
                 incr removed

@@ -113,12 +113,30 @@ plusargs = ["+test=workload +case=workload",
 # Committed tables
 # ----------------------------------------------------------------------------
 
-# The macro clock and hold-buffer tables of the closing run, made by make
-# checks from the final layout
+# The macro clock and hold-buffer tables of the release 2.0 layout, made by
+# make checks from the final layout
 [[rebuilt]]
-committed = "runs/r09_macro_clocks.rst"
+committed = "runs/r15_macro_clocks.rst"
 built = "build/lovech_bpu/macro_clocks.rst"
 
 [[rebuilt]]
-committed = "runs/r09_hold_paths.rst"
+committed = "runs/r15_hold_paths.rst"
 built = "build/lovech_bpu/hold_paths.rst"
+
+# ----------------------------------------------------------------------------
+# Goals of release 2.0
+# ----------------------------------------------------------------------------
+
+# Logic power at least 10% below release 1.1's 31.17 mW (run r13), on the
+# locked workload. The macro figure is what the SRAM Liberty views and the
+# specification's per-macro powers give, so both figures are estimates.
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 28.05
+
+# Logic cell area, taps, fill and macros excluded. The hold-buffer share of
+# at most 2.0% of this area is held by the project's own check (make checks).
+[[goal]]
+figure = "cell_area_um2"
+max = 14640

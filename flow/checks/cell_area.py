@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # cell_area.py
-# Hold-buffer share of cell area and SLVT share
+# Logic cell area, hold-buffer share and SLVT share
 # ============================================================================
 
 import argparse
@@ -19,6 +19,8 @@ def main():
     parser.add_argument("--hold-prefix", default="hold")
     parser.add_argument("--max-hold-share", type=float, required=True)
     parser.add_argument("--max-slvt-share", type=float, required=True)
+    parser.add_argument("--goal-hold-share", type=float, help="release goal, in % of logic cell area")
+    parser.add_argument("--goal-logic-area", type=float, help="release goal, in um2")
     args = parser.parse_args()
 
     path = os.path.join(args.data, "cells.tsv")
@@ -55,6 +57,15 @@ def main():
     failures += verdict == "FAIL"
     print(f"{verdict} hold buffers: {len(hold)} cells, {hold_area:.1f} of {total_area:.1f} um2, "
           f"{share:.2f}% of cell area (limit under {args.max_hold_share:g}%)")
+    if args.goal_hold_share is not None:
+        verdict = "PASS" if share <= args.goal_hold_share else "FAIL"
+        failures += verdict == "FAIL"
+        print(f"{verdict} goal hold buffers: {share:.2f}% of cell area (goal at most {args.goal_hold_share:g}%)")
+    if args.goal_logic_area is not None:
+        verdict = "PASS" if total_area <= args.goal_logic_area else "FAIL"
+        failures += verdict == "FAIL"
+        print(f"{verdict} goal logic cell area: {total_area:.1f} um2 in {len(logic)} cells "
+              f"(goal at most {args.goal_logic_area:g} um2)")
     share = 100 * len(slvt) / len(logic)
     verdict = "PASS" if share <= args.max_slvt_share else "FAIL"
     failures += verdict == "FAIL"

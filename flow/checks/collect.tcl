@@ -230,6 +230,21 @@ foreach scene {slow fast} {
 }
 close $out
 
+# ----------------------------------------------------------------------------
+# Hold slack of the ends near zero at FF
+# ----------------------------------------------------------------------------
+
+# Compared end by end with the sign-off timing by hold_gap.py. An end that
+# is missing here has more than 50 ps of hold slack in the flow.
+set out [open $data_dir/hold_ends.tsv w]
+puts $out "scene\tend\tslack"
+foreach path [find_timing_paths -path_delay min -scenes fast -slack_max 50 -group_path_count 1000000 \
+                  -endpoint_path_count 1] {
+    set end [get_full_name [get_property $path endpoint]]
+    puts $out "fast\t$end\t[format %.3f [get_property $path slack]]"
+}
+close $out
+
 # Written last, it tells that the collection is whole
 set out [open $data_dir/source.tsv w]
 puts $out "stage\t$stage"

@@ -13,9 +13,11 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 
 LIMITS = {
     "clock_tree.py": ["--max-skew", "80", "--max-insertion", "350"],
-    "cell_area.py": ["--max-hold-share", "10", "--max-slvt-share", "28", "--table", "{dir}/hold.rst"],
+    "cell_area.py": ["--max-hold-share", "10", "--max-slvt-share", "28", "--goal-hold-share", "5",
+                     "--goal-logic-area", "3.0", "--table", "{dir}/hold.rst"],
     "macro_clocks.py": ["--macros", "2", "--table", "{dir}/macros.rst"],
     "hold_paths.py": ["--flow-margin", "15", "--table", "{dir}/hold_paths.rst"],
+    "hold_gap.py": ["{dir}/timing", "--margin", "2", "--table", "{dir}/hold_gap.rst"],
 }
 
 CLOCK_PINS = [
@@ -68,6 +70,19 @@ SLACK = [
     "fast\thold\t12.0\t0.0\t0",
 ]
 
+HOLD_ENDS = [
+    "scene\tend\tslack",
+    "fast\tu2/D\t4.000",
+    "fast\tout[0]\t10.000",
+]
+
+SIGNOFF_TIMING = [
+    "slack\tmax\tsetup\t0\t0.500000\tu2/D\tu1",
+    "slack\tmin\thold\t0\t0.003000\tu2/D\tu1",
+    "slack\tmin\toutput hold\t1\t0.009000\tout[0]\tu2",
+    "end",
+]
+
 SOURCE = ["stage\tselftest", "database\tselftest.odb", "constraints\tselftest.sdc", "parasitics\tnone",
           "corners\tslow SS, fast FF"]
 
@@ -79,6 +94,9 @@ GOOD = {
     "hold_buffers.tsv": HOLD_BUFFERS,
     "slack.tsv": SLACK,
     "source.tsv": SOURCE,
+    "hold_ends.tsv": HOLD_ENDS,
+    "timing/func/FF/sta.tsv": SIGNOFF_TIMING,
+    "timing/shift/FF/sta.tsv": SIGNOFF_TIMING,
 }
 
 
@@ -102,6 +120,10 @@ CASES = [
     ("good cells", "cell_area.py", None, None, True),
     ("hold buffers over the limit", "cell_area.py", "cells.tsv",
      CELLS + ["hold2\tBUFx4_ASAP7_75t_R\t0.2\tcore"], False),
+    ("hold buffers over the goal", "cell_area.py", "cells.tsv",
+     CELLS + ["hold2\tBUFx2_ASAP7_75t_R\t0.06\tcore"], False),
+    ("logic area over the goal", "cell_area.py", "cells.tsv",
+     CELLS + ["u5\tFAx1_ASAP7_75t_R\t1.0\tcore"], False),
     ("SLVT over the limit", "cell_area.py", "cells.tsv",
      replaced(CELLS, "_ASAP7_75t_R\t", "_ASAP7_75t_SL\t"), False),
     ("unparsed cell line", "cell_area.py", "cells.tsv", CELLS + ["broken line"], False),
@@ -118,6 +140,11 @@ CASES = [
      replaced(HOLD_BUFFERS, "\t20.0\t15.0\tm/rd_out[0]", "\t-\t-\tm/rd_out[0]"), False),
     ("unparsed hold buffer line", "hold_paths.py", "hold_buffers.tsv", HOLD_BUFFERS + ["broken line"], False),
     ("hold slack missing", "hold_paths.py", "slack.tsv", SLACK[:3], False),
+    ("good hold gap", "hold_gap.py", None, None, True),
+    ("end above the margin in the flow and below zero in sign-off", "hold_gap.py", "timing/func/FF/sta.tsv",
+     replaced(SIGNOFF_TIMING, "0.003000", "-0.001000"), False),
+    ("sign-off timing not whole", "hold_gap.py", "timing/shift/FF/sta.tsv", SIGNOFF_TIMING[:3], False),
+    ("flow hold ends missing", "hold_gap.py", "hold_ends.tsv", None, False),
 ]
 
 
@@ -129,6 +156,7 @@ def run_case(work, name, check, changed_file, lines, should_pass):
         if file_name == changed_file:
             content = lines
         if content is not None:
+            os.makedirs(os.path.dirname(os.path.join(folder, file_name)), exist_ok=True)
             with open(os.path.join(folder, file_name), "w") as handle:
                 handle.write("\n".join(content) + "\n")
     command = [sys.executable, os.path.join(HERE, check), folder]
