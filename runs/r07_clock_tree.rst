@@ -57,20 +57,20 @@ placement parasitics, before any routing. The latest flop clock arrival at
 SS is given as the flow reports it at that stage (r06 reached 357.8 ps
 there and 342.6 ps routed). Hold buffers are those of the stage's repair.
 
-==== ================================================ ========= ========== =========== =============
-Try  Change                                           Latest    Path depth Hold buffers Macro leads
-                                                      (ps, SS)                          at FF (ps)
-==== ================================================ ========= ========== =========== =============
-r06  tree of BUFx4 to BUFx12 from the port            357.8     6-8        8,170       49 to 84
-A    BUFx24 at the clock pin, macros behind a BUFx12  343.4     6-8        7,975       49 to 69
-B    A, with BUFx16f and BUFx24 in the tree           293.0     5-6        6,883       26 to 56
-C    A, slew aim 55 ps and clusters of 64             315.7     5-6        7,327       31 to 61
-D    B, macro column buffers on the trunk, larger     304.4     5-6        7,101       29 to 65
+==== ================================================ ========= ========== ============ =============
+Try  Change                                           Latest    Path depth Hold buffers  Macro leads
+                                                      (ps, SS)                           at FF (ps)
+==== ================================================ ========= ========== ============ =============
+r06  tree of BUFx4 to BUFx12 from the port            357.8     6-8        8,170        49 to 84
+A    BUFx24 at the clock pin, macros behind a BUFx12  343.4     6-8        7,975        49 to 69
+B    A, with BUFx16f and BUFx24 in the tree           293.0     5-6        6,883        26 to 56
+C    A, slew aim 55 ps and clusters of 64             315.7     5-6        7,327        31 to 61
+D    B, macro column buffers on the trunk, larger     304.4     5-6        7,101        29 to 65
      tap buffers
-E    D, trunk and column nets on M6-M7 at twice the   294.0     5-6        7,265       51 to 72
+E    D, trunk and column nets on M6-M7 at twice the   294.0     5-6        7,265        51 to 72
      width and spacing
-F    E, macros on a trunk of their own from the pin   295.6     5-6        7,342       19 to 58
-==== ================================================ ========= ========== =========== =============
+F    E, macros on a trunk of their own from the pin   295.6     5-6        7,342        19 to 58
+==== ================================================ ========= ========== ============ =============
 
 Try E was kept. Try F gave the macros their own pin buffer and trunk, with
 a buffer beside each column, but one BUFx24 driving the long net to all five

@@ -33,11 +33,14 @@ checks, an arrival check bound into ``interp``, a fourth core reset in the
 and a case of ``interp`` alone at row offsets 0, 3 and 4 that fails with
 the reset value 0 planted.
 
-The synthesis of the patched copy is the reference netlist. It has 82,203
-logic cells against 80,034 in release 1.0, most of the difference in the
-matcher, because synthesis is not incremental. The ECO does not take that
-netlist. It adds the logic that the patch needs to the netlist of release
-1.0, and the sign-off command proved the two equal, register by register.
+The synthesis of the patched copy is the reference netlist. It has 82,756
+logic cells against 80,034 in release 1.0, the 17 SRAM macros excluded in
+both, most of the difference in the matcher, because synthesis is not
+incremental. An earlier version of this record gave 82,203, which is no
+count of the netlist (it is 82,756 less its 551 buffers and 2 tie cells).
+The ECO does not take that netlist. It adds the logic that the patch needs
+to the netlist of release 1.0, and the sign-off command proved the two
+equal, register by register.
 
 The ECO stage ORs each bit's next state with the complement of the reset.
 The complement is taken from the reset tree, the synchronized core reset
