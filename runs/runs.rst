@@ -36,6 +36,10 @@ r12   288f4d1   ECO release  +17.9     0         +11.4    8 tracks   0     15,09
 r13   288f4d1   power only   --        --        --       --         --    15,092.1
 r14a  (none)    equiv FAIL   +23.2     0         +5.3     --         --    --
 r14   be02195   partial      +23.2     0         +5.3     --         --    --
+r15a  (none)    partial      +25.5     0         +5.7     9 tracks   0     14,280.3
+r15b  (none)    partial      +29.0     0         +5.9     8 tracks   0     14,286.5
+r15c  (none)    ECO          +28.9     0         +10.0    8 tracks   0     --
+r15   7466215   partial      +34.9     0         +4.3     8 tracks   0     14,154.4
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
 
 Run r05's sign-off run was stopped after its first checks (its record says
@@ -57,3 +61,11 @@ the equivalence check failed, so it has no commit. Run r14 is the same flow
 with the stitch repaired; only the power, gate simulation and equivalence
 checks ran, and its slack and hold are the flow's figures after the ECO
 stage.
+
+Runs r15a to r15 are the layouts of release 2.0 with the gated line and
+sample buffers. Run r15a had the first RTL of the change, r15b the RTL as
+committed, whose hold buffers (2.09% of logic area) missed the goal of 2.0%,
+and r15c a trim of the hold buffers that a second repair undid. Run r15 is
+the layout of release 2.0. The slack and hold of r15b and r15 are the
+sign-off command's slack check alone, and those of r15a and r15c the flow's.
+Only r15 ran on committed files.
