@@ -894,6 +894,11 @@ Total               80,034    17,948      12,200.7
 The scan swap adds 1,307.5 um2, and clock trees, hold buffers and repair
 bring the routed block to 97,037 cells and 15,091.2 um2 of logic (run r09).
 
+Release 2.0 synthesizes the same function at high effort, with the gated
+line and sample buffers, to 75,727 cells, 17,952 flip-flops and 11,990.3
+um2. Its routed block holds 83,893 cells and 14,154.4 um2 of logic (run
+r15).
+
 9 Implementation
 ================
 

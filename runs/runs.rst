@@ -15,7 +15,7 @@ capacity. Area is the logic cell area at the last stage measured, without
 fill and taps: after the scan swap for r01, after placement for r02 and
 r04, and routed for the others. Each run has a record of its own in this
 folder, and ``signoff.csv`` holds the figures that the sign-off command
-recorded in r09, the closing run of release 1.0, and in r11, the closing
+recorded in r16, the closing run of release 2.0, and in r11, the closing
 run of ECO 1 (release 1.1).
 
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
@@ -40,6 +40,7 @@ r15a  (none)    partial      +25.5     0         +5.7     9 tracks   0     14,28
 r15b  (none)    partial      +29.0     0         +5.9     8 tracks   0     14,286.5
 r15c  (none)    ECO          +28.9     0         +10.0    8 tracks   0     --
 r15   7466215   partial      +34.9     0         +4.3     8 tracks   0     14,154.4
+r16   1342812   sign-off     +34.9     0         +4.3     8 tracks   0     14,154.4
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
 
 Run r05's sign-off run was stopped after its first checks (its record says
@@ -68,4 +69,5 @@ committed, whose hold buffers (2.09% of logic area) missed the goal of 2.0%,
 and r15c a trim of the hold buffers that a second repair undid. Run r15 is
 the layout of release 2.0. The slack and hold of r15b and r15 are the
 sign-off command's slack check alone, and those of r15a and r15c the flow's.
-Only r15 ran on committed files.
+Only r15 ran on committed files. Run r16 is the closing run of release
+2.0, from a clean checkout, on the layout of r15.
