@@ -6,11 +6,12 @@ Lovech-BPU (``lovech_bpu``) is delivered to the decoder's top level as one
 hardened block in ASAP7, 250.776 x 171.450 um, with 17 SRAM macros inside.
 It runs on ``core_clk`` at 1.0 GHz and ``ring_clk`` at 200 MHz, and takes a
 single supply pair, ``VDD`` and ``VSS``, on M9. This document gives what the
-top needs to place, connect, time and test it. It describes release 1.1,
-which is release 1.0 with ECO 1 (section 1.5). The figures are from run r11,
-the closing run of release 1.1, unless stated otherwise, and those that rest on the abstract SRAM models are
-estimates (section 9). The ports themselves are described in the Lovech-BPU
-interface document.
+top needs to place, connect, time and test it. It describes release 2.0, a
+new layout of the function of release 1.1 with the same ports, pin
+positions and outline (section 1.5). The figures are from run r16, the
+closing run of release 2.0, unless stated otherwise, and those that rest on
+the abstract SRAM models are estimates (section 9). The ports themselves are
+described in the Lovech-BPU interface document.
 
 1 Views
 =======
@@ -18,10 +19,9 @@ interface document.
 1.1 Files
 ---------
 
-``make eco1-views`` writes the views of release 1.1 from the ECO layout into
-``build/lovech_bpu_eco1/build/lovech_bpu/views/``, reads them back and compares their timing with the block's
-own (section 1.4). ``make views`` does the same for release 1.0 in
-``build/lovech_bpu/views/``. The layout is rebuilt first if any of its
+``make views`` writes the views of the final layout into
+``build/lovech_bpu/views/``, reads them back and compares their timing with
+the block's own (section 1.4). The layout is rebuilt first if any of its
 inputs has changed. The files are listed below.
 
 =============================== ==============================================================
@@ -73,16 +73,16 @@ sign-off's input driver on it, are given below for the functional mode
 ======== ====== ======= ======= =======
 Clock    Corner Mean    Early   Late
 ======== ====== ======= ======= =======
-core_clk SS     260.596 239.487 281.705
-core_clk TT     201.636 184.431 218.841
-core_clk FF     168.599 154.553 182.644
-ring_clk SS     66.266  60.755  71.779
-ring_clk TT     49.742  45.737  53.747
-ring_clk FF     40.293  37.176  43.408
+core_clk SS     276.648 252.791 300.505
+core_clk TT     214.372 197.070 231.678
+core_clk FF     179.370 165.133 193.610
+ring_clk SS     65.151  59.675  70.626
+ring_clk TT     48.992  45.040  52.943
+ring_clk FF     39.768  36.677  42.850
 ======== ====== ======= ======= =======
 
 The shift mode's mean and reference flip-flop are taken again under that
-mode's case analysis. Its reference arrivals lie within 3.0 ps of these and
+mode's case analysis. Its reference arrivals lie within 3.9 ps of these and
 are given in the header of each file.
 
 1.3 Timing models
@@ -113,26 +113,26 @@ pin, all against the clock edge at the clock pin, in ps.
 =================== ====================== ======== ======= ======== =======
 Port                Arc                    SS model SS flat FF model FF flat
 =================== ====================== ======== ======= ======== =======
-``desc_valid``      setup                  72.0     71.9    1.6      1.6
-``desc_valid``      hold                   136.8    131.3   113.2    110.1
-``fetch_ret_data``  setup                  -19.3    -19.3   -51.2    -51.2
-``fetch_ret_data``  hold                   141.7    141.6   118.1    118.0
-``rv_ready``        setup                  20.1     20.1    -19.8    -19.8
-``rv_ready``        hold                   159.5    156.1   117.5    117.2
-``fetch_req_valid`` clock to output, late  576.5    576.2   317.3    317.0
-``fetch_req_valid`` clock to output, early 443.2    443.4   257.4    257.4
-``rv_data``         clock to output, late  423.5    423.2   252.9    252.6
-``rv_data``         clock to output, early 343.0    343.3   210.1    210.1
-``smp_valid``       clock to output, late  660.3    660.0   371.7    371.5
-``smp_valid``       clock to output, early 432.6    432.6   248.8    248.8
+``desc_valid``      setup                  75.1     74.7    2.6      2.5
+``desc_valid``      hold                   185.1    179.7   137.5    135.1
+``fetch_ret_data``  setup                  -46.1    -46.1   -67.0    -67.0
+``fetch_ret_data``  hold                   181.3    181.3   142.1    142.0
+``rv_ready``        setup                  -22.6    -22.5   -40.6    -40.6
+``rv_ready``        hold                   208.0    201.4   143.1    140.3
+``fetch_req_valid`` clock to output, late  537.6    537.3   318.8    318.8
+``fetch_req_valid`` clock to output, early 427.6    427.9   254.7    254.8
+``rv_data``         clock to output, late  437.5    437.3   262.4    262.2
+``rv_data``         clock to output, early 354.9    355.1   217.7    217.8
+``smp_valid``       clock to output, late  608.7    608.2   362.4    362.3
+``smp_valid``       clock to output, early 418.0    418.0   244.0    244.1
 =================== ====================== ======== ======= ======== =======
 
-The models agree with flat timing within 0.3 ps, except for hold at
-``desc_valid`` and ``rv_ready``, where they ask up to 5.5 ps and 3.4 ps more
+The models agree with flat timing within 0.5 ps, except for hold at
+``desc_valid`` and ``rv_ready``, where they ask up to 5.5 ps and 6.6 ps more
 than the flat netlist needs. Without the top's derates the latest clock to
-output would be 12 to 32 ps short of the flat figure and the earliest one
-11 to 23 ps long, which would hide setup and hold misses at the top. The
-full table, with TT, is ``build/lovech_bpu_eco1/build/lovech_bpu/model_arcs.rst``.
+output would be 12 to 29 ps short of the flat figure and the earliest one
+11 to 22 ps long, which would hide setup and hold misses at the top. The
+full table, with TT, is ``build/lovech_bpu/model_arcs.rst``.
 
 The models give the clock tree from each clock pin to the registers as
 minimum and maximum clock tree path tables, against the transition at the
@@ -142,9 +142,9 @@ the minimum period of ``core_clk``.
 ====== ============================ ============================= =============================
 Corner core_clk minimum period (ps) core_clk tree, min / max (ps) ring_clk tree, min / max (ps)
 ====== ============================ ============================= =============================
-SS     976.0                        110.2 / 270.7                 52.8 / 58.2
-TT     689.6                        88.5 / 212.0                  40.6 / 44.6
-FF     541.7                        76.1 / 179.8                  33.8 / 37.1
+SS     971.6                        120.0 / 288.4                 53.1 / 57.8
+TT     691.9                        95.9 / 226.2                  40.7 / 44.1
+FF     540.3                        82.2 / 192.1                  33.6 / 36.5
 ====== ============================ ============================= =============================
 
 The minimum tree path of ``core_clk`` ends at an SRAM clock pin, since the
@@ -173,12 +173,12 @@ will. It passes only if all of the items below hold:
   and of the whole block in sta with the hand-off constraints lie within
   1 ps of those in OpenROAD with the project's constraints.
 
-In run r11 the largest difference in the last item was below 0.05 ps. The
+In run r16 the largest difference in the last item was 0.001 ps. The
 comparison and the worst slack of each port group are in
-``build/lovech_bpu_eco1/build/lovech_bpu/port_slacks.rst``, and the pin, supply and scan chain tables of
-sections 3, 4 and 8 in ``build/lovech_bpu_eco1/build/lovech_bpu/handoff.rst``.
+``build/lovech_bpu/port_slacks.rst``, and the pin, supply and scan chain
+tables of sections 3, 4 and 8 in ``build/lovech_bpu/handoff.rst``.
 
-``make eco1-views-selftest`` (``make views-selftest`` for release 1.0) runs the check on broken copies of the views. It
+``make views-selftest`` runs the check on broken copies of the views. It
 must fail on a model without ``smp_last``, on an abstract without
 ``smp_last``, on a slow and a fast model that have changed places and on
 functional constraints that source the sign-off helper. The comparison must
@@ -186,30 +186,71 @@ fail on hand-off constraints in which one input budget is 20 ps longer, and
 the filter that removes the driving cells must refuse one that it cannot
 remove.
 
-1.5 Changes from release 1.0
+1.5 Changes from release 1.1
 ----------------------------
 
-Release 1.1 adds ten ``OR2x2_ASAP7_75t_R`` cells to the layout of release
-1.0, five in each interpolator (``u_interp_l0.row_address_reset_0`` to
-``_4`` and likewise in ``u_interp_l1``), in sites that held fill, and
-reroutes 22 nets beside them. No other cell moved or changed, and the
-outline, pins and clock tree are those of release 1.0. The views of the two
-releases differ as listed below (run r11 against run r09).
+Release 2.0 implements the function of release 1.1 on a new layout. The
+line buffers of both interpolators and the sample buffer of the averager are
+clock-gated (specification, section 5.4), the scan chains are stitched after
+the clock tree in the order of its leaves (specification, section 6.3), and
+hold is repaired on the routed layout only, at the ends that miss the
+margin.
+
+The views of release 1.1 were rebuilt from its commit (288f4d1) with
+``make eco1-views``, and their tables equal those of run r11. They were
+compared with the views of run r16, which keep the ports, the pin
+positions, the outline and the supply pins of release 1.1. The differences
+are listed below. The timing model figures are table values at zero
+transition and, for the clock to output, a 10 fF load. The functional ports
+are all ports but ``scan_in``, ``scan_out`` and ``scan_en``.
 
 ========================= ===================================================================
 View                      Difference
 ========================= ===================================================================
-LEF abstract              none
-Netlist and SPEF          the ten cells and the 22 nets
-Scan chains               none
-Timing models             area 0.875 um2 larger; clock to output of ``fetch_req_data[16]``
-                          and ``[20]`` up to 0.29 ps later at SS, 0.18 ps at TT and 0.12 ps
-                          at FF; setup at ``desc_valid`` up to 0.14 ps larger; every other
-                          value within 0.01 ps
-Constraints               the reference arrival in the header of the shift mode's SS file,
-                          0.001 ps later; the functional files are the same
-GDS                       the ten cells, their wires and the fill around them
+LEF abstract              none. The file is byte for byte that of release 1.1, and every one
+                          of the 775 pins has the same name, direction, use, layer and
+                          rectangle, with the same outline and the same 13 obstruction
+                          rectangles (``flow/checks/lef_pins.py``)
+Netlist and SPEF          a new netlist with the same port declarations, 83,910 instances in
+                          place of 97,064 (the 17 SRAMs included), and 94,219 nets in the
+                          SPEF in place of 106,655. The layout holds 2,035 hold buffers in
+                          place of 8,985
+Scan chains               the same 17 chains between the same pins, with new order, end
+                          flip-flops and, in 11 chains, polarity. They hold 17,940
+                          flip-flops in place of 17,936, and the registers of the line and
+                          sample buffers have new names. 13 core chains have 1,113
+                          flip-flops and 3 have 1,112, in place of 9 and 7
+Liberty arcs and figures  the same arcs on every pin at every corner. Area 21,038.0 um2 in
+                          place of 21,975.7. Clock to output of the functional ports from
+                          69 ps earlier (``smp_data``) to 60 ps later (``desc_ready``) at
+                          SS, and from 32 ps earlier to 26 ps later at FF. Hold at every
+                          functional input 11 to 74 ps larger at SS and 5 to 34 ps larger
+                          at FF, and setup from 78 ps smaller to 3 ps larger at SS. The
+                          ``core_clk`` tree paths are 10 to 20 ps longer at SS (section
+                          1.3). Input pin capacitances differ by less than 1 fF, and by
+                          1.7 fF at ``test_mode``. Neither release's models give leakage
+                          power
+Power                     138.8 mW on the workload at TT in place of 142.8 mW, with the
+                          SRAMs at the same fixed figures, and 27.25 mW of logic power in
+                          place of 31.17 mW (run r13). Static drop 1.92% on VDD in place of
+                          2.01%, and 1.83% on VSS in place of 1.78% (section 4.3)
+Constraints               the same commands, budgets and exceptions. The reference arrivals
+                          of ``core_clk`` are 8.2 to 18.8 ps later and those of
+                          ``ring_clk`` 0.5 to 1.2 ps earlier, and the port delays that
+                          include them move with them. The shift mode's files name the
+                          copies of the reset synchronizer flip-flops by their new
+                          instance names
+GDS                       a new layout under the same top cell, with the same extent and 41
+                          layers. The three SRAM masters are still empty cells
 ========================= ===================================================================
+
+The larger hold requirements follow from the hold repair, which no longer
+pads the input paths that already meet the margin. With the hand-off
+constraints the least hold slack at a data port is that of
+``ring_in_data`` at FF, 6.6 ps in place of 16.3 ps, and the least setup
+slack at a data port is that of ``rv_ready`` at SS, 42.0 ps in place of
+18.5 ps. The top needs new test patterns, because the chains' order and
+polarity have changed.
 
 2 Outline
 =========
@@ -223,9 +264,9 @@ Item                           Value
 Die                            250.776 x 171.450 um
 Core                           239.328 x 159.570 um at (5.724, 5.940)
 Rows                           591, 0.270 um high, site 0.054 um
-Starting utilization           54.16%
+Starting utilization           53.61%
 SRAM macros                    17, 7174.0 um2
-Logic cells after layout       97,047, 15,092.1 um2
+Logic cells after layout       83,893, 14,154.4 um2
 Signal layers                  M2 to M7
 Supply layers                  M8 and M9
 ============================== ==========================================
@@ -239,11 +280,10 @@ the pins' escape on M4 and M5.
 The signal pins are 0.024 x 0.084 um shapes at the die edge, on M4 on the
 west and east edges and on M5 on the north and south edges. They lie on the
 routing tracks (0.048 um pitch), at least two tracks apart, and keep 2 um
-clear of each corner. Each group sits beside the logic that it serves. The
-table
-gives each group's edge and its span along that edge, in um from the die's
-lower-left corner (y on the west and east edges, x on the north and south
-edges). It is taken from the final DEF by ``flow/checks/handoff_tables.py``.
+clear of each corner. Each group sits beside the logic that it serves, at the
+positions of release 1.1. The table gives each group's edge and its span
+along that edge, in um from the die's lower-left corner (y on the west and
+east edges, x on the north and south edges). It is taken from the final DEF by ``flow/checks/handoff_tables.py``.
 
 ================================================ ===== ===== ==== ==============================
 Ports                                            Edge  Layer Pins Span (um)
@@ -333,16 +373,16 @@ the top are given below, at TT and 0.70 V on the workload. They rest on
 the SRAM power figures and are estimates (section 9).
 
 ====== =================== ================ ====================================
-Rail   Block's drop (r11)  Share of limit   Top's share, at the block's M9 pins
+Rail   Block's drop (r16)  Share of limit   Top's share, at the block's M9 pins
 ====== =================== ================ ====================================
-VDD    14.1 mV, 2.01%      67%              6.9 mV, 0.99%
-VSS    12.5 mV, 1.78%      59%              8.5 mV, 1.22%
+VDD    13.5 mV, 1.92%      64%              7.5 mV, 1.08%
+VSS    12.8 mV, 1.83%      61%              8.2 mV, 1.17%
 ====== =================== ================ ====================================
 
-The figures are those of the IR check in the sign-off report of r11. The
+The figures are those of the IR check in the sign-off report of r16. The
 worst drop of both rails lies at the P0 register files (``u_pred_store``)
-in the east column, at (212.7, 55.3) um for VDD and (212.7, 90.8) um for
-VSS. The block drew 142.8 mW in that run, with each SRAM at the fixed figure
+in the east column, at (213.2, 55.3) um for VDD and (213.2, 90.8) um for
+VSS. The block drew 138.8 mW in that run, with each SRAM at the fixed figure
 given in section 9.
 
 5 Clocks
@@ -354,7 +394,7 @@ between them. Clock uncertainty is 30 ps for setup and 8 ps for hold in
 every mode. In shift mode both clock ports are driven at 125 MHz.
 
 The arrival of each clock at the block's flip-flops is given below, as
-measured in r11 by the own checks with the input driver of sign-off on the
+measured in r16 by the own checks with the input driver of sign-off on the
 clock port and with the timing derates. The mean is taken midway between
 early and late arrival at each flip-flop, and the latest arrival is the
 insertion delay that the specification limits to 350 ps.
@@ -363,16 +403,16 @@ insertion delay that the specification limits to 350 ps.
 Clock      Corner Flops     Mean arrival   Latest arrival   Skew
                             (ps)           (ps)             (ps)
 ========== ====== ========= ============== ================ =========
-core_clk   SS     17,807    260.6          294.0            23.8
-core_clk   FF     17,807    168.6          193.5            19.7
-ring_clk   SS     141       66.3           73.0             2.5
-ring_clk   FF     141       40.3           44.6             1.6
+core_clk   SS     17,811    276.6          312.6            28.4
+core_clk   FF     17,811    179.4          206.4            22.8
+ring_clk   SS     141       65.2           71.4             1.9
+ring_clk   FF     141       39.8           43.5             1.3
 ========== ====== ========= ============== ================ =========
 
 The top balances its own registers that talk to the block against the
 block's mean arrival, which is where the port budgets of section 6 count
-from. The 17 SRAM clock pins are reached earlier, at 138.3 ps on average at
-SS and 96.8 ps at FF, and are no concern of the top, since no SRAM pin is a
+from. The 17 SRAM clock pins are reached earlier, at 142.5 ps on average at
+SS and 98.8 ps at FF, and are no concern of the top, since no SRAM pin is a
 port. The timing models give the tree without the input driver
 (section 1.3), and the top counts its own tree and driver to the clock pin
 instead.
@@ -404,7 +444,7 @@ from the block's mean ``core_clk`` arrival to the pin, and the block has the
 remaining 550 ps less the 30 ps uncertainty. Seen from the block's clock
 pin, as the hand-off files give it, the same budget is a maximum input
 delay of 450 ps plus the late reference arrival of section 1.2, which is
-731.7 ps at SS and 632.6 ps at FF. The top's clock arrival at its own
+750.5 ps at SS and 643.6 ps at FF. The top's clock arrival at its own
 registers, relative to the block's mean arrival, is part of its budget.
 
 The reset inputs are bounded to 1.0 ns from the pin to the reset
@@ -461,32 +501,34 @@ and the ring node takes a flit from the first ``ring_clk`` edge after
 
 The block has 17 scan chains. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. They shift with ``test_mode`` = 1 and ``scan_en`` = 1 on the
-rising edge of their clock. Every stage inverts, so a chain of odd length
-delivers its data inverted. The chains are listed below with the flip-flop
-at each end. ``lovech_bpu_scan_chains.txt`` gives every chain's flip-flops
+rising edge of their clock. Every flip-flop inverts, and so does any
+inverter between a pin and the end of its chain, so a chain's polarity does
+not follow from its length alone. The chains are listed below with their
+polarity from ``scan_in`` to ``scan_out`` and the flip-flop at each end.
+``lovech_bpu_scan_chains.txt`` gives every chain's polarity and flip-flops
 in shift order, from ``scan_in`` on, for the top's test patterns.
 
-===== ======== ====== ============= ======================================= =====================================================================
-Chain Clock    Length Polarity      First flip-flop                         Last flip-flop
-===== ======== ====== ============= ======================================= =====================================================================
-0     core_clk 1113   inverting     u_desc_queue.port_data[135]$_DFF_P_     u_desc_queue.port_data[0]$_DFF_P_
-1     core_clk 1113   inverting     u_desc_queue.dq_data[4]$_DFF_P_         u_interp_l0.h1_part[8][0]$_DFF_P_
-2     core_clk 1113   inverting     u_desc_queue.dq_data[2]$_DFF_P_         u_window_store.l1_head[51]$_DFF_P_
-3     core_clk 1113   inverting     u_desc_queue.dq_data[24]$_DFF_P_        u_window_store.l0_head[227]$_DFF_P_
-4     core_clk 1113   inverting     u_config_sync.ctrl_ack$_DFFE_PP_        u_fetch_ctrl.port_data[175]$_DFF_P_
-5     core_clk 1113   inverting     u_window_store.l0_rd_data[4]$_DFF_P_    u_window_store.l1_head[162]$_DFF_P_
-6     core_clk 1113   inverting     u_config_sync.status_hold[3]$_DFFE_PP_  u_matcher.g_distance_dy[3].g_distance_dx[2].g_group[3].sum[2]$_DFF_P_
-7     core_clk 1113   inverting     u_interp_l0.line[21][18]$_DFF_P_        u_window_store.even_read_data[192]$_DFF_P_
-8     core_clk 1113   inverting     u_interp_l0.line[21][26]$_DFF_P_        u_matcher.band_q[2][136]$_DFF_P_
-9     core_clk 1112   non-inverting u_interp_l0.line[9][3]$_DFF_P_          u_window_store.even_read_data[27]$_DFF_P_
-10    core_clk 1112   non-inverting u_interp_l0.line[15][1]$_DFF_P_         u_matcher.band_q[1][127]$_DFF_P_
-11    core_clk 1112   non-inverting u_interp_l0.line[26][4]$_DFF_P_         u_matcher.g_distance_dy[2].g_distance_dx[1].g_group[3].sum[2]$_DFF_P_
-12    core_clk 1112   non-inverting u_interp_l1.line[20][6]$_DFF_P_         u_matcher.g_store[16].samples[35]$_DFF_P_
-13    core_clk 1112   non-inverting u_interp_l1.line[2][32]$_DFF_P_         u_interp_l1.line[14][32]$_DFF_P_
-14    core_clk 1112   non-inverting u_interp_l1.line[22][32]$_DFF_P_        u_interp_l1.v1_part[8][1]$_DFF_P_
-15    core_clk 1112   non-inverting u_interp_l1.line[21][37]$_DFF_P_        u_averager.beat_data[36]$_DFF_P_
-16    ring_clk 135    inverting     u_config_sync.ctrl_request$_SDFFE_PP0P_ u_config_sync.ring_blocks[14]$_SDFFE_PP0P_
-===== ======== ====== ============= ======================================= =====================================================================
+===== ======== ====== ============= ====================================================================== =====================================================================
+Chain Clock    Length Polarity      First flip-flop                                                        Last flip-flop
+===== ======== ====== ============= ====================================================================== =====================================================================
+0     core_clk 1113   inverting     u_window_store.g_l0_entry[1].entry[157]$_DFF_P_                        u_fetch_ctrl.ctx_mv1[52]$_SDFFE_PP0P_
+1     core_clk 1112   non-inverting u_window_store.g_l0_entry[3].entry[40]$_DFF_P_                         u_desc_queue.port_data[154]$_DFF_P_
+2     core_clk 1113   non-inverting u_window_store.g_l1_entry[5].entry[234]$_DFF_P_                        u_fetch_ctrl.ret_samples[224]$_DFF_P_
+3     core_clk 1113   non-inverting u_fetch_ctrl.ret_samples[204]$_DFF_P_                                  u_window_store.g_l0_entry[3].entry[24]$_DFF_P_
+4     core_clk 1112   non-inverting u_desc_queue.port_data[155]$_DFF_P_                                    u_interp_l0.g_line_row[3].g_store[1].stored[0]$_DFF_P_
+5     core_clk 1113   inverting     u_matcher.g_distance_dy[3].g_distance_dx[2].g_group[1].sum[2]$_DFF_P_  u_window_store.g_l1_entry[5].entry[214]$_DFF_P_
+6     core_clk 1113   non-inverting u_window_store.odd_read_data[264]$_DFF_P_                              u_window_store.g_l0_entry[1].entry[167]$_DFF_P_
+7     core_clk 1113   inverting     u_fetch_ctrl.ctx_mv1[20]$_SDFFE_PP0P_                                  u_matcher.g_store[28].samples[31]$_DFF_P_
+8     core_clk 1113   inverting     u_interp_l0.line_head[5][54]$_DFF_P_                                   u_matcher.g_distance_dy[4].g_distance_dx[3].g_group[0].sum[8]$_DFF_P_
+9     core_clk 1112   inverting     u_interp_l0.g_line_row[1].g_store[1].stored[0]$_DFF_P_                 u_interp_l0.g_line_row[6].g_store[0].stored[14]$_DFF_P_
+10    core_clk 1113   non-inverting u_matcher.g_distance_dy[4].g_distance_dx[3].g_group[0].sum[11]$_DFF_P_ u_window_store.odd_read_data[134]$_DFF_P_
+11    core_clk 1113   inverting     u_matcher.g_store[28].samples[39]$_DFF_P_                              u_matcher.g_cost_dy[4].g_cost_dx[4].total[9]$_DFF_P_
+12    core_clk 1113   inverting     u_matcher.g_cost_dy[4].g_cost_dx[4].total[8]$_DFF_P_                   u_averager.g_entry[14].stored[27]$_DFF_P_
+13    core_clk 1113   inverting     u_interp_l1.g_line_row[3].g_store[2].stored[62]$_DFF_P_                u_matcher.g_distance_dy[3].g_distance_dx[2].g_group[1].sum[3]$_DFF_P_
+14    core_clk 1113   inverting     u_interp_l1.g_line_row[0].g_store[0].stored[54]$_DFF_P_                u_interp_l1.g_line_row[3].g_store[2].stored[61]$_DFF_P_
+15    core_clk 1113   inverting     u_averager.g_entry[14].stored[36]$_DFF_P_                              u_interp_l1.g_line_row[0].g_store[0].stored[53]$_DFF_P_
+16    ring_clk 135    inverting     u_ring_node.in_data[27]$_DFF_P_                                        u_config_sync.ctrl_request$_SDFFE_PP0P_
+===== ======== ====== ============= ====================================================================== =====================================================================
 
 The flip-flops of the reset and clock-crossing synchronizers are in no
 chain. The clock gates are transparent while ``scan_en`` is 1. In the
@@ -494,7 +536,7 @@ functional mode ``scan_en`` and ``test_mode`` must be held at 0.
 
 The paths from each ``scan_in`` pin to the first flip-flop of its chain
 meet hold in shift mode at every corner, with the port delays counted from
-the block's mean clock arrival (run r11). In run r03 they missed by up to
+the block's mean clock arrival (run r16). In run r03 they missed by up to
 51 ps, before the flow timed the scan ports for hold repair.
 
 9 Estimates

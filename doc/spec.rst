@@ -778,7 +778,10 @@ are stitched after the clock tree is built, in the order of the tree's
 leaves, so that neighbours in a chain share a leaf buffer or hang on sibling
 branches. No chain crosses a domain, and none
 ends on a synchronizer's first stage. ASAP7's SDFH cells have only an inverted
-output, so a chain inverts at every stage. Clock gates are ICGs behind
+output, so a chain inverts at every stage, and the buffers and inverters on
+its head and tail wires count too. A chain's polarity therefore does not
+follow from its length alone, and the chain list of each layout gives it.
+Clock gates are ICGs behind
 ``clock_gate``, with SE on ``scan_en``.
 
 6.4 Macro clocks
