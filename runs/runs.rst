@@ -41,6 +41,7 @@ r15b  (none)    partial      +29.0     0         +5.9     8 tracks   0     14,28
 r15c  (none)    ECO          +28.9     0         +10.0    8 tracks   0     --
 r15   7466215   partial      +34.9     0         +4.3     8 tracks   0     14,154.4
 r16   1342812   sign-off     +34.9     0         +4.3     8 tracks   0     14,154.4
+r17   b0a6a98   release      +34.9     0         +4.3     8 tracks   0     14,154.4
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
 
 Run r05's sign-off run was stopped after its first checks (its record says
@@ -70,4 +71,5 @@ and r15c a trim of the hold buffers that a second repair undid. Run r15 is
 the layout of release 2.0. The slack and hold of r15b and r15 are the
 sign-off command's slack check alone, and those of r15a and r15c the flow's.
 Only r15 ran on committed files. Run r16 is the closing run of release
-2.0, from a clean checkout, on the layout of r15.
+2.0, from a clean checkout, on the layout of r15, and run r17 is the release
+run on the same layout.
