@@ -182,6 +182,12 @@ include flow/views.mk
 include tools/equivalence.mk
 
 # ----------------------------------------------------------------------------
+# Proofs
+# ----------------------------------------------------------------------------
+
+include tests/formal/formal.mk
+
+# ----------------------------------------------------------------------------
 # Sign-off runs
 # ----------------------------------------------------------------------------
 
@@ -288,7 +294,7 @@ CI_STEPS := model-test bench-units bench-units-selftest signoff-ci bench-four-st
             bench-units-four-state bench-four-state-selftest interp-reset interp-reset-verilator \
             interp-reset-selftest ci-flow check-floorplan check-floorplan-selftest equivalence \
             signoff-early checks-selftest reset-sim reset-sim-selftest power-up-sim \
-            power-up-sim-selftest scan-shift scan-shift-selftest
+            power-up-sim-selftest scan-shift scan-shift-selftest sync-proof sync-proof-selftest
 CI_ARGS  := SCAN_NETLIST=$(BUILD_DIR)/3_2_scan_stitch.v SCAN_CHAINS=$(BUILD_DIR)/scan_chains_place.txt
 
 # The layout to GDS, then the own checks, the whole sign-off run, the hold

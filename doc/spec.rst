@@ -1007,7 +1007,13 @@ path inside a clock is in shift mode, to the reset synchronizers' stages.
 In test mode both outputs of a synchronizer are independent of its stages:
 ``rst_n_out`` is 1 while the reset input is high and the stages are cleared
 at once while it is low, and ``gate_n`` is 1. No timing into the stages can
-therefore reach a register or a port in that mode.
+therefore reach a register or a port in that mode. A proof by induction
+(``make sync-proof``) shows this for the ``reset_sync`` RTL from any start
+state, with the stages free to take any value at every clock edge but their
+asynchronous clear. It fails, as it must, on copies without the test-mode
+bypass and with the port gate closed in test mode
+(``make sync-proof-selftest``). It covers the RTL, not the netlist or
+glitches.
 
 9.4 RTL freeze
 --------------
