@@ -174,3 +174,64 @@ G2    minor    The specification still shows the line buffer    Sections 3.1, 3.
                chain lengths, so a testbench written from it                                                     ``sample_entry_open`` and
                would be given false statements.                                                                  ``sample_entry_closed``
 ===== ======== ================================================ ================================================ ==========================================
+
+6 Review of the spare cells
+===========================
+
+Release 2.1 adds a fabric of spare cells to the layout of release 2.0, with
+the same RTL, ports, pin positions and outline (specification, section
+9.5). The spare plan was reviewed before the flow stage was written, by a
+reviewer who had no part in it and received only the requirements, the
+specification of release 2.0 and the plan. The reviewer worked a fix in the
+matcher, a fix beside ``u_config_sync`` that needs a flip-flop with
+asynchronous reset, a spare flip-flop's clock connection at FF hold and in
+scan shift, the flow's repair and clock tree steps meeting the spares, and
+the sign-off checks on a netlist with spares. The plan's own figures were
+recomputed and found right (one group of the first plan 8.208 um of row,
+72 groups 159.6 um2, 1.1% of logic cell area), as were the tie levels and
+the leakage of the spares (2.5 uW at SS). The faults found are listed below,
+with the run of the first layout with spares (run r18) that covers each.
+
+===== ======== ================================================ ================================================ ==========================================
+Item  Severity Failing case                                     Fix                                              Covered by
+===== ======== ================================================ ================================================ ==========================================
+S1    serious  The spares are kept from repair (dont_touch),    The spare flip-flops' clock pins are on their    Run r18: the clock tree stage passed with
+               and the sign-off command's notes say that a      group's low tie net, not on a clock net, so the  all 1,836 spare and tie cells dont_touch;
+               dont_touch spare flip-flop stops the tree        tree builder never meets them, and the spares    ``make checks`` found every cell at its
+               builder, so the run could stop at the clock      are fixed in place. The own check compares every planned place
+               tree.                                            spare with its planned place on the final
+                                                                layout.
+S2    moderate The first step puts a group at each unit's       Every group, the unit groups included, takes the Run r18: ``u_desc_queue``'s group stands
+               median flip-flop, which for ``u_desc_queue`` and candidate place nearest its target, and          at 26.2, 57.9 um, above the queue macro
+               ``u_interp_l1`` lies on a macro, and the 5 um    candidates lie on free rows at least 5 um from
+               macro clearance was stated only for the later    every macro (section 9.5, steps 1 and 2).
+               steps.
+S3    moderate With 72 groups of 2 flip-flops and one AOI22, a  The groups are placed at 16 um in place of 20 um Run r18: groups in reach of each flip-flop
+               fix in the matcher is sure of one group in       (108 groups), and each has two scan flip-flops   counted by ``make checks``
+               reach, which gives it 2 flip-flops and one       and one asynchronous flip-flop. Section 9.5
+               select, too few for a register of a few bits.    states the fix that the spares serve, four bits
+                                                                of added state with a select each within 25 um
+                                                                of 90% of the flip-flops.
+S4    moderate A spare flip-flop with asynchronous reset that a Each group holds two SDFH, the design's scan     Run r18: ``make checks`` finds no spare on
+               fix puts into use is a register that scan does   cell, for added state, which a fix stitches into a chain of the base; a fix's chains are
+               not reach, so the block is no longer full scan,  the chain of its leaf. The asynchronous          checked by its own scan flush
+               and holding it through the reset input forces    flip-flop is kept for reset fixes and takes its
+               every control register of its domain.            reset gated by ``scan_en`` (sections 9.5 and
+                                                                9.6).
+S5    minor    The plan asked a fix that joins a spare          Section 9.6 lists what a fix re-times: every     Not run: the procedure is written for the
+               flip-flop to a leaf to re-time only that leaf's  path through a changed net and every path of a   next fix and not run on a made-up change
+               skew and the flip-flop's hold, while the added   leaf that gained a pin, setup at SS and hold at
+               load also delays every sink of the leaf at SS    FF in both modes, recovery and removal, and
+               and FF, and the asynchronous flip-flop has       chain hops in shift mode, with a spare delay
+               recovery and removal checks.                     buffer for a hold miss.
+S6    minor    The cap of 500 flip-flops for one group did not  A group covers its 500 nearest uncovered         Run r18: the stage's group table gives the
+               say whether the flip-flops beyond it count as    flip-flops, and the rest stay for later groups   flip-flops that each group covered
+               covered, which would leave dense logic with no   (section 9.5, step 3).
+               more groups than sparse logic.
+S7    minor    A group of 8.2 um of row placed without a site   The cells of a group fill free, site-aligned     Run r18: the placement check of the
+               check can straddle a tap cell, and a fixed cell  places between the tap cells, on two rows        placement stage and of sign-off
+               on a tap fails the placement check.              (section 9.5).
+S8    minor    The names ``spare_g<NN>_<kind>_<N>`` took the    The table of section 9.5 gives each kind a name  Run r18: the own check parses every spare
+               table's kind names, which hold spaces and        of letters and digits, which the stage and the   name
+               hyphens (``delay buffer``, ``flip-flop``).       check read from one group file.
+===== ======== ================================================ ================================================ ==========================================

@@ -771,7 +771,8 @@ simulation the first decision was unknown.
 6.3 Scan
 --------
 
-Every flip-flop outside ``reset_sync`` and ``sync_2ff`` is a scan flip-flop.
+Every flip-flop outside ``reset_sync`` and ``sync_2ff`` is a scan flip-flop,
+but for the spare flip-flops, which stay off the chains (section 9.5).
 The 16 core chains are balanced within one flip-flop, at 1,112 or 1,113
 flip-flops. The ring chain holds the 135 ``ring_clk`` flip-flops. The chains
 are stitched after the clock tree is built, in the order of the tree's
@@ -1033,3 +1034,162 @@ of release 1.0. That change is now part of ``rtl/`` and ``tests/``, and
 release 2.0 is a new layout of the same function, with the same ports, pin
 positions and outline.
 
+9.5 Spare cells
+---------------
+
+The block carries spare gates and flip-flops in its base layers, so that a
+fix made after the masks can reconnect them and change only metal and via
+layers (section 9.6). They stand in groups spread over the standard-cell
+area. Every input of a spare cell is tied through a tie cell of its own
+group, and every output is left open. The contents of one group are given
+below, with the name of each kind and the fixes that it serves.
+
+============== ===== =========================== ===== ========== =======================================
+Kind           Name  Cell                        Count Width (um) Fixes served
+============== ===== =========================== ===== ========== =======================================
+inverter       inv   ``INVx2_ASAP7_75t_R``       2     0.216      polarity of an enable, reset or select
+buffer         buf   ``BUFx4_ASAP7_75t_R``       1     0.378      drive of a rerouted or extended net
+delay buffer   delay ``BUFx2_ASAP7_75t_R``       1     0.270      hold delay, fan-out split
+NAND2          nand2 ``NAND2x1_ASAP7_75t_R``     2     0.324      added condition, synchronous reset
+NOR2           nor2  ``NOR2x1_ASAP7_75t_R``      2     0.324      added condition, synchronous reset
+AOI22          aoi22 ``AOI22x1_ASAP7_75t_R``     1     0.540      2:1 select with an inverter
+OAI22          oai22 ``OAI22x1_ASAP7_75t_R``     1     0.540      two gated terms
+XOR2           xor2  ``XOR2x2_ASAP7_75t_R``      1     0.594      compare, parity, polarity under control
+scan flip-flop sdff  ``SDFHx1_ASAP7_75t_R``      2     1.350      added state, on a scan chain
+flip-flop      dff   ``DFFASRHQNx1_ASAP7_75t_R`` 1     1.404      asynchronous reset or set
+clock gate     icg   ``ICGx2_ASAP7_75t_R``       1     1.026      gating of added state, a gating fix
+tie high       tiehi ``TIEHIx1_ASAP7_75t_R``     1     0.162      ``SETN`` of the flip-flop
+tie low        tielo ``TIELOx1_ASAP7_75t_R``     1     0.162      every other input of the group
+============== ===== =========================== ===== ========== =======================================
+
+A group holds 15 spare cells and 2 tie cells, 9.504 um of row in all
+(2.566 um2). ASAP7 has no 2:1 multiplexer cell, so the AOI22 and an inverter
+stand in for one. The scan flip-flops are the design's own SDFH, for added
+state. Like every register of the design they take a synchronous reset,
+which a fix builds from a spare NOR2 or NAND2, and a fix stitches them into
+a chain by metal. The flip-flop with asynchronous set and reset serves
+fixes of the reset synchronizers and flags that must be set at power-up.
+The clock gate is the design's own ICG, so that a gated register of a fix
+behaves as those of the design. Drive strengths are those that the netlist
+uses most for each function (x1 gates and flip-flops, x2 inverters and
+XOR), with the x4 buffer for a net that a fix lengthens. Every spare is
+RVT, the lower-leakage flavor of the two that the flow uses. A change of
+flavor alters implant layers, which a metal-only fix cannot, so a spare
+keeps RVT after any fix.
+
+Tie cells hold the inputs, because ASAP7's gates must not face a supply rail
+directly. The low tie drives every input but ``SETN`` of the asynchronous
+flip-flop, which the high tie holds inactive. That flip-flop is therefore
+held in reset, the scan flip-flops and the clock gate have their clock,
+data and enables low, and every gate output is constant. The spare
+flip-flops' clock pins are tied low and kept off the clock tree. On a leaf
+they would add over 300 clock pins to a tree that release 2.0 balanced, and
+switch every cycle for nothing. A fix that uses a spare flip-flop joins its
+clock pin to the nearest leaf net of its domain instead (section 9.6).
+
+Spare flip-flops are off the scan chains of the base. A fix that adds state
+with a spare SDFH stitches it into the chain that runs through its leaf, so
+the block stays full scan. The chain's length and polarity then change, and
+the chain list of the fixed layout gives them. A fix that uses the
+asynchronous flip-flop adds a register that scan does not reach. It takes
+its ``RESETN`` from the domain's ``rst_n_out`` gated low by ``scan_en``,
+built from spare gates, so that the register is held in reset while the
+chains shift, and the fix lists the register with those that scan does not
+cover.
+
+The groups are placed after global placement, where the flip-flops stand
+near their final places (section 9.2). The stage takes the position of
+every logic flip-flop and chooses group centres from candidate places in
+three steps:
+
+1. Candidate places lie on rows every 1.08 um, 5 um or more from every
+   macro, so that the macro channels and pin escapes stay free for routing.
+2. One group is placed at the candidate nearest the median flip-flop
+   position of each of the 12 units, ``u_rv_port``, ``u_vector_unit``,
+   ``u_config_sync``, ``u_ring_node``, ``u_desc_queue`` and ``u_fetch_ctrl``
+   among them. A median that lies on a macro so moves to the nearest free
+   row.
+3. Each further group is placed at the candidate that reaches the most
+   flip-flops not yet covered within 16 um (Manhattan). A group covers its
+   500 nearest uncovered flip-flops at most, and the rest stay for later
+   groups, so dense logic gets more groups than sparse logic. A flip-flop
+   that no candidate reaches gets a group at the candidate nearest to it.
+
+The cells of a group fill two rows on both sides of the centre, on free
+sites between the tap cells. The design figures are given below, from the
+stage on the global placement of release 2.0's netlist and, for the groups
+in reach, from the final layout of run r18. A complete group has all its 17 cells
+at their places, and distances are taken from a flip-flop's centre to the
+centre of the group's cells.
+
+=============================================== =================== =========================
+Figure                                          Limit               Plan
+=============================================== =================== =========================
+Distance from a logic flip-flop to a complete   at most 25 um       16 um at global placement
+group
+Complete groups within 25 um of a flip-flop     none                4.3 on average, 3 or more
+                                                                    for 90% of flip-flops
+Spare area, tie cells included                  at most 3% of logic 108 groups, 277.1 um2,
+                                                cell area           1.9%
+Spare cells                                     none                1,620 and 216 tie cells
+=============================================== =================== =========================
+
+The 9 um between the placement radius and the limit allow for the moves of
+flip-flops from global placement to the final layout. With three groups in
+reach, a fix of four bits of added state, each with a 2:1 select and an
+enable, finds its six scan flip-flops, three AOI22, three OAI22 and the
+inverters within 25 um of 90% of the flip-flops.
+
+The groups' cells are fixed in place, and the spare cells, their tie cells
+and tie nets are kept from repair (dont_touch), so that no later stage
+moves, resizes or removes them. Their clock pins are not on a clock net, so
+the tree builder does not meet them. Names carry the prefix ``spare_`` and
+the group number: cells ``spare_g<NN>_<kind>_<N>`` with the kind names of
+the table, tie cells ``spare_g<NN>_tiehi`` and ``spare_g<NN>_tielo``, and
+tie nets ``spare_g<NN>_high`` and ``spare_g<NN>_low``. A script finds every
+spare with the pattern ``spare_*`` and a group's cells with
+``spare_g<NN>_*``.
+
+9.6 Metal-only fixes
+--------------------
+
+A metal-only fix of release 2.1 changes signal wires and vias and nothing
+below them. In ASAP7 the cells carry their pins and inner wiring on M1, and
+the supply rails run on M1 and M2, so every cell, filler and tap keeps its
+layout, and M1 and the rails stay as they are. Signals route on M2 to M7,
+so a fix may change the wires of M2 to M7 and the vias V1 to V6. M8 and M9
+carry only the supply mesh, which a fix leaves alone.
+
+A fix is made on the routed database of release 2.1 as a stage of its own,
+in these steps:
+
+1. Spares are found by query, every cell with ``spare_*`` and one group with
+   ``spare_g<NN>_*``, and the group nearest the logic that changes is
+   taken from the spare table of the release record.
+2. The chosen cells and their tie nets are released from dont_touch, their
+   inputs are taken off the tie nets and joined to the functional nets, and
+   their outputs to the loads that the change names. The tie cells stay,
+   with the inputs of the unused spares.
+3. A spare flip-flop's clock pin joins the nearest leaf net of its domain,
+   and a spare SDFH's ``SI`` and ``QN`` are joined into the chain of that
+   leaf, with ``SE`` on the nearest ``scan_en`` net.
+4. The wires of every changed net are removed and the nets routed again by
+   incremental global routing and detailed routing, with no placement step,
+   so that no cell moves.
+
+The fix then re-times, setup at SS and hold at FF in both modes, every path
+through a changed net, and every path that starts or ends at a leaf that
+gained a clock pin, because the added load delays the whole leaf. A joined
+flip-flop adds about 0.5 fF of pin and up to 4 fF of wire to its leaf,
+which at FF delays the leaf's sinks by a few picoseconds and eats most of
+the hold margin of a thin path into that leaf. A hold miss is mended with
+the delay buffer of a nearby group. The asynchronous flip-flop needs its
+recovery and removal checks on ``RESETN``, and a chain hop into the leaf
+needs its shift-mode hold.
+
+The sign-off configuration of a fix compares its layout with release 2.1
+under ``[frozen]``, with ``base_layers`` (the same cells in the same places,
+fill included), ``pins`` and ``outline`` kept, the release's final DEF as
+``start`` and ``layers`` limited to M2 to M7 and V1 to V6. The RTL of the
+fix is synthesized again and becomes ``files.synth``, so the equivalence
+and RTL checks compare the fixed netlist with the new function.
