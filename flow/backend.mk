@@ -29,6 +29,13 @@ MAX_SLVT_SHARE   := 28
 GOAL_HOLD_SHARE  := 2.0
 GOAL_LOGIC_AREA  := 14640
 
+# Spare cells: every logic flop within 25 um of a complete group, and spare
+# area at most 3% of logic cell area
+SPARE_MAX_DISTANCE := 25
+SPARE_MAX_SHARE    := 3
+SPARE_UNITS        := $(shell sed -n '/^set spare_units {/,/}/p' flow/config.tcl | tr -s ' \n{}' ' ' | \
+                        sed 's/^ *set spare_units *//; s/ *$$//; s/ /,/g')
+
 MACRO_COUNT      := 17
 SCAN_CHAIN_COUNT := 17
 
@@ -122,6 +129,12 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.def flow/picture.tcl
 	$(call run_stage,final_picture,PICTURE_DEF=$< PICTURE_IMAGE=$@ $(VIEWER) flow/picture.tcl)
 	@test -s $@
 
+# The spare groups on the placement, named by number
+$(BUILD_DIR)/3_place_spares.png: $(BUILD_DIR)/3_place.odb flow/picture.tcl
+	$(call run_stage,spare_picture,PICTURE_DEF=$(BUILD_DIR)/3_place.def PICTURE_IMAGE=$@ PICTURE_SPARES=1 \
+	    $(VIEWER) flow/picture.tcl)
+	@test -s $@
+
 # The fakeram macros have no layout and stay black boxes
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/stream_gds.py
 	$(call run_stage,gds,$(PYTHON_EXE) flow/stream_gds.py --def $< --top $(DESIGN) \
@@ -144,11 +157,15 @@ checks: $(CHECK_DIR)/source.tsv
 	    --max-insertion $(MAX_INSERTION_PS) || status=1; \
 	python3 flow/checks/cell_area.py $(CHECK_DIR) --table $(BUILD_DIR)/hold_buffers.rst \
 	    --max-hold-share $(MAX_HOLD_SHARE) --max-slvt-share $(MAX_SLVT_SHARE) \
-	    --goal-hold-share $(GOAL_HOLD_SHARE) --goal-logic-area $(GOAL_LOGIC_AREA) || status=1; \
+	    --goal-hold-share $(GOAL_HOLD_SHARE) --goal-logic-area $(GOAL_LOGIC_AREA) --spare-prefix spare_ \
+	    || status=1; \
 	python3 flow/checks/macro_clocks.py $(CHECK_DIR) --table $(BUILD_DIR)/macro_clocks.rst \
 	    --macros $(MACRO_COUNT) || status=1; \
 	python3 flow/checks/hold_paths.py $(CHECK_DIR) --table $(BUILD_DIR)/hold_paths.rst \
 	    --flow-margin "$(FLOW_HOLD_MARGIN)" || status=1; \
+	python3 flow/checks/spares.py $(CHECK_DIR) --group flow/spare_group.tsv --chains $(SCAN_CHAINS) \
+	    --max-distance $(SPARE_MAX_DISTANCE) --max-share $(SPARE_MAX_SHARE) --units $(SPARE_UNITS) \
+	    --places $(BUILD_DIR)/spares/places.tsv --table $(BUILD_DIR)/spare_groups.rst || status=1; \
 	exit $$status
 
 checks-selftest:

@@ -459,7 +459,9 @@ if {$check_stage eq "place"} {
             fault "core chains differ by [expr {$longest - $shortest}] flops"
         }
     }
+    # Spare scan flops stay off the chains
     foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
         if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
             fault "scan flop [$inst getName] is in no chain"
         }

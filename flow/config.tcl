@@ -209,6 +209,22 @@ set scan_enable           scan_en
 set place_density         0.65
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Groups are placed to reach every flop within 16 um at global placement,
+# so that most flops have three or more groups within the 25 um limit. A
+# group counts at most 500 flops, so dense logic gets more groups.
+set spare_group_file      flow/spare_group.tsv
+set spare_units {
+    u_desc_queue u_vector_unit u_fetch_ctrl u_rv_port u_ring_node u_config_sync
+    u_window_store u_interp_l0 u_interp_l1 u_pred_store u_matcher u_averager
+}
+set spare_radius          16.0
+set spare_capacity        500
+set spare_macro_clearance 5.0
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 

@@ -38,6 +38,30 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set labels {}
+
+# Spare groups in place of the units, each named at its centre
+set spare_members {}
+if {[info exists ::env(PICTURE_SPARES)]} {
+    set unit_groups {}
+    set unit_sums {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^spare_g([0-9]+)_} [$inst getName] -> group]} continue
+        lappend spare_members [$inst getName]
+        set box [$inst getBBox]
+        lappend spare_boxes($group) [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    foreach group [array names spare_boxes] {
+        set xs {}
+        set ys {}
+        foreach {x0 y0 x1 y1} $spare_boxes($group) {
+            lappend xs $x0 $x1
+            lappend ys $y0 $y1
+        }
+        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
+        set y [expr {[tcl::mathfunc::max {*}$ys] / double($dbu) + 1.0}]
+        lappend labels [list $x $y g$group]
+    }
+}
 dict for {unit points} $unit_sums {
     set x 0.0
     set y 0.0
@@ -67,6 +91,9 @@ set view {
         foreach name $::unit_members($unit) {
             gui::highlight_inst $name $group
         }
+    }
+    foreach name $::spare_members {
+        gui::highlight_inst $name 0
     }
     foreach label $::labels {
         lassign $label x y unit

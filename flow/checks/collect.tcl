@@ -151,12 +151,14 @@ foreach inst [$block getInsts] {
 }
 close $out
 
-# ICG test enables come from scan_en
+# ICG test enables come from scan_en. The spare clock gates are tied and
+# checked with the other spares.
 set out [open $data_dir/clock_gates.tsv w]
 puts $out "instance\tmaster\tse_source"
 foreach inst [$block getInsts] {
     set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
     if {$cell eq "" || ![get_property $cell is_clock_gate]} continue
+    if {[string match spare_* [$inst getName]]} continue
     set sources [lmap pin [get_fanin -to [get_pins [$inst getName]/SE] -startpoints_only] { get_full_name $pin }]
     puts $out "[$inst getName]\t[[$inst getMaster] getName]\t[join $sources ,]"
 }
@@ -242,6 +244,63 @@ foreach path [find_timing_paths -path_delay min -scenes fast -slack_max 50 -grou
                   -endpoint_path_count 1] {
     set end [get_full_name [get_property $path endpoint]]
     puts $out "fast\t$end\t[format %.3f [get_property $path slack]]"
+}
+close $out
+
+# ----------------------------------------------------------------------------
+# Spare cells and flip-flops
+# ----------------------------------------------------------------------------
+
+set spare_prefix spare_
+set out [open $data_dir/flops.tsv w]
+puts $out "instance\tmaster\tx\ty"
+foreach cell [all_registers -edge_triggered -cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    puts $out [join [list [$inst getName] [[$inst getMaster] getName] \
+        [format %.3f [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]] \
+        [format %.3f [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]]] \t]
+}
+close $out
+
+# Every signal pin of every spare cell, with what its net connects
+set out [open $data_dir/spare_pins.tsv w]
+puts $out [join {instance master x y pin direction net driver driver_master loads spare_loads ports} \t]
+foreach inst [$block getInsts] {
+    if {![string match ${spare_prefix}* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [format %.3f [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]]
+    set y [format %.3f [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]]
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+        set direction [expr {[$mterm getIoType] eq "OUTPUT" ? "output" : "input"}]
+        set net [$iterm getNet]
+        set fields [list - - - 0 0 0]
+        if {$net ne "NULL"} {
+            set driver -
+            set driver_master -
+            set loads 0
+            set spare_loads 0
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [[$other getInst] getName]
+                    set driver_master [[[$other getInst] getMaster] getName]
+                } elseif {[$other isInputSignal]} {
+                    incr loads
+                    if {[string match ${spare_prefix}* [[$other getInst] getName]]} { incr spare_loads }
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} { set driver port:[$bterm getName] }
+            }
+            set fields [list [$net getName] $driver $driver_master $loads $spare_loads \
+                [llength [$net getBTerms]]]
+        }
+        puts $out [join [concat [list [$inst getName] [[$inst getMaster] getName] $x $y [$mterm getName] \
+            $direction] $fields] \t]
+    }
 }
 close $out
 

@@ -18,6 +18,10 @@ LIMITS = {
     "macro_clocks.py": ["--macros", "2", "--table", "{dir}/macros.rst"],
     "hold_paths.py": ["--flow-margin", "15", "--table", "{dir}/hold_paths.rst"],
     "hold_gap.py": ["{dir}/timing", "--margin", "2", "--table", "{dir}/hold_gap.rst"],
+    "spares.py": ["--group", "{dir}/spare_group.tsv", "--chains", "{dir}/scan_chains.txt", "--max-distance", "25",
+                  "--max-share", "3", "--units", "u_rv_port,u_vector_unit,u_fetch_ctrl",
+                  "--table", "{dir}/spares.rst", "--cells", "{dir}/spare_cells.tsv",
+                  "--places", "{dir}/spare_places.tsv"],
 }
 
 CLOCK_PINS = [
@@ -86,6 +90,88 @@ SIGNOFF_TIMING = [
 SOURCE = ["stage\tselftest", "database\tselftest.odb", "constraints\tselftest.sdc", "parasitics\tnone",
           "corners\tslow SS, fast FF"]
 
+# Spare groups
+SPARE_GROUP = [
+    "# Cells of one spare-cell group",
+    "kind\tmaster\tcount\thigh_pins",
+    "inv\tINVx2_ASAP7_75t_R\t2\t-",
+    "nand2\tNAND2x1_ASAP7_75t_R\t1\t-",
+    "dff\tDFFASRHQNx1_ASAP7_75t_R\t1\tSETN",
+    "tiehi\tTIEHIx1_ASAP7_75t_R\t1\t-",
+    "tielo\tTIELOx1_ASAP7_75t_R\t1\t-",
+]
+
+SPARE_MEMBERS = [
+    ("tiehi", "TIEHIx1_ASAP7_75t_R", 0.04374, [], ["H"]),
+    ("tielo", "TIELOx1_ASAP7_75t_R", 0.04374, [], ["L"]),
+    ("inv_0", "INVx2_ASAP7_75t_R", 0.05832, ["A"], ["Y"]),
+    ("inv_1", "INVx2_ASAP7_75t_R", 0.05832, ["A"], ["Y"]),
+    ("nand2_0", "NAND2x1_ASAP7_75t_R", 0.08748, ["A", "B"], ["Y"]),
+    ("dff_0", "DFFASRHQNx1_ASAP7_75t_R", 0.37908, ["CLK", "D", "RESETN", "SETN"], ["QN"]),
+]
+
+SPARE_CENTRES = {"00": (10.0, 10.0), "01": (50.0, 10.0), "02": (30.0, 40.0)}
+
+
+def spare_pins(group, x, y):
+    high = f"spare_g{group}_high\tspare_g{group}_tiehi\tTIEHIx1_ASAP7_75t_R\t1\t1\t0"
+    low = f"spare_g{group}_low\tspare_g{group}_tielo\tTIELOx1_ASAP7_75t_R\t7\t7\t0"
+    lines = []
+    for index, (member, master, _, inputs, outputs) in enumerate(SPARE_MEMBERS):
+        cell = f"spare_g{group}_{member}\t{master}\t{x - 1.5 + 0.6 * index:.3f}\t{y:.3f}"
+        for pin in inputs:
+            lines.append(f"{cell}\t{pin}\tinput\t{high if pin == 'SETN' else low}")
+        for pin in outputs:
+            net = {"H": high, "L": low}.get(pin, "-\t-\t-\t0\t0\t0")
+            lines.append(f"{cell}\t{pin}\toutput\t{net}")
+    return lines
+
+
+SPARE_PINS = ["instance\tmaster\tx\ty\tpin\tdirection\tnet\tdriver\tdriver_master\tloads\tspare_loads\tports"]
+for group, (x, y) in SPARE_CENTRES.items():
+    SPARE_PINS += spare_pins(group, x, y)
+
+SPARE_PLACES = ["instance\tmaster\tcentre_x\tcentre_y"]
+for group, (x, y) in SPARE_CENTRES.items():
+    SPARE_PLACES += [f"spare_g{group}_{member}\t{master}\t{x - 1.5 + 0.6 * index:.3f}\t{y:.3f}"
+                     for index, (member, master, _, _, _) in enumerate(SPARE_MEMBERS)]
+
+LOGIC_FLOPS = [
+    ("u_rv_port.state_q\\[0\\]$_DFF_P_", 12.0, 16.0),
+    ("u_rv_port.state_q\\[1\\]$_DFF_P_", 4.5, 8.0),
+    ("u_rv_port.valid_q$_DFF_P_", 20.0, 12.0),
+    ("u_vector_unit.lane_q\\[0\\]$_DFF_P_", 46.0, 18.0),
+    ("u_vector_unit.lane_q\\[1\\]$_DFF_P_", 58.0, 4.0),
+    ("u_vector_unit.busy_q$_DFF_P_", 40.0, 12.0),
+    ("u_fetch_ctrl.pc_q\\[0\\]$_DFF_P_", 28.0, 46.0),
+    ("u_fetch_ctrl.pc_q\\[1\\]$_DFF_P_", 36.0, 34.0),
+    ("u_fetch_ctrl.state_q$_DFF_P_", 24.0, 52.0),
+]
+
+FLOPS = ["instance\tmaster\tx\ty"]
+FLOPS += [f"{name}\tDFFHQNx1_ASAP7_75t_R\t{x:.3f}\t{y:.3f}" for name, x, y in LOGIC_FLOPS]
+FLOPS += [f"spare_g{group}_dff_0\tDFFASRHQNx1_ASAP7_75t_R\t{x + 1.5:.3f}\t{y:.3f}"
+          for group, (x, y) in SPARE_CENTRES.items()]
+
+SCAN_CHAINS = [
+    "# chain domain length polarity flops (scan_in first)",
+    "0 core_clk 5 non-inverting " + " ".join(f"{{{name}}}" for name, _, _ in LOGIC_FLOPS[:5]),
+    "1 core_clk 4 inverting " + " ".join(f"{{{name}}}" for name, _, _ in LOGIC_FLOPS[5:]),
+]
+
+# A cell table of their own leaves cells.tsv of the cell_area.py cases as it is
+SPARE_CELLS = ["instance\tmaster\tarea\tphysical"]
+SPARE_CELLS += [f"spare_g{group}_{member}\t{master}\t{area:.5f}\tcore"
+                for group in SPARE_CENTRES for member, master, area, _, _ in SPARE_MEMBERS]
+SPARE_CELLS += [f"{name}\tDFFHQNx1_ASAP7_75t_R\t0.29160\tcore" for name, _, _ in LOGIC_FLOPS]
+SPARE_CELLS += [
+    "u_rv_port.u_decode\tFAx1_ASAP7_75t_R\t32.00000\tcore",
+    "u_vector_unit.u_lane\tFAx1_ASAP7_75t_R\t32.00000\tcore",
+    "u_fetch_ctrl.u_next\tFAx1_ASAP7_75t_R\t32.00000\tcore",
+    "u_vector_unit.u_ram\tfakeram7_128x64\t361.15200\tmacro",
+    "TAP_0\tTAPCELL_ASAP7_75t_R\t0.04374\tcore_welltap",
+]
+
 GOOD = {
     "clock_pins.tsv": CLOCK_PINS,
     "clock_gates.tsv": CLOCK_GATES,
@@ -97,11 +183,21 @@ GOOD = {
     "hold_ends.tsv": HOLD_ENDS,
     "timing/func/FF/sta.tsv": SIGNOFF_TIMING,
     "timing/shift/FF/sta.tsv": SIGNOFF_TIMING,
+    "spare_group.tsv": SPARE_GROUP,
+    "spare_pins.tsv": SPARE_PINS,
+    "flops.tsv": FLOPS,
+    "scan_chains.txt": SCAN_CHAINS,
+    "spare_cells.tsv": SPARE_CELLS,
+    "spare_places.tsv": SPARE_PLACES,
 }
 
 
 def replaced(lines, old, new):
     return [line.replace(old, new) for line in lines]
+
+
+def instance_replaced(lines, instance, old, new):
+    return [line.replace(old, new) if line.startswith(instance + "\t") else line for line in lines]
 
 
 # Each case: name, check, the file that is changed and its new lines (None
@@ -145,6 +241,28 @@ CASES = [
      replaced(SIGNOFF_TIMING, "0.003000", "-0.001000"), False),
     ("sign-off timing not whole", "hold_gap.py", "timing/shift/FF/sta.tsv", SIGNOFF_TIMING[:3], False),
     ("flow hold ends missing", "hold_gap.py", "hold_ends.tsv", None, False),
+    ("good spares", "spares.py", None, None, True),
+    ("spare input floating", "spares.py", "spare_pins.tsv",
+     replaced(instance_replaced(SPARE_PINS, "spare_g01_dff_0", "\tD\tinput\tspare_g01_low\tspare_g01_tielo"
+                                "\tTIELOx1_ASAP7_75t_R\t7\t7\t0", "\tD\tinput\t-\t-\t-\t0\t0\t0"),
+              "spare_g01_low\tspare_g01_tielo\tTIELOx1_ASAP7_75t_R\t7\t7", "spare_g01_low\tspare_g01_tielo"
+              "\tTIELOx1_ASAP7_75t_R\t6\t6"), False),
+    ("spare group missing", "spares.py", "spare_pins.tsv",
+     [line for line in SPARE_PINS if not line.startswith("spare_g02_")], False),
+    ("spare output on a functional net", "spares.py", "spare_pins.tsv",
+     instance_replaced(SPARE_PINS, "spare_g00_nand2_0", "\tY\toutput\t-\t-\t-\t0\t0\t0",
+                       "\tY\toutput\tu_rv_port.ready\tspare_g00_nand2_0\tNAND2x1_ASAP7_75t_R\t2\t0\t0"), False),
+    ("spare flop in a scan chain", "spares.py", "scan_chains.txt",
+     replaced(SCAN_CHAINS, "1 core_clk 4 inverting {", "1 core_clk 5 inverting {spare_g01_dff_0} {"), False),
+    ("tie net with a foreign load", "spares.py", "spare_pins.tsv",
+     replaced(SPARE_PINS, "spare_g01_high\tspare_g01_tiehi\tTIEHIx1_ASAP7_75t_R\t1\t1\t0",
+              "spare_g01_high\tspare_g01_tiehi\tTIEHIx1_ASAP7_75t_R\t2\t1\t0"), False),
+    ("spare area over the share", "spares.py", "spare_cells.tsv",
+     replaced(SPARE_CELLS, "\t32.00000\tcore", "\t16.00000\tcore"), False),
+    ("unparsed spare pin line", "spares.py", "spare_pins.tsv", SPARE_PINS + ["broken line"], False),
+    ("spare cell moved from its planned place", "spares.py", "spare_places.tsv",
+     replaced(SPARE_PLACES, "spare_g01_nand2_0\tNAND2x1_ASAP7_75t_R\t50.900", "spare_g01_nand2_0\tNAND2x1_ASAP7_75t_R\t51.116"),
+     False),
 ]
 
 
