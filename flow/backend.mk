@@ -162,7 +162,7 @@ checks: $(CHECK_DIR)/source.tsv
 	python3 flow/checks/macro_clocks.py $(CHECK_DIR) --table $(BUILD_DIR)/macro_clocks.rst \
 	    --macros $(MACRO_COUNT) || status=1; \
 	python3 flow/checks/hold_paths.py $(CHECK_DIR) --table $(BUILD_DIR)/hold_paths.rst \
-	    --flow-margin "$(FLOW_HOLD_MARGIN)" || status=1; \
+	    --flow-margin "$(FLOW_HOLD_MARGIN)" --spare-prefix spare_ || status=1; \
 	python3 flow/checks/spares.py $(CHECK_DIR) --group flow/spare_group.tsv --chains $(SCAN_CHAINS) \
 	    --max-distance $(SPARE_MAX_DISTANCE) --max-share $(SPARE_MAX_SHARE) --units $(SPARE_UNITS) \
 	    --places $(BUILD_DIR)/spares/places.tsv --table $(BUILD_DIR)/spare_groups.rst || status=1; \
