@@ -229,8 +229,7 @@ set spare_macro_clearance 5.0
 # ----------------------------------------------------------------------------
 
 # Hold is repaired only on the routed layout, on extracted parasitics, to
-# this margin (ps). Run r15b compared the flow's hold slack at FF with
-# sign-off's end by end in both modes. Sign-off was at most 5.4 ps worse
-# (4.7 ps at 99.9% of the 27,343 ends compared), so the margin is that gap
-# rounded up.
-set hold_margin           6.0
+# this margin (ps). Run r18 compared the flow's hold slack at FF with
+# sign-off's end by end in both modes. Sign-off was at most 7.8 ps worse, so
+# the margin is that gap rounded up.
+set hold_margin           8.0
