@@ -23,7 +23,7 @@ SETUP     := flow/setup.tcl $(SETTINGS) $(SDC_FILES)
 .PHONY: all synth floorplan place picture check-floorplan check-floorplan-selftest \
         ci-flow ci model-test bench-units bench-units-selftest bench-four-state \
         bench-units-four-state bench-four-state-selftest interp-reset interp-reset-verilator \
-        interp-reset-selftest signoff-ci signoff-early signoff-full signoff clean FORCE
+        interp-reset-selftest signoff-ci signoff-early signoff-full signoff drc-seeds drc-windows clean FORCE
 
 all: place picture check-floorplan
 
@@ -292,6 +292,32 @@ signoff-full: $(BUILD_DIR)/final.gds
 	@mkdir -p $(LOGS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff_full.log
 	$(call signoff_verdict,signoff_full)
+
+# Further DRC draws on the final layout, each with its own folder, and the
+# union of the windows that the deck ran on. The seeds are those whose
+# draws, seen before the deck ran in run r18, added the most windows to the
+# sign-off run's own.
+DRC_SEEDS     := 2 7 9
+DRC_SEED_JOBS := 3
+
+drc-seeds: $(BUILD_DIR)/final.gds
+	@mkdir -p $(LOGS)
+	@for seed in $(DRC_SEEDS); do \
+	    signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j $(DRC_SEED_JOBS) \
+	        --out build/signoff-drc-seed$$seed > $(LOGS)/signoff_drc_seed$$seed.log 2>&1 & \
+	done; \
+	status=0; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for seed in $(DRC_SEEDS); do \
+	    tail -1 $(LOGS)/signoff_drc_seed$$seed.log; \
+	    grep -qE "^SIGNOFF (PASS|PARTIAL) " $(LOGS)/signoff_drc_seed$$seed.log || status=1; \
+	done; \
+	exit $$status
+
+drc-windows:
+	python3 flow/checks/drc_windows.py --def $(BUILD_DIR)/final.def --drc sign-off build/signoff/$(DESIGN)/drc \
+	    $(foreach seed,$(DRC_SEEDS),--drc seed-$(seed) build/signoff-drc-seed$(seed)/drc) \
+	    --table $(BUILD_DIR)/drc_windows.rst
 
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off

@@ -113,15 +113,19 @@ plusargs = ["+test=workload +case=workload",
 # Committed tables
 # ----------------------------------------------------------------------------
 
-# The macro clock and hold-buffer tables of the release 2.0 layout, made by
-# make checks from the final layout
+# The macro clock, hold-buffer and spare-group tables of the release 2.1
+# layout, made by make checks from the final layout
 [[rebuilt]]
-committed = "runs/r15_macro_clocks.rst"
+committed = "runs/r19_macro_clocks.rst"
 built = "build/lovech_bpu/macro_clocks.rst"
 
 [[rebuilt]]
-committed = "runs/r15_hold_paths.rst"
+committed = "runs/r19_hold_paths.rst"
 built = "build/lovech_bpu/hold_paths.rst"
+
+[[rebuilt]]
+committed = "runs/r19_spare_groups.rst"
+built = "build/lovech_bpu/spare_groups.rst"
 
 # ----------------------------------------------------------------------------
 # Goals of release 2.0
