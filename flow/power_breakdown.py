@@ -16,6 +16,7 @@ KINDS = [
     "hold buffers",
     "setup repair buffers",
     "port buffers",
+    "spare cells",
     "logic",
     "macros",
 ]
@@ -25,6 +26,8 @@ def kind_of(instance, cell):
     leaf = instance.replace("\\", "").split(".")[-1]
     if cell.startswith("fake"):
         return "macros"
+    if leaf.startswith("spare_"):
+        return "spare cells"
     if cell.startswith("ICG"):
         return "clock gates"
     if cell.startswith(("DFF", "SDF", "DHL", "DLL")):
