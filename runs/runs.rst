@@ -15,7 +15,7 @@ capacity. Area is the logic cell area at the last stage measured, without
 fill and taps: after the scan swap for r01, after placement for r02 and
 r04, and routed for the others. Each run has a record of its own in this
 folder, and ``signoff.csv`` holds the figures that the sign-off command
-recorded in r16, the closing run of release 2.0, and in r11, the closing
+recorded in r20, the closing run of release 2.1, and in r11, the closing
 run of ECO 1 (release 1.1).
 
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
@@ -42,6 +42,11 @@ r15c  (none)    ECO          +28.9     0         +10.0    8 tracks   0     --
 r15   7466215   partial      +34.9     0         +4.3     8 tracks   0     14,154.4
 r16   1342812   sign-off     +34.9     0         +4.3     8 tracks   0     14,154.4
 r17   b0a6a98   release      +34.9     0         +4.3     8 tracks   0     14,154.4
+r18a  (none)    checks FAIL  --        --        --       --         --    --
+r18b  (none)    checks       --        --        --       --         --    14,262.4
+r18   e4d211d   partial      +28.7     0         +0.6     7 tracks   --    14,497.6
+r19   8692575   partial      +20.8     0         +4.8     7 tracks   --    14,510.5
+r20   9dfbb8a   sign-off     +20.8     0         +4.8     7 tracks   0     14,510.5
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
 
 Run r05's sign-off run was stopped after its first checks (its record says
@@ -73,3 +78,14 @@ sign-off command's slack check alone, and those of r15a and r15c the flow's.
 Only r15 ran on committed files. Run r16 is the closing run of release
 2.0, from a clean checkout, on the layout of r15, and run r17 is the release
 run on the same layout.
+
+Runs r18a to r20 are the layouts of release 2.1, which adds spare cells to
+the netlist and placement of release 2.0. Run r18a left the spare clock pins
+open, and the own check failed on them. Run r18b had 72 groups, and run r18
+the 108 groups of the reviewed plan. The whole sign-off run judged r18 and
+was stopped during its DRC and mutant checks, once every other check had
+passed, because the layout was superseded. Run r19 raised the hold margin
+to 8 ps, and only the sign-off slack and electrical checks ran on it. Run
+r20 is the closing run of release 2.1, from a clean checkout, on the layout
+of r19. The overflow of r18 to r20 is the global router's count before
+detailed routing, and their area includes the spare cells.
