@@ -6,10 +6,11 @@ Lovech-BPU (``lovech_bpu``) is delivered to the decoder's top level as one
 hardened block in ASAP7, 250.776 x 171.450 um, with 17 SRAM macros inside.
 It runs on ``core_clk`` at 1.0 GHz and ``ring_clk`` at 200 MHz, and takes a
 single supply pair, ``VDD`` and ``VSS``, on M9. This document gives what the
-top needs to place, connect, time and test it. It describes release 2.0, a
-new layout of the function of release 1.1 with the same ports, pin
-positions and outline (section 1.5). The figures are from run r16, the
-closing run of release 2.0, unless stated otherwise, and those that rest on
+top needs to place, connect, time and test it. It describes release 2.1,
+the layout of release 2.0 with spare cells in its base layers for later
+metal-only fixes, and with the same function, ports, pin positions and
+outline (sections 1.5 and 10). The figures are from run r20, the closing
+run of release 2.1, unless stated otherwise, and those that rest on
 the abstract SRAM models are estimates (section 9). The ports themselves are
 described in the Lovech-BPU interface document.
 
@@ -73,17 +74,17 @@ sign-off's input driver on it, are given below for the functional mode
 ======== ====== ======= ======= =======
 Clock    Corner Mean    Early   Late
 ======== ====== ======= ======= =======
-core_clk SS     276.648 252.791 300.505
-core_clk TT     214.372 197.070 231.678
-core_clk FF     179.370 165.133 193.610
-ring_clk SS     65.151  59.675  70.626
-ring_clk TT     48.992  45.040  52.943
-ring_clk FF     39.768  36.677  42.850
+core_clk SS     288.775 264.924 312.626
+core_clk TT     223.426 205.146 241.707
+core_clk FF     186.784 171.189 202.378
+ring_clk SS     66.121  60.568  71.671
+ring_clk TT     49.924  45.844  54.002
+ring_clk FF     40.662  37.495  43.843
 ======== ====== ======= ======= =======
 
 The shift mode's mean and reference flip-flop are taken again under that
-mode's case analysis. Its reference arrivals lie within 3.9 ps of these and
-are given in the header of each file.
+mode's case analysis. Its mean arrivals lie within 0.6 ps of these, and its
+reference arrivals are given in the header of each file.
 
 1.3 Timing models
 -----------------
@@ -113,25 +114,25 @@ pin, all against the clock edge at the clock pin, in ps.
 =================== ====================== ======== ======= ======== =======
 Port                Arc                    SS model SS flat FF model FF flat
 =================== ====================== ======== ======= ======== =======
-``desc_valid``      setup                  75.1     74.7    2.6      2.5
-``desc_valid``      hold                   185.1    179.7   137.5    135.1
-``fetch_ret_data``  setup                  -46.1    -46.1   -67.0    -67.0
-``fetch_ret_data``  hold                   181.3    181.3   142.1    142.0
-``rv_ready``        setup                  -22.6    -22.5   -40.6    -40.6
-``rv_ready``        hold                   208.0    201.4   143.1    140.3
-``fetch_req_valid`` clock to output, late  537.6    537.3   318.8    318.8
-``fetch_req_valid`` clock to output, early 427.6    427.9   254.7    254.8
-``rv_data``         clock to output, late  437.5    437.3   262.4    262.2
-``rv_data``         clock to output, early 354.9    355.1   217.7    217.8
-``smp_valid``       clock to output, late  608.7    608.2   362.4    362.3
-``smp_valid``       clock to output, early 418.0    418.0   244.0    244.1
+``desc_valid``      setup                  41.0     40.6    -16.4    -16.6
+``desc_valid``      hold                   222.2    219.9   156.6    155.6
+``fetch_ret_data``  setup                  -83.7    -83.7   -84.1    -84.1
+``fetch_ret_data``  hold                   206.4    206.4   157.1    157.0
+``rv_ready``        setup                  -11.3    -11.3   -43.0    -43.0
+``rv_ready``        hold                   208.7    201.9   152.8    149.6
+``fetch_req_valid`` clock to output, late  626.1    625.6   351.9    351.6
+``fetch_req_valid`` clock to output, early 479.8    480.2   282.0    282.0
+``rv_data``         clock to output, late  476.1    475.7   288.2    287.9
+``rv_data``         clock to output, early 377.8    378.0   235.8    235.8
+``smp_valid``       clock to output, late  644.9    644.5   379.3    379.1
+``smp_valid``       clock to output, early 430.0    430.0   250.2    250.3
 =================== ====================== ======== ======= ======== =======
 
 The models agree with flat timing within 0.5 ps, except for hold at
-``desc_valid`` and ``rv_ready``, where they ask up to 5.5 ps and 6.6 ps more
+``desc_valid`` and ``rv_ready``, where they ask up to 2.2 ps and 6.8 ps more
 than the flat netlist needs. Without the top's derates the latest clock to
-output would be 12 to 29 ps short of the flat figure and the earliest one
-11 to 22 ps long, which would hide setup and hold misses at the top. The
+output would be 13 to 30 ps short of the flat figure and the earliest one
+12 to 25 ps long, which would hide setup and hold misses at the top. The
 full table, with TT, is ``build/lovech_bpu/model_arcs.rst``.
 
 The models give the clock tree from each clock pin to the registers as
@@ -142,9 +143,9 @@ the minimum period of ``core_clk``.
 ====== ============================ ============================= =============================
 Corner core_clk minimum period (ps) core_clk tree, min / max (ps) ring_clk tree, min / max (ps)
 ====== ============================ ============================= =============================
-SS     971.6                        120.0 / 288.4                 53.1 / 57.8
-TT     691.9                        95.9 / 226.2                  40.7 / 44.1
-FF     540.3                        82.2 / 192.1                  33.6 / 36.5
+SS     980.3                        109.0 / 313.8                 53.9 / 58.3
+TT     691.0                        87.2 / 242.6                  41.4 / 44.7
+FF     541.4                        75.2 / 203.4                  34.4 / 37.3
 ====== ============================ ============================= =============================
 
 The minimum tree path of ``core_clk`` ends at an SRAM clock pin, since the
@@ -173,7 +174,7 @@ will. It passes only if all of the items below hold:
   and of the whole block in sta with the hand-off constraints lie within
   1 ps of those in OpenROAD with the project's constraints.
 
-In run r16 the largest difference in the last item was 0.001 ps. The
+In run r20 the largest difference in the last item was under 0.05 ps. The
 comparison and the worst slack of each port group are in
 ``build/lovech_bpu/port_slacks.rst``, and the pin, supply and scan chain
 tables of sections 3, 4 and 8 in ``build/lovech_bpu/handoff.rst``.
@@ -186,71 +187,54 @@ fail on hand-off constraints in which one input budget is 20 ps longer, and
 the filter that removes the driving cells must refuse one that it cannot
 remove.
 
-1.5 Changes from release 1.1
+1.5 Changes from release 2.0
 ----------------------------
 
-Release 2.0 implements the function of release 1.1 on a new layout. The
-line buffers of both interpolators and the sample buffer of the averager are
-clock-gated (specification, section 5.4), the scan chains are stitched after
-the clock tree in the order of its leaves (specification, section 6.3), and
-hold is repaired on the routed layout only, at the ends that miss the
-margin.
-
-The views of release 1.1 were rebuilt from its commit (288f4d1) with
-``make eco1-views``, and their tables equal those of run r11. They were
-compared with the views of run r16, which keep the ports, the pin
-positions, the outline and the supply pins of release 1.1. The differences
-are listed below. The timing model figures are table values at zero
-transition and, for the clock to output, a 10 fF load. The functional ports
-are all ports but ``scan_in``, ``scan_out`` and ``scan_en``.
+Release 2.1 is the netlist of release 2.0 with 108 groups of spare cells
+placed after global placement, inputs tied and outputs open (section 10).
+The flow then placed, built the clock tree and routed the block again, and
+repaired hold to an 8 ps margin in place of 6 ps. The views of release 2.0
+(run r16) were compared with those of run r20. The differences are listed
+below. The timing model figures are the arcs of section 1.3 at zero
+transition and, for the clock to output, a 10 fF load.
 
 ========================= ===================================================================
 View                      Difference
 ========================= ===================================================================
-LEF abstract              none. The file is byte for byte that of release 1.1, and every one
+LEF abstract              none. The file is byte for byte that of release 2.0, and every one
                           of the 775 pins has the same name, direction, use, layer and
                           rectangle, with the same outline and the same 13 obstruction
                           rectangles (``flow/checks/lef_pins.py``)
-Netlist and SPEF          a new netlist with the same port declarations, 83,910 instances in
-                          place of 97,064 (the 17 SRAMs included), and 94,219 nets in the
-                          SPEF in place of 106,655. The layout holds 2,035 hold buffers in
-                          place of 8,985
-Scan chains               the same 17 chains between the same pins, with new order, end
-                          flip-flops and, in 11 chains, polarity. They hold 17,940
-                          flip-flops in place of 17,936, and the registers of the line and
-                          sample buffers have new names. 13 core chains have 1,113
-                          flip-flops and 3 have 1,112, in place of 9 and 7
-Liberty arcs and figures  the same arcs on every pin at every corner. Area 21,038.0 um2 in
-                          place of 21,975.7. Clock to output of the functional ports from
-                          69 ps earlier (``smp_data``) to 60 ps later (``desc_ready``) at
-                          SS, and from 32 ps earlier to 26 ps later at FF. Hold at every
-                          functional input 11 to 74 ps larger at SS and 5 to 34 ps larger
-                          at FF, and setup from 78 ps smaller to 3 ps larger at SS. The
-                          ``core_clk`` tree paths are 10 to 20 ps longer at SS (section
-                          1.3). Input pin capacitances differ by less than 1 fF, and by
-                          1.7 fF at ``test_mode``. Neither release's models give leakage
-                          power
-Power                     138.8 mW on the workload at TT in place of 142.8 mW, with the
-                          SRAMs at the same fixed figures, and 27.25 mW of logic power in
-                          place of 31.17 mW (run r13). Static drop 1.92% on VDD in place of
-                          2.01%, and 1.83% on VSS in place of 1.78% (section 4.3)
+Netlist and SPEF          the same port declarations, 86,448 instances in place of 83,910
+                          (the 17 SRAMs and 1,836 spare and tie cells included), and 95,045
+                          nets in the SPEF in place of 94,219. The layout holds 2,676 hold
+                          buffers in place of 2,035
+Scan chains               the same 17 chains between the same pins, with 17,940 flip-flops,
+                          13 core chains of 1,113 and 3 of 1,112, in a new order with new
+                          end flip-flops. Chains 0, 3 and 4 have changed polarity
+Liberty arcs and figures  the same arcs on every pin at every corner. Area 21,394.1 um2 in
+                          place of 21,038.0. The ``core_clk`` tree paths are 11 to 25 ps
+                          longer at SS and the clock to output of the sampled ports 12 to
+                          89 ps later at SS and 6 to 33 ps later at FF, since the tree is
+                          deeper (specification, section 6.5). Hold at the sampled inputs
+                          is 1 to 37 ps larger at SS and 10 to 19 ps larger at FF
+Power                     138.85 mW on the workload at TT in place of 138.83 mW, with the
+                          SRAMs at the same fixed figures, and 27.27 mW of logic power in
+                          place of 27.25 mW. The spare cells draw 0.27 uW. Static drop
+                          1.92% on VDD and 1.83% on VSS, as before (section 4.3)
 Constraints               the same commands, budgets and exceptions. The reference arrivals
-                          of ``core_clk`` are 8.2 to 18.8 ps later and those of
-                          ``ring_clk`` 0.5 to 1.2 ps earlier, and the port delays that
-                          include them move with them. The shift mode's files name the
-                          copies of the reset synchronizer flip-flops by their new
-                          instance names
-GDS                       a new layout under the same top cell, with the same extent and 41
+                          of ``core_clk`` are 7.4 to 12.1 ps later and those of
+                          ``ring_clk`` 0.9 to 1.0 ps later, and the port delays that
+                          include them move with them
+GDS                       a new layout under the same top cell, with the same extent and
                           layers. The three SRAM masters are still empty cells
 ========================= ===================================================================
 
-The larger hold requirements follow from the hold repair, which no longer
-pads the input paths that already meet the margin. With the hand-off
-constraints the least hold slack at a data port is that of
-``ring_in_data`` at FF, 6.6 ps in place of 16.3 ps, and the least setup
-slack at a data port is that of ``rv_ready`` at SS, 42.0 ps in place of
-18.5 ps. The top needs new test patterns, because the chains' order and
-polarity have changed.
+With the hand-off constraints the least setup slack at a data port is that
+of ``rv_ready`` at SS, 19.7 ps in place of 42.0 ps, and the least hold slack
+at a data port that of ``smp_ready`` at FF, 3.6 ps in place of 6.6 ps. The
+top needs new test patterns, because the chains' order and polarity have
+changed.
 
 2 Outline
 =========
@@ -373,13 +357,13 @@ the top are given below, at TT and 0.70 V on the workload. They rest on
 the SRAM power figures and are estimates (section 9).
 
 ====== =================== ================ ====================================
-Rail   Block's drop (r16)  Share of limit   Top's share, at the block's M9 pins
+Rail   Block's drop (r20)  Share of limit   Top's share, at the block's M9 pins
 ====== =================== ================ ====================================
 VDD    13.5 mV, 1.92%      64%              7.5 mV, 1.08%
 VSS    12.8 mV, 1.83%      61%              8.2 mV, 1.17%
 ====== =================== ================ ====================================
 
-The figures are those of the IR check in the sign-off report of r16. The
+The figures are those of the IR check in the sign-off report of r20. The
 worst drop of both rails lies at the P0 register files (``u_pred_store``)
 in the east column, at (213.2, 55.3) um for VDD and (213.2, 90.8) um for
 VSS. The block drew 138.8 mW in that run, with each SRAM at the fixed figure
@@ -394,7 +378,7 @@ between them. Clock uncertainty is 30 ps for setup and 8 ps for hold in
 every mode. In shift mode both clock ports are driven at 125 MHz.
 
 The arrival of each clock at the block's flip-flops is given below, as
-measured in r16 by the own checks with the input driver of sign-off on the
+measured in r20 by the own checks with the input driver of sign-off on the
 clock port and with the timing derates. The mean is taken midway between
 early and late arrival at each flip-flop, and the latest arrival is the
 insertion delay that the specification limits to 350 ps.
@@ -403,16 +387,16 @@ insertion delay that the specification limits to 350 ps.
 Clock      Corner Flops     Mean arrival   Latest arrival   Skew
                             (ps)           (ps)             (ps)
 ========== ====== ========= ============== ================ =========
-core_clk   SS     17,811    276.6          312.6            28.4
-core_clk   FF     17,811    179.4          206.4            22.8
-ring_clk   SS     141       65.2           71.4             1.9
-ring_clk   FF     141       39.8           43.5             1.3
+core_clk   SS     17,811    288.8          339.2            49.3
+core_clk   FF     17,811    186.8          218.4            31.2
+ring_clk   SS     141       66.1           72.3             1.5
+ring_clk   FF     141       40.7           44.5             1.1
 ========== ====== ========= ============== ================ =========
 
 The top balances its own registers that talk to the block against the
 block's mean arrival, which is where the port budgets of section 6 count
-from. The 17 SRAM clock pins are reached earlier, at 142.5 ps on average at
-SS and 98.8 ps at FF, and are no concern of the top, since no SRAM pin is a
+from. The 17 SRAM clock pins are reached earlier, at 156.8 ps on average at
+SS and 107.9 ps at FF, and are no concern of the top, since no SRAM pin is a
 port. The timing models give the tree without the input driver
 (section 1.3), and the top counts its own tree and driver to the clock pin
 instead.
@@ -439,12 +423,33 @@ Ports                                      Edge   Clock     Input (ps)  Output (
 ``ring_in_*``, ``ring_out_*``              south  ring_clk  2000        2000
 ========================================== ====== ========= =========== ============
 
+The 0 ps minimum costs hold buffers at the inputs. Of the 2,676 hold
+buffers of release 2.1, 1,557 are on input paths, 756 of them on
+``desc_data``, 751 on ``fetch_ret_data`` and 48 on ``ring_in_data`` (run
+r20, ``runs/r19_hold_paths.rst``). Without them the worst of these paths
+would lack the hold slack below. A top that guarantees a minimum input
+delay at least that large for a group, counted as the budgets are, does not
+need that group's buffers, and a later release built with that minimum in
+its constraints can leave them out. A guarantee below the figure saves
+none of them.
+
+============================= ======= ================ ================
+Ports                         Buffers Lacking at SS    Lacking at FF
+                                      (ps)             (ps)
+============================= ======= ================ ================
+``desc_data``                 756     54.3             30.8
+``fetch_ret_data``            751     41.9             33.5
+``ring_in_data``              48      none             4.3
+``fetch_req_ready``,          2       none             none
+``fetch_ret_valid``
+============================= ======= ================ ================
+
 A top register that launches into ``desc_data``, for example, has 450 ps
 from the block's mean ``core_clk`` arrival to the pin, and the block has the
 remaining 550 ps less the 30 ps uncertainty. Seen from the block's clock
 pin, as the hand-off files give it, the same budget is a maximum input
 delay of 450 ps plus the late reference arrival of section 1.2, which is
-750.5 ps at SS and 643.6 ps at FF. The top's clock arrival at its own
+762.6 ps at SS and 652.4 ps at FF. The top's clock arrival at its own
 registers, relative to the block's mean arrival, is part of its budget.
 
 The reset inputs are bounded to 1.0 ns from the pin to the reset
@@ -508,35 +513,35 @@ polarity from ``scan_in`` to ``scan_out`` and the flip-flop at each end.
 ``lovech_bpu_scan_chains.txt`` gives every chain's polarity and flip-flops
 in shift order, from ``scan_in`` on, for the top's test patterns.
 
-===== ======== ====== ============= ====================================================================== =====================================================================
+===== ======== ====== ============= ====================================================================== ======================================================================
 Chain Clock    Length Polarity      First flip-flop                                                        Last flip-flop
-===== ======== ====== ============= ====================================================================== =====================================================================
-0     core_clk 1113   inverting     u_window_store.g_l0_entry[1].entry[157]$_DFF_P_                        u_fetch_ctrl.ctx_mv1[52]$_SDFFE_PP0P_
-1     core_clk 1112   non-inverting u_window_store.g_l0_entry[3].entry[40]$_DFF_P_                         u_desc_queue.port_data[154]$_DFF_P_
-2     core_clk 1113   non-inverting u_window_store.g_l1_entry[5].entry[234]$_DFF_P_                        u_fetch_ctrl.ret_samples[224]$_DFF_P_
-3     core_clk 1113   non-inverting u_fetch_ctrl.ret_samples[204]$_DFF_P_                                  u_window_store.g_l0_entry[3].entry[24]$_DFF_P_
-4     core_clk 1112   non-inverting u_desc_queue.port_data[155]$_DFF_P_                                    u_interp_l0.g_line_row[3].g_store[1].stored[0]$_DFF_P_
-5     core_clk 1113   inverting     u_matcher.g_distance_dy[3].g_distance_dx[2].g_group[1].sum[2]$_DFF_P_  u_window_store.g_l1_entry[5].entry[214]$_DFF_P_
-6     core_clk 1113   non-inverting u_window_store.odd_read_data[264]$_DFF_P_                              u_window_store.g_l0_entry[1].entry[167]$_DFF_P_
-7     core_clk 1113   inverting     u_fetch_ctrl.ctx_mv1[20]$_SDFFE_PP0P_                                  u_matcher.g_store[28].samples[31]$_DFF_P_
-8     core_clk 1113   inverting     u_interp_l0.line_head[5][54]$_DFF_P_                                   u_matcher.g_distance_dy[4].g_distance_dx[3].g_group[0].sum[8]$_DFF_P_
-9     core_clk 1112   inverting     u_interp_l0.g_line_row[1].g_store[1].stored[0]$_DFF_P_                 u_interp_l0.g_line_row[6].g_store[0].stored[14]$_DFF_P_
-10    core_clk 1113   non-inverting u_matcher.g_distance_dy[4].g_distance_dx[3].g_group[0].sum[11]$_DFF_P_ u_window_store.odd_read_data[134]$_DFF_P_
-11    core_clk 1113   inverting     u_matcher.g_store[28].samples[39]$_DFF_P_                              u_matcher.g_cost_dy[4].g_cost_dx[4].total[9]$_DFF_P_
-12    core_clk 1113   inverting     u_matcher.g_cost_dy[4].g_cost_dx[4].total[8]$_DFF_P_                   u_averager.g_entry[14].stored[27]$_DFF_P_
-13    core_clk 1113   inverting     u_interp_l1.g_line_row[3].g_store[2].stored[62]$_DFF_P_                u_matcher.g_distance_dy[3].g_distance_dx[2].g_group[1].sum[3]$_DFF_P_
-14    core_clk 1113   inverting     u_interp_l1.g_line_row[0].g_store[0].stored[54]$_DFF_P_                u_interp_l1.g_line_row[3].g_store[2].stored[61]$_DFF_P_
-15    core_clk 1113   inverting     u_averager.g_entry[14].stored[36]$_DFF_P_                              u_interp_l1.g_line_row[0].g_store[0].stored[53]$_DFF_P_
-16    ring_clk 135    inverting     u_ring_node.in_data[27]$_DFF_P_                                        u_config_sync.ctrl_request$_SDFFE_PP0P_
-===== ======== ====== ============= ====================================================================== =====================================================================
+===== ======== ====== ============= ====================================================================== ======================================================================
+0     core_clk 1112   non-inverting u_fetch_ctrl.ctx_mv1[58]$_SDFFE_PP0P_                                  u_window_store.l0_head[41]$_DFF_P_
+1     core_clk 1112   non-inverting u_window_store.g_l0_entry[5].entry[114]$_DFF_P_                        u_matcher.mv1[13]$_DFFE_PP_
+2     core_clk 1113   non-inverting u_config_sync.status_hold[8]$_DFFE_PP_                                 u_desc_queue.port_data[5]$_DFF_P_
+3     core_clk 1112   inverting     u_window_store.g_l1_entry[1].entry[113]$_DFF_P_                        u_window_store.g_l0_entry[5].entry[119]$_DFF_P_
+4     core_clk 1113   inverting     u_window_store.g_l1_entry[3].entry[111]$_DFF_P_                        u_window_store.g_l1_entry[1].entry[62]$_DFF_P_
+5     core_clk 1113   inverting     u_matcher.g_distance_dy[1].g_distance_dx[4].g_group[3].sum[12]$_DFF_P_ u_window_store.g_l1_entry[3].entry[117]$_DFF_P_
+6     core_clk 1113   non-inverting u_matcher.e4_cost[64]$_DFF_P_                                          u_matcher.g_distance_dy[1].g_distance_dx[2].g_group[3].sum[12]$_DFF_P_
+7     core_clk 1113   inverting     u_desc_queue.port_data[92]$_DFF_P_                                     u_matcher.g_store[31].samples[7]$_DFF_P_
+8     core_clk 1113   inverting     u_interp_l0.line_head[0][15]$_DFF_P_                                   u_interp_l0.g_line_row[1].g_store[0].stored[51]$_DFF_P_
+9     core_clk 1113   inverting     u_interp_l1.h1_part[6][11]$_DFF_P_                                     u_interp_l0.line_head[2][15]$_DFF_P_
+10    core_clk 1113   non-inverting u_matcher.g_cost_dy[4].g_cost_dx[4].total[12]$_DFF_P_                  u_matcher.g_store[5].samples[31]$_DFF_P_
+11    core_clk 1113   inverting     u_matcher.g_store[31].samples[12]$_DFF_P_                              u_matcher.g_cost_dy[4].g_cost_dx[4].total[11]$_DFF_P_
+12    core_clk 1113   inverting     u_matcher.g_store[5].samples[34]$_DFF_P_                               u_interp_l1.h1_part[6][10]$_DFF_P_
+13    core_clk 1113   inverting     u_averager.sum[49]$_DFF_P_                                             u_matcher.e4_cost[67]$_DFF_P_
+14    core_clk 1113   inverting     u_interp_l0.g_line_row[2].g_store[0].stored[51]$_DFF_P_                u_interp_l1.g_line_row[2].g_store[2].stored[52]$_DFF_P_
+15    core_clk 1113   inverting     u_interp_l1.g_line_row[2].g_store[2].stored[54]$_DFF_P_                u_averager.beat_data[38]$_DFF_P_
+16    ring_clk 135    inverting     u_ring_node.in_data[28]$_DFF_P_                                        u_config_sync.ctrl_request$_SDFFE_PP0P_
+===== ======== ====== ============= ====================================================================== ======================================================================
 
 The flip-flops of the reset and clock-crossing synchronizers are in no
-chain. The clock gates are transparent while ``scan_en`` is 1. In the
+chain, and neither are the spare flip-flops (section 10). The clock gates are transparent while ``scan_en`` is 1. In the
 functional mode ``scan_en`` and ``test_mode`` must be held at 0.
 
 The paths from each ``scan_in`` pin to the first flip-flop of its chain
 meet hold in shift mode at every corner, with the port delays counted from
-the block's mean clock arrival (run r16). In run r03 they missed by up to
+the block's mean clock arrival (run r20). In run r03 they missed by up to
 51 ps, before the flow timed the scan ports for hold repair.
 
 9 Estimates
@@ -556,3 +561,37 @@ are estimates:
   ``fakeregfile_128x64`` and 6 mW for ``fakeram7_64x256``),
 * the GDS, in which the 17 SRAMs are empty cells under their macro names.
   The real macros' layout must replace them before the chip's DRC and LVS.
+
+10 Spare cells and metal-only fixes
+===================================
+
+Release 2.1 carries 108 groups of spare cells in its base layers, 1,620
+spare cells and 216 tie cells in all, 277.1 um2 or 1.91% of the logic cell
+area (specification, section 9.5). Each group holds two INVx2, a BUFx4, a
+BUFx2, two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an XOR2x2, two
+SDFHx1, a DFFASRHQNx1 and an ICGx2, all RVT, with every input on the
+group's own tie cells and every output open. Every logic flip-flop lies
+within 19.7 um of a complete group, and 90% of them have three or more
+groups within 25 um. The spares are not ports and change nothing that the
+top sees, but the netlist and the timing views, which hold 17 more cells a
+group.
+
+The groups are listed in ``runs/r19_spare_groups.rst``, made by
+``flow/checks/spares.py`` with ``make checks``, with each group's centre,
+cell count and nearest unit. ``runs/r18_spares.png`` shows them on the
+placement. Spare cells are named ``spare_g<NN>_<kind>_<N>``, their tie cells
+``spare_g<NN>_tiehi`` and ``spare_g<NN>_tielo``, and the tie nets
+``spare_g<NN>_high`` and ``spare_g<NN>_low``.
+
+A fix after the masks may change only the wires of M2 to M7 and the vias V1
+to V6, since the cells carry their pins on M1 and the supply rails run on
+M1 and M2, and M8 and M9 hold only the supply mesh. It reconnects spares on
+the routed database of release 2.1 and routes the changed nets again with
+no placement step (specification, section 9.6). It must re-time every path
+through a changed net, and every path of a clock leaf that gained a pin,
+setup at SS and hold at FF in both modes. A spare SDFH that takes new state
+is stitched into the chain of its leaf, so the top's test patterns and the
+chain list (section 8) change with it. The sign-off run of such a fix
+freezes the base layers, pins and outline of release 2.1 under
+``[frozen]``, with the final DEF of release 2.1 as its start, so the top's
+LEF, pin positions and GDS base layers stay those of release 2.1.

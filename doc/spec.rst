@@ -806,15 +806,22 @@ buffers deep, with the clock gates balanced against the free branches. The
 end of the trunk also feeds one buffer for each column of SRAMs, and each
 SRAM hangs on it, or on a nearby net of the tree, through a tap buffer
 beside its clock pin (section 6.4). The tree's figures with extracted
-parasitics are given below (run r09).
+parasitics are given below for run r09 and for release 2.1 (run r20).
 
-============================== ========== ==========
-Figure                         SS         FF
-============================== ========== ==========
-Insertion delay, latest flop   294.0 ps   193.5 ps
-Skew across flops              23.8 ps    19.7 ps
-SRAM lead on earliest launch   --         35 to 62 ps
-============================== ========== ==========
+============================== ========== ========== ========== ==========
+Figure                         r09 SS     r09 FF     r20 SS     r20 FF
+============================== ========== ========== ========== ==========
+Insertion delay, latest flop   294.0 ps   193.5 ps   339.2 ps   218.4 ps
+Skew across flops              23.8 ps    19.7 ps    49.3 ps    31.2 ps
+SRAM lead on earliest launch   --         35 to 62   --         43 to 87
+                                          ps                    ps
+============================== ========== ========== ========== ==========
+
+In release 2.1 the tree builder set the gated cost registers of the matcher
+up to 49 ps after the earliest flip-flops at SS, so the tree is deeper than
+in release 2.0 (312.6 ps at SS in run r16). The macro taps then find no net
+late enough for the 65 ps lead, and the SRAM read paths take about 1,090
+hold buffers, which the hold-buffer goal allows (run r18).
 
 7 Derived sizes
 ===============
@@ -901,7 +908,9 @@ bring the routed block to 97,037 cells and 15,091.2 um2 of logic (run r09).
 Release 2.0 synthesizes the same function at high effort, with the gated
 line and sample buffers, to 75,727 cells, 17,952 flip-flops and 11,990.3
 um2. Its routed block holds 83,893 cells and 14,154.4 um2 of logic (run
-r15).
+r15). Release 2.1 adds 1,836 spare and tie cells (277.1 um2, section 9.5)
+to the same netlist, and its routed block holds 86,431 cells and 14,510.5
+um2 of logic (runs r19 and r20).
 
 9 Implementation
 ================
@@ -1190,6 +1199,14 @@ needs its shift-mode hold.
 The sign-off configuration of a fix compares its layout with release 2.1
 under ``[frozen]``, with ``base_layers`` (the same cells in the same places,
 fill included), ``pins`` and ``outline`` kept, the release's final DEF as
-``start`` and ``layers`` limited to M2 to M7 and V1 to V6. The RTL of the
-fix is synthesized again and becomes ``files.synth``, so the equivalence
-and RTL checks compare the fixed netlist with the new function.
+``start`` and ``layers`` limited to M2 to M7 and V1 to V6, as below. The
+RTL of the fix is synthesized again and becomes ``files.synth``, so the
+equivalence and RTL checks compare the fixed netlist with the new function.
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/release_2_1/final.def"
+   keep = ["base_layers", "pins", "outline"]
+   layers = ["M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
+   reason = "metal-only fix on the base layers of release 2.1"

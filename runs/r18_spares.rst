@@ -8,7 +8,7 @@ Run r18: first layouts with spare cells
 The spare-cell stage (``flow/spares.tcl``) was added between scan stitching
 and placement, on the netlist and global placement of release 2.0, and the
 flow ran on to the GDS and the own checks at each step below. Run r18 is
-the layout of commit e4d211d, which the whole sign-off run then judged. Run
+the layout of commit e4d211d, which the sign-off run then judged. Run
 r19 is the same layout with the hold margin of the flow's repair raised to
 8 ps (commit 8692575), timed by the sign-off slack and electrical checks.
 Figures that rest on the abstract SRAM models are estimates.
@@ -103,9 +103,11 @@ number, and no setting was changed for it.
 4 Sign-off of run r18
 =====================
 
-The whole sign-off run on the layout of run r18 passed every check but one.
-The ``rebuilt`` check failed, as it had to, because the committed tables
-were still those of release 2.0 (``runs/r15_macro_clocks.rst`` and
+The whole sign-off run on the layout of run r18 was stopped in its DRC and
+mutant checks, after 28 of its checks had ended, because the layout of run r19
+had replaced it. Every check that finished passed but one. The ``rebuilt``
+check failed, as it had to, because the committed tables were still those
+of release 2.0 (``runs/r15_macro_clocks.rst`` and
 ``runs/r15_hold_paths.rst``). The structure, equivalence, RTL, placement,
 crossings and gate-level checks passed with the spares in the netlist, with
 no entry for them in the configuration. Logic power on the workload was
@@ -169,4 +171,5 @@ union, and it fails, as it must, on a draw whose window has no report:
 =========
 
 The scan flush, the four-state runs and the hand-off views were not run on
-these layouts. They ran in the closing run r20.
+these layouts, and the DRC and mutant checks of the sign-off run on run r18
+were stopped before they ended. All of them ran in the closing run r20.
