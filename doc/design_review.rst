@@ -202,13 +202,13 @@ S1    serious  The spares are kept from repair (dont_touch),    The spare flip-f
                tree.                                            spare with its planned place on the final
                                                                 layout.
 S2    moderate The first step puts a group at each unit's       Every group, the unit groups included, takes the Run r18: ``u_desc_queue``'s group stands
-               median flip-flop, which for ``u_desc_queue`` and candidate place nearest its target, and          at 26.2, 57.9 um, above the queue macro
+               median flip-flop, which for ``u_desc_queue`` and candidate place nearest its target, and          at 26.8, 57.8 um, above the queue macro
                ``u_interp_l1`` lies on a macro, and the 5 um    candidates lie on free rows at least 5 um from
                macro clearance was stated only for the later    every macro (section 9.5, steps 1 and 2).
                steps.
-S3    moderate With 72 groups of 2 flip-flops and one AOI22, a  The groups are placed at 16 um in place of 20 um Run r18: groups in reach of each flip-flop
-               fix in the matcher is sure of one group in       (108 groups), and each has two scan flip-flops   counted by ``make checks``
-               reach, which gives it 2 flip-flops and one       and one asynchronous flip-flop. Section 9.5
+S3    moderate With 72 groups of 2 flip-flops and one AOI22, a  The groups are placed at 16 um in place of 20 um Run r18: ``make checks`` counts 4.3
+               fix in the matcher is sure of one group in       (108 groups), and each has two scan flip-flops   groups in reach on average, 3 or more
+               reach, which gives it 2 flip-flops and one       and one asynchronous flip-flop. Section 9.5      for 90% of the flip-flops
                select, too few for a register of a few bits.    states the fix that the spares serve, four bits
                                                                 of added state with a select each within 25 um
                                                                 of 90% of the flip-flops.

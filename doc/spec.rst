@@ -1144,10 +1144,11 @@ Spare cells                                     none                1,620 and 21
 =============================================== =================== =========================
 
 The 9 um between the placement radius and the limit allow for the moves of
-flip-flops from global placement to the final layout. With three groups in
-reach, a fix of four bits of added state, each with a 2:1 select and an
-enable, finds its six scan flip-flops, three AOI22, three OAI22 and the
-inverters within 25 um of 90% of the flip-flops.
+flip-flops from global placement to the final layout, where the farthest
+logic flip-flop lies 19.7 um from a complete group (run r20). Three groups
+in reach hold six scan flip-flops, three AOI22, three OAI22 and six
+inverters, so a fix of four bits of added state, each with a 2:1 select,
+finds its cells within 25 um of 90% of the flip-flops.
 
 The groups' cells are fixed in place, and the spare cells, their tie cells
 and tie nets are kept from repair (dont_touch), so that no later stage
@@ -1190,7 +1191,7 @@ The fix then re-times, setup at SS and hold at FF in both modes, every path
 through a changed net, and every path that starts or ends at a leaf that
 gained a clock pin, because the added load delays the whole leaf. A joined
 flip-flop adds about 0.5 fF of pin and up to 4 fF of wire to its leaf,
-which at FF delays the leaf's sinks by a few picoseconds and eats most of
+which at FF delays the leaf's sinks by a few picoseconds and takes most of
 the hold margin of a thin path into that leaf. A hold miss is mended with
 the delay buffer of a nearby group. The asynchronous flip-flop needs its
 recovery and removal checks on ``RESETN``, and a chain hop into the leaf

@@ -47,6 +47,7 @@ r18b  (none)    checks       --        --        --       --         --    14,26
 r18   e4d211d   partial      +28.7     0         +0.6     7 tracks   --    14,497.6
 r19   8692575   partial      +20.8     0         +4.8     7 tracks   --    14,510.5
 r20   9dfbb8a   sign-off     +20.8     0         +4.8     7 tracks   0     14,510.5
+r21   a5d5f22   release      +20.8     0         +4.8     7 tracks   0     14,510.5
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
 
 Run r05's sign-off run was stopped after its first checks (its record says
@@ -87,5 +88,5 @@ was stopped during its DRC and mutant checks, once every other check had
 passed, because the layout was superseded. Run r19 raised the hold margin
 to 8 ps, and only the sign-off slack and electrical checks ran on it. Run
 r20 is the closing run of release 2.1, from a clean checkout, on the layout
-of r19. The overflow of r18 to r20 is the global router's count before
+of r19, and run r21 is the release run on the same layout. The overflow of r18 to r20 is the global router's count before
 detailed routing, and their area includes the spare cells.
