@@ -152,6 +152,14 @@ SRAM read paths (1,093 in place of 9), because the deeper tree leaves the
 SRAM clocks up to 87 ps ahead of their launching flip-flops at FF. They
 draw 0.687 mW on the workload in place of 0.743 mW.
 
+1,557 of the 2,676 hold buffers are on input paths (1,859 of 2,035 in run
+r16), because the constraints take a minimum delay of 0 ps at every input,
+counted from the mean clock arrival at the block's flip-flops. Without
+their buffers the paths of ``desc_data`` (756 buffers) would lack 54.3 ps
+at SS and 30.8 ps at FF, and those of ``fetch_ret_data`` (751) 41.9 ps and
+33.5 ps, as ``runs/r19_hold_paths.rst`` gives by port group. The
+integration notes, section 6, say what a top that launches later may save.
+
 5 Spare cells
 =============
 
