@@ -25,3 +25,6 @@ SIM_NETLIST_FLAGS    := -nospecify
 # copy, whose row address has a reset
 SIM_BENCH_FLAGS      := --threads 1 --two-state=random:1 --two-state-module lovech_bpu
 SIM_FOUR_STATE_FLAGS := --threads 1
+
+# Random two-state start of the design, with the seed as argument
+SIM_RANDOM_START_FLAGS = --threads 1 --two-state=random:$(1) --two-state-module lovech_bpu
