@@ -235,3 +235,78 @@ S8    minor    The names ``spare_g<NN>_<kind>_<N>`` took the    The table of sec
                table's kind names, which hold spaces and        of letters and digits, which the stage and the   name
                hyphens (``delay buffer``, ``flip-flop``).       check read from one group file.
 ===== ======== ================================================ ================================================ ==========================================
+
+7 Review of the crossing fix
+============================
+
+Release 2.2 changes the receivers of the two configuration crossings on the
+routed layout of release 2.1 (specification, section 6.2). The change was
+reviewed before the fix stage was written, by a reviewer who had no part in
+it and received the requirements, the specification and the change. The
+reviewer worked each reset alone in mid-transfer in both directions with
+the other clock running and stopped, the first transfer after each reset,
+power-up in every order of the two resets and clocks, back-to-back resets,
+four-state simulation and test mode, by hand edge by edge and on a bench of
+``config_sync`` with both reset synchronizers, clock stops, jitter and late
+synchronizer resolution. The reviewed version had acknowledgements that
+followed the request in reset and load enables that held the reset. The
+faults found are listed below with the fix that the specification now
+carries and the run that covers each, with one found by the power-up bench.
+
+===== ======== ================================================ ================================================ ==========================================
+Item  Severity Failing case                                     Fix                                              Covered by
+===== ======== ================================================ ================================================ ==========================================
+C1    moderate The reset races the senders' load enables.       The load enables take registers alone:           No simulation shows a race at the
+               ``core_rst_n`` falls just before a core edge at  ``ctrl_hold`` loads on the compare of request    assertion of a reset. The equiv and rtl
+               which ``status_send`` is 1, and the synchronized and acknowledgement, ``status_hold`` on          checks of the sign-off run prove the fixed
+               reset falls at once, so the enable of all 33     ``settled`` and the compare. The reset decides   netlist equal to the RTL, whose enables
+               bits of ``status_hold`` changes inside the setup only the synchronous clear of the request        hold no reset.
+               window. Some bits load and some do not while the (section 6.2). The fix moves three pins of the
+               request clears, and the armed ring captures the  two enable gates.
+               mixed word (counts 0x0FF and 0x100 give 0x1FF or
+               0x000) and keeps it through the reset and 32
+               cycles. ``ctrl_send`` races the same way at the
+               first send after power-up, where ``ctrl_hold``
+               was never loaded.
+C2    minor    A clock stops while a transfer towards its       None in the RTL, because a receiver cannot tell  Power-up bench orders
+               domain has passed the synchronizer, the other    that its clock stopped. Section 6.2 requires     ``ring-stopped-reload`` and
+               domain is reset, and the clock restarts at the   that a domain whose clock was stopped while the  ``core-stopped-reload``, which show the
+               edge at which the sender loads its holding       other domain was reset is reset when its clock   mixed capture and are listed misses of
+               register after the reset. The receiver takes the restarts, and states the period that             ``make eco2-power-up-sim``.
+               stale request as a toggle and captures the       ``settle_count`` covers.
+               register while it changes. ``settle_count`` also
+               assumes ``ring_clk`` edges at 8 ns or less.
+C3    moderate The power-up bench decided a capture on the      The bench decides a capture as armed and request ``make eco2-power-up-sim`` (14 orders, 12
+               request and the acknowledgement alone, so the    unequal to acknowledgement, the early orders     passing) and ``make
+               orders ``ring-early`` and ``core-early`` still   join the passing orders, and the selftest plants eco2-power-up-sim-selftest``.
+               failed with the new RTL, its selftest still      receivers armed from reset (``armed_set``, the
+               passed, and no run showed the orders that the    release 2.1 behaviour) and receivers that never
+               change repairs.                                  arm (``arm_never``).
+C4    minor    The reset table of section 6.2 claimed that the  Section 6.2 gives the current CTRL value, the    Power-up bench, every order: each output
+               first transfer after a ring reset carries CTRL's first toggle from 0 to 1 that the receiver sees  takes only its reset value or values that
+               reset value, which is false once CTRL is written after it is armed, and values loaded after the   the bench wrote or set, in order.
+               in the first cycle, and its wording did not      sender's first reset.
+               cover a toggle caught in the synchronizer at the
+               arming edge or the value in transfer.
+C5    minor    A ring reset that covers one ``ring_clk`` edge   None. The core captures each toggle within four  Top-level bench ``ring_reset`` run, whose
+               in test mode leaves two toggles in the CTRL      ``core_clk`` cycles, ahead of the next           third reset is in test mode. No run counts
+               loop, and the ring then sends at every edge      ``ring_clk`` edge, so the values stay correct.   the transfers.
+               until a functional ring reset. The fault         Section 6.2 states it.
+               predates the change.
+C6    minor    The fix stitches ``ctrl_armed`` and              Section 6.3 and the integration notes give the   ``make eco2-scan-shift`` on the fixed
+               ``status_armed`` into chains 2 and 16, which     new lengths, which the fix stage writes into the netlist and chain list.
+               then hold 1,114 and 136 flip-flops, against the  chain list.
+               lengths of section 6.3 and the chain table of
+               the integration notes.
+C7    minor    The integration notes and the README still       Both give the new rule of section 6.2.           None (documents).
+               required both resets together at power-up.
+C8    moderate Found by the power-up bench's random starts, not Each acknowledgement is cleared by its domain's  ``make eco2-power-up-sim-random``: the
+               by the review. In ``core-early`` the ring's      reset, so the sender sees a constant             early orders from 16 random starts each,
+               synchronizer and ``status_ack`` start at         acknowledgement and starts one transfer at most  and a sweep of seeds 17 to 48 by hand, all
+               arbitrary values while the core already sends,   while the receiver is in reset (section 6.2).    passing.
+               and the acknowledgement followed them through
+               the ring reset. The core took the glitches for
+               acknowledgements, two toggles stayed in flight,
+               and the core reloaded ``status_hold`` 2 to 3 ns
+               before the ring's capture edge (6 of 32 seeds).
+===== ======== ================================================ ================================================ ==========================================

@@ -579,7 +579,8 @@ Port                 Width Dir Function
 Each direction is a toggle handshake that runs continuously: the sender loads
 a holding register and toggles its request, the receiver synchronizes the
 request in two flip-flops, captures the holding register when it sees the
-toggle and returns the toggle as its acknowledgement, and the sender starts
+toggle once it is armed (section 6.2) and returns the toggle as its
+acknowledgement, and the sender starts
 the next transfer as soon as it has synchronized the acknowledgement. The
 holding registers have no reset, so they are stable whenever the receiver
 captures them, and a reset of either side cannot lose a transfer: the next
@@ -682,11 +683,11 @@ Unit                              Reset, to 0 unless given                      
                                   ``block_done``, ``space_ok`` to 1                  ``fifo_entry`` (gated)
 ``u_config_sync``, core side      ``core_ctrl_seen``, ``block_count``,               ``status_hold``                              a new request toggle
                                   ``settle_count``, ``status_request``,
-                                  ``core_ctrl_refine`` to 1, ``ctrl_ack`` to the
-                                  synchronized request
+                                  ``ctrl_ack``, ``ctrl_armed``,
+                                  ``core_ctrl_refine`` to 1
 ``u_config_sync``, ring side      ``ctrl_request``, ``ring_status_err``,             ``ctrl_hold``                                a new request toggle
-                                  ``ring_blocks``, ``status_ack`` to the
-                                  synchronized request
+                                  ``ring_blocks``, ``status_ack``,
+                                  ``status_armed``
 ``u_ring_node``                   ``ctrl_bit`` to 1, ``in_valid``,                   ``in_data``, ``ring_out_data``               ``in_valid``,
                                   ``ring_out_valid``                                                                              ``ring_out_valid``
 four ``sync_2ff``                 none                                               ``stage1``, ``stage2``                       none, see below
@@ -703,31 +704,85 @@ reset either. A word is read only after it has been written, as the slot
 flags (section 5.3) and the queue's ``count`` ensure.
 
 The four ``sync_2ff`` of ``u_config_sync`` have no reset. Each follows its
-input, a register with a reset, within two edges of its clock. While the
-receiver's domain is in reset, its acknowledgement (``ctrl_ack`` or
-``status_ack``) follows the synchronized request without a capture, and after
-the reset only a new toggle captures the holding register. The sender loads
-its holding register (``ctrl_hold`` or ``status_hold``) at the edge at which
-it toggles the request, so that register is loaded and stable when it is
-captured. After a core reset the status sender waits 32 core cycles
-(``settle_count``) before it loads ``status_hold`` again, because the ring
-may still be capturing it for the request that the reset cleared.
+input within two edges of its clock. A receiver's acknowledgement
+(``ctrl_ack`` or ``status_ack``) is cleared by its domain's reset and then
+follows the synchronized request at every edge, so the request and the
+acknowledgement differ for one edge after each toggle. While the receiver is
+in reset its sender sees a constant acknowledgement and starts one transfer
+at most, so exactly one toggle is in flight when the reset ends, whatever
+the synchronizer held when the clock started.
 
-At power-up both reset inputs must be asserted together, with both clocks
-running, for at least four ``ring_clk`` cycles, and can then be released in
-either order. A domain that is reset alone before then follows a request
-register that has never been reset. When the other domain is reset later
-and that request clears from 1, the receiver sees a toggle at the third edge
-of its own clock and captures a holding register that was never loaded, so
-``core_ctrl_refine`` and ``core_ctrl_seen``, or ``ring_status_err`` and
-``ring_blocks``, are arbitrary until the next transfer. In four-state
-simulation the unknown acknowledgement blocks the capture and stops the
-handshake instead. A sender clears its request at its first edge in reset,
-the receiver follows it with the acknowledgement three edges of its own clock
-later, and the sender sees the acknowledgement two edges after that. This
-takes at most three cycles of each clock (18 ns) in either direction, and the
-two edges for which ``reset_sync`` holds a domain after its input rises are
-left as margin.
+The sender loads its holding register (``ctrl_hold`` or ``status_hold``) at
+the edge at which it toggles the request, so that register is loaded and
+stable when it is captured. The load enable is the compare of the request
+with the synchronized acknowledgement, and for ``status_hold`` also
+``settled``. It takes no reset term, because the reset input clears the
+synchronized reset at once, and an enable that held it could fall just
+ahead of an edge and load some bits of the word and not others. A reset
+that falls across a send edge therefore loads the whole word, and the
+synchronous clear of the request is the only term that the reset decides.
+After a core reset the status sender waits 32 core cycles
+(``settle_count``) before it loads ``status_hold`` again, because the ring
+may still be capturing it for the request that the reset cleared. The wait
+covers four ``ring_clk`` edges at periods up to 8 ns. During a ring reset
+``ctrl_hold`` loads only when the request equals the acknowledgement, which
+is after the core has captured the toggle (within four ``core_clk`` cycles,
+ahead of the next ``ring_clk`` edge).
+
+A receiver captures the holding register only while it is armed. Its reset
+clears ``ctrl_armed`` or ``status_armed``, and the register is set at the
+first edge after the reset at which the synchronized request is 0, the
+sender's reset value. A request that has never been reset, or a clear from
+1 by the sender's first reset, is therefore followed without a capture. A
+holding register that was never loaded cannot reach ``core_ctrl_refine``,
+``core_ctrl_seen``, ``ring_status_err`` or ``ring_blocks``, whatever the
+order in which the two domains are reset and their clocks started. Each of
+these outputs holds its reset value, or a value that the sender loaded
+into its holding register after its first reset and sent. In four-state
+simulation the receiver stays unarmed while the request is unknown, so its
+outputs are known as soon as its own reset has acted.
+
+A reset of one domain alone has the following effect on the crossings, with
+the other domain's clock running, or stopped and restarted as given below.
+
+========================= ================================================= =================================================
+Reset                     In the domain that is reset                       In the other domain
+========================= ================================================= =================================================
+``core_rst_n`` alone      ``core_ctrl_refine`` is 1 and ``core_ctrl_seen``  ``ring_status_err`` and ``ring_blocks`` keep the
+                          is 0 until the first request toggle from 0 to 1   last value sent, or take once more the value that
+                          that the core sees after it is armed. The core    was in transfer when the reset began. The first
+                          arms at the first edge at which the ring's        transfer that the core starts 32 cycles or more
+                          request is 0, at most one transfer after the      after its reset delivers the cleared count and
+                          reset.                                            status.
+``ring_rst_n`` alone      ``ring_status_err`` and ``ring_blocks`` are 0     ``core_ctrl_refine`` keeps the last CTRL value
+                          until the first request toggle from 0 to 1 that   sent, or takes once more the value that was in
+                          the ring sees after it is armed, and CTRL is 1    transfer when the reset began. The first transfer
+                          (section 5.4).                                    after the reset carries the current CTRL value,
+                                                                            which is 1 unless CTRL has been written since.
+========================= ================================================= =================================================
+
+With both clocks running each transfer takes at most three cycles of each
+clock (18 ns), so after a reset of either domain the crossing outputs carry
+the current values within 40 ``ring_clk`` cycles. No reset order and no
+order of starting the clocks is required of the top. Each domain must be
+reset when its clock starts or before it, as for every register of the
+block, because a domain whose clock runs unreset sends arbitrary values.
+
+One order of events remains that the top must avoid. If a clock is stopped
+while a transfer towards its domain has passed the synchronizer but has not
+been captured, and the other domain is reset while it is stopped, the
+receiver takes the stale request as a new toggle when its clock restarts.
+Where that restart falls on the edge at which the sender loads its holding
+register after its reset, the capture can take a mix of the old and the new
+word for one transfer. A domain whose clock was stopped while the other
+domain was reset must therefore be reset when its clock restarts, or
+before.
+
+A ring reset that covers a single ``ring_clk`` edge in test mode can leave
+two toggles in the CTRL loop, so that the ring sends at every edge. The core
+captures each toggle within four ``core_clk`` cycles, ahead of the next
+``ring_clk`` edge, so the values stay correct at the clocks of section 6.1,
+and the next functional ring reset restores one toggle.
 
 ``desc_ready``, ``fetch_req_valid``, ``smp_valid`` and ``rv_valid`` are ANDed
 with ``gate_n`` of ``u_core_reset_sync``, which falls with the reset input,
@@ -774,7 +829,9 @@ simulation the first decision was unknown.
 Every flip-flop outside ``reset_sync`` and ``sync_2ff`` is a scan flip-flop,
 but for the spare flip-flops, which stay off the chains (section 9.5).
 The 16 core chains are balanced within one flip-flop, at 1,112 or 1,113
-flip-flops. The ring chain holds the 135 ``ring_clk`` flip-flops. The chains
+flip-flops, and chain 2 holds 1,114 since the fix of release 2.2 added
+``ctrl_armed``. The ring chain holds the 136 ``ring_clk`` flip-flops,
+``status_armed`` among them. The chains
 are stitched after the clock tree is built, in the order of the tree's
 leaves, so that neighbours in a chain share a leaf buffer or hang on sibling
 branches. No chain crosses a domain, and none
