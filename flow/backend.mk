@@ -150,7 +150,8 @@ $(CHECK_DIR)/source.tsv: $(BUILD_DIR)/$(CHECK_STAGE).odb flow/checks/collect.tcl
 	$(call run_stage,collect_$(CHECK_STAGE),CHECK_STAGE=$(CHECK_STAGE) CHECK_DIR=$(CHECK_DIR) \
 	    $(PNR) flow/checks/collect.tcl)
 
-# Every check runs, and the target fails if any of them does
+# Every check runs, and the target fails if any of them does. SPARE_USED
+# names the spare cells that a metal-only fix has put to use.
 checks: $(CHECK_DIR)/source.tsv
 	@status=0; \
 	python3 flow/checks/clock_tree.py $(CHECK_DIR) --max-skew $(MAX_SKEW_PS) \
@@ -165,7 +166,8 @@ checks: $(CHECK_DIR)/source.tsv
 	    --flow-margin "$(FLOW_HOLD_MARGIN)" --spare-prefix spare_ || status=1; \
 	python3 flow/checks/spares.py $(CHECK_DIR) --group flow/spare_group.tsv --chains $(SCAN_CHAINS) \
 	    --max-distance $(SPARE_MAX_DISTANCE) --max-share $(SPARE_MAX_SHARE) --units $(SPARE_UNITS) \
-	    --places $(BUILD_DIR)/spares/places.tsv --table $(BUILD_DIR)/spare_groups.rst || status=1; \
+	    --places $(BUILD_DIR)/spares/places.tsv --table $(BUILD_DIR)/spare_groups.rst \
+	    $(if $(SPARE_USED),--used $(SPARE_USED)) || status=1; \
 	exit $$status
 
 checks-selftest:

@@ -40,6 +40,111 @@ def die_of(path):
     fail(f"{path} has no UNITS or DIEAREA")
 
 
+# ----------------------------------------------------------------------------
+# Wires of listed nets
+# ----------------------------------------------------------------------------
+
+WIRE = re.compile(r"(?:\+ (?:ROUTED|FIXED|COVER)|^\s*NEW) (\S+) (.*?)\s*;?\s*$")
+POINT = re.compile(r"\( ([-\d*]+) ([-\d*]+)(?: [-\d]+)? \)")
+PATCH = re.compile(r"RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def net_wires(path, names):
+    wires = {}
+    units = None
+    inside = False
+    net = None
+    with open(path) as handle:
+        for line in handle:
+            if units is None:
+                match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+                if match:
+                    units = int(match.group(1))
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            match = re.match(r"\s*- (\S+)", line)
+            if match:
+                net = plain(match.group(1))
+                net = net if net in names else None
+                if net is not None:
+                    wires.setdefault(net, set())
+            if net is None:
+                continue
+            match = WIRE.search(line)
+            if not match:
+                continue
+            layer, rest = match.groups()
+            patch = PATCH.search(rest)
+            rest = PATCH.sub("", rest)
+            points = []
+            last = [None, None]
+            for x, y in POINT.findall(rest):
+                last = [last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)]
+                points.append(tuple(last))
+            if not points:
+                continue
+            xs = [x for x, _ in points]
+            ys = [y for _, y in points]
+            box = [min(xs), min(ys), max(xs), max(ys)]
+            if patch:
+                dx0, dy0, dx1, dy1 = (int(value) for value in patch.groups())
+                box = [points[0][0] + dx0, points[0][1] + dy0, points[0][0] + dx1, points[0][1] + dy1]
+            extra = " ".join(POINT.sub("", rest).split())
+            wires[net].add((layer, tuple(points), patch.groups() if patch else None, extra, tuple(box)))
+    if units is None:
+        fail(f"{path} has no UNITS")
+    return units, wires
+
+
+def read_nets(path):
+    if not os.path.isfile(path):
+        fail(f"{path} is missing")
+    with open(path) as handle:
+        names = [line.split("#", 1)[0].split() for line in handle]
+    names = list(dict.fromkeys(plain(words[0]) for words in names if words))
+    if not names:
+        fail(f"{path} lists no net")
+    return names
+
+
+# A wire counts where the layout and its start differ, in either direction
+def changed_windows(def_file, start_def, nets_file, grid):
+    width, height, columns, rows = grid
+    names = read_nets(nets_file)
+    units, after = net_wires(def_file, set(names))
+    before = {}
+    if start_def:
+        _, before = net_wires(start_def, set(names))
+    targets = {}
+    for name in names:
+        if name not in after and name not in before:
+            fail(f"net {name} of {nets_file} is not in {def_file}" + (f" or {start_def}" if start_def else ""))
+        changed = after.get(name, set()) ^ before.get(name, set())
+        if not changed:
+            fail(f"net {name} of {nets_file} has the same wires as in {start_def}" if start_def
+                 else f"net {name} of {nets_file} has no wires")
+        for wire in changed:
+            x0, y0, x1, y1 = (value / units for value in wire[-1])
+            for column in range(int(x0 // width), int(x1 // width) + 1):
+                for row in range(int(y0 // height), int(y1 // height) + 1):
+                    if 0 <= column < columns and 0 <= row < rows:
+                        targets.setdefault((column, row), set()).add(name)
+    return names, targets
+
+
+# ----------------------------------------------------------------------------
+# Windows of the sign-off draws
+# ----------------------------------------------------------------------------
+
 def checked_windows(folder, grid):
     width, height = grid[:2]
     names = sorted(name for name in os.listdir(folder) if re.fullmatch(r"window\d+\.gds", name))
@@ -65,8 +170,12 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the layout")
     parser.add_argument("--drc", nargs=2, action="append", metavar=("LABEL", "FOLDER"), required=True,
                         help="a sign-off run's drc folder and its label")
+    parser.add_argument("--nets", help="nets whose windows must each have been checked, one a line")
+    parser.add_argument("--start-def", help="layout that the nets' wires are compared with")
     parser.add_argument("--table", required=True)
     args = parser.parse_args()
+    if args.start_def and not args.nets:
+        parser.error("--start-def needs --nets")
 
     die_width, die_height = die_of(args.def_file)
     columns = math.ceil(die_width / WINDOW_UM)
@@ -76,8 +185,12 @@ def main():
 
     union = set()
     table = []
+    draws = []
     for label, folder in args.drc:
+        if not os.path.isdir(folder):
+            fail(f"{folder} is missing")
         found = checked_windows(folder, grid)
+        draws.append((label, found))
         added = found - union
         union |= found
         table.append((label, len(found), len(added), len(union), f"{100 * len(union) / total:.1f}"))
@@ -92,9 +205,36 @@ def main():
         "",
         rst_table(["Draw", "Windows", "New", "Union", "Share (%)"], table),
     ]
+
+    unchecked = []
+    if args.nets:
+        names, targets = changed_windows(args.def_file, args.start_def, args.nets, grid + (columns, rows))
+        changes = "whose wires differ from the start layout's" if args.start_def else "with their wires"
+        rows_out = []
+        for window in sorted(targets):
+            column, row = window
+            by = [label for label, found in draws if window in found]
+            if not by:
+                unchecked.append(window)
+            rows_out.append((f"{column},{row}", f"{column * grid[0]:.1f}, {row * grid[1]:.1f}",
+                             len(targets[window]), ", ".join(by) or "none"))
+        lines += [
+            f"The {len(names)} nets of {args.nets}, {changes}, lie in the {len(targets)} windows of the "
+            "next table, which gives the draws that checked each.",
+            "",
+            rst_table(["Window", "Corner (um)", "Nets", "Checked by"], rows_out),
+        ]
+        for window in unchecked:
+            nets = sorted(targets[window])
+            print(f"FAIL window {window[0]},{window[1]} was checked by no draw and holds {', '.join(nets[:3])}"
+                  + (f" and {len(nets) - 3} nets more" if len(nets) > 3 else ""))
+        print(f"{len(targets)} windows hold the listed nets, {len(unchecked)} unchecked")
+
     with open(args.table, "w") as handle:
         handle.write("\n".join(lines))
     print(f"{len(union)} of {total} windows checked, {100 * len(union) / total:.1f}% of the die")
+    if unchecked:
+        sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -97,6 +97,7 @@ SPARE_GROUP = [
     "inv\tINVx2_ASAP7_75t_R\t2\t-",
     "nand2\tNAND2x1_ASAP7_75t_R\t1\t-",
     "dff\tDFFASRHQNx1_ASAP7_75t_R\t1\tSETN",
+    "sdff\tSDFHx1_ASAP7_75t_R\t1\t-",
     "tiehi\tTIEHIx1_ASAP7_75t_R\t1\t-",
     "tielo\tTIELOx1_ASAP7_75t_R\t1\t-",
 ]
@@ -108,28 +109,51 @@ SPARE_MEMBERS = [
     ("inv_1", "INVx2_ASAP7_75t_R", 0.05832, ["A"], ["Y"]),
     ("nand2_0", "NAND2x1_ASAP7_75t_R", 0.08748, ["A", "B"], ["Y"]),
     ("dff_0", "DFFASRHQNx1_ASAP7_75t_R", 0.37908, ["CLK", "D", "RESETN", "SETN"], ["QN"]),
+    ("sdff_0", "SDFHx1_ASAP7_75t_R", 0.36450, ["CLK", "D", "SE", "SI"], ["QN"]),
 ]
 
-SPARE_CENTRES = {"00": (10.0, 10.0), "01": (50.0, 10.0), "02": (30.0, 40.0)}
+# Group 03 keeps u_rv_port in reach when a fix uses group 00
+SPARE_CENTRES = {"00": (10.0, 10.0), "01": (50.0, 10.0), "02": (30.0, 40.0), "03": (16.0, 12.0)}
 
 
-def spare_pins(group, x, y):
-    high = f"spare_g{group}_high\tspare_g{group}_tiehi\tTIEHIx1_ASAP7_75t_R\t1\t1\t0"
-    low = f"spare_g{group}_low\tspare_g{group}_tielo\tTIELOx1_ASAP7_75t_R\t7\t7\t0"
-    lines = []
-    for index, (member, master, _, inputs, outputs) in enumerate(SPARE_MEMBERS):
-        cell = f"spare_g{group}_{member}\t{master}\t{x - 1.5 + 0.6 * index:.3f}\t{y:.3f}"
-        for pin in inputs:
-            lines.append(f"{cell}\t{pin}\tinput\t{high if pin == 'SETN' else low}")
-        for pin in outputs:
-            net = {"H": high, "L": low}.get(pin, "-\t-\t-\t0\t0\t0")
-            lines.append(f"{cell}\t{pin}\toutput\t{net}")
+# Pins on their tie nets unless CONNECTIONS moves them. NETS gives a net's
+# driver, its master, its loads off the spares and its ports, and the loads
+# on the spares are counted from the pins.
+def spare_pins(connections=None, nets=None):
+    connections = connections or {}
+    pins = []
+    facts = {}
+    for group, (x, y) in SPARE_CENTRES.items():
+        high, low = f"spare_g{group}_high", f"spare_g{group}_low"
+        facts[high] = (f"spare_g{group}_tiehi", "TIEHIx1_ASAP7_75t_R", 0, 0)
+        facts[low] = (f"spare_g{group}_tielo", "TIELOx1_ASAP7_75t_R", 0, 0)
+        for index, (member, master, _, inputs, outputs) in enumerate(SPARE_MEMBERS):
+            cell = f"spare_g{group}_{member}"
+            place = f"{x - 1.5 + 0.6 * index:.3f}\t{y:.3f}"
+            for pin in inputs:
+                net = connections.get((cell, pin), high if pin == "SETN" else low)
+                pins.append((cell, master, place, pin, "input", net))
+            for pin in outputs:
+                net = connections.get((cell, pin), {"H": high, "L": low}.get(pin, "-"))
+                pins.append((cell, master, place, pin, "output", net))
+    facts.update(nets or {})
+
+    spare_loads = {}
+    for _, _, _, _, direction, net in pins:
+        if direction == "input":
+            spare_loads[net] = spare_loads.get(net, 0) + 1
+    lines = ["instance\tmaster\tx\ty\tpin\tdirection\tnet\tdriver\tdriver_master\tloads\tspare_loads\tports"]
+    for cell, master, place, pin, direction, net in pins:
+        fields = "-\t-\t-\t0\t0\t0"
+        if net != "-":
+            driver, driver_master, other_loads, ports = facts[net]
+            own = spare_loads.get(net, 0)
+            fields = f"{net}\t{driver}\t{driver_master}\t{own + other_loads}\t{own}\t{ports}"
+        lines.append(f"{cell}\t{master}\t{place}\t{pin}\t{direction}\t{fields}")
     return lines
 
 
-SPARE_PINS = ["instance\tmaster\tx\ty\tpin\tdirection\tnet\tdriver\tdriver_master\tloads\tspare_loads\tports"]
-for group, (x, y) in SPARE_CENTRES.items():
-    SPARE_PINS += spare_pins(group, x, y)
+SPARE_PINS = spare_pins()
 
 SPARE_PLACES = ["instance\tmaster\tcentre_x\tcentre_y"]
 for group, (x, y) in SPARE_CENTRES.items():
@@ -152,6 +176,8 @@ FLOPS = ["instance\tmaster\tx\ty"]
 FLOPS += [f"{name}\tDFFHQNx1_ASAP7_75t_R\t{x:.3f}\t{y:.3f}" for name, x, y in LOGIC_FLOPS]
 FLOPS += [f"spare_g{group}_dff_0\tDFFASRHQNx1_ASAP7_75t_R\t{x + 1.5:.3f}\t{y:.3f}"
           for group, (x, y) in SPARE_CENTRES.items()]
+FLOPS += [f"spare_g{group}_sdff_0\tSDFHx1_ASAP7_75t_R\t{x + 2.1:.3f}\t{y:.3f}"
+          for group, (x, y) in SPARE_CENTRES.items()]
 
 SCAN_CHAINS = [
     "# chain domain length polarity flops (scan_in first)",
@@ -165,9 +191,9 @@ SPARE_CELLS += [f"spare_g{group}_{member}\t{master}\t{area:.5f}\tcore"
                 for group in SPARE_CENTRES for member, master, area, _, _ in SPARE_MEMBERS]
 SPARE_CELLS += [f"{name}\tDFFHQNx1_ASAP7_75t_R\t0.29160\tcore" for name, _, _ in LOGIC_FLOPS]
 SPARE_CELLS += [
-    "u_rv_port.u_decode\tFAx1_ASAP7_75t_R\t32.00000\tcore",
-    "u_vector_unit.u_lane\tFAx1_ASAP7_75t_R\t32.00000\tcore",
-    "u_fetch_ctrl.u_next\tFAx1_ASAP7_75t_R\t32.00000\tcore",
+    "u_rv_port.u_decode\tFAx1_ASAP7_75t_R\t48.00000\tcore",
+    "u_vector_unit.u_lane\tFAx1_ASAP7_75t_R\t48.00000\tcore",
+    "u_fetch_ctrl.u_next\tFAx1_ASAP7_75t_R\t48.00000\tcore",
     "u_vector_unit.u_ram\tfakeram7_128x64\t361.15200\tmacro",
     "TAP_0\tTAPCELL_ASAP7_75t_R\t0.04374\tcore_welltap",
 ]
@@ -190,6 +216,48 @@ GOOD = {
     "spare_cells.tsv": SPARE_CELLS,
     "spare_places.tsv": SPARE_PLACES,
 }
+
+
+# Spares of group 00 reconnected by a fix: a new state bit on SDFH sdff_0,
+# stitched into chain 0 after state_q[1], with its next state from nand2_0
+# and its polarity from inv_0
+FIX_CONNECTIONS = {
+    ("spare_g00_sdff_0", "CLK"): "clk_leaf_0",
+    ("spare_g00_sdff_0", "D"): "u_rv_port.armed_next",
+    ("spare_g00_sdff_0", "SE"): "scan_en",
+    ("spare_g00_sdff_0", "SI"): "u_rv_port.state_n1",
+    ("spare_g00_sdff_0", "QN"): "u_rv_port.armed_n",
+    ("spare_g00_nand2_0", "A"): "u_rv_port.ready",
+    ("spare_g00_nand2_0", "B"): "u_rv_port.armed",
+    ("spare_g00_nand2_0", "Y"): "u_rv_port.armed_next",
+    ("spare_g00_inv_0", "A"): "u_rv_port.armed_n",
+    ("spare_g00_inv_0", "Y"): "u_rv_port.armed",
+}
+
+FIX_NETS = {
+    "clk_leaf_0": ("clkbuf_leaf_0", "BUFx4_ASAP7_75t_R", 3, 0),
+    "scan_en": ("port:scan_en", "-", 9, 1),
+    "u_rv_port.state_n1": ("u_rv_port.state_q\\[1\\]$_DFF_P_", "DFFHQNx1_ASAP7_75t_R", 1, 0),
+    "u_rv_port.ready": ("u_rv_port.u_decode", "FAx1_ASAP7_75t_R", 2, 0),
+    "u_rv_port.armed_next": ("spare_g00_nand2_0", "NAND2x1_ASAP7_75t_R", 0, 0),
+    "u_rv_port.armed_n": ("spare_g00_sdff_0", "SDFHx1_ASAP7_75t_R", 1, 0),
+    "u_rv_port.armed": ("spare_g00_inv_0", "INVx2_ASAP7_75t_R", 1, 0),
+}
+
+FIX_PINS = spare_pins(FIX_CONNECTIONS, FIX_NETS)
+
+FIX_CHAINS = [line.replace("0 core_clk 5 non-inverting", "0 core_clk 6 inverting")
+              .replace("$_DFF_P_} {u_rv_port.valid_q", "$_DFF_P_} {spare_g00_sdff_0} {u_rv_port.valid_q")
+              for line in SCAN_CHAINS]
+
+SPARE_USED = [
+    "# cell\tgroup\tkind\tfunction",
+    "spare_g00_sdff_0\tspare_g00\tsdff\tu_rv_port.armed_q",
+    "spare_g00_nand2_0\tspare_g00\tnand2\tu_rv_port.armed_q next state",
+    "spare_g00_inv_0\tspare_g00\tinv\tu_rv_port.armed_q polarity",
+]
+
+FIXED = {**GOOD, "spare_pins.tsv": FIX_PINS, "scan_chains.txt": FIX_CHAINS, "spare_used.tsv": SPARE_USED}
 
 
 def replaced(lines, old, new):
@@ -242,11 +310,7 @@ CASES = [
     ("sign-off timing not whole", "hold_gap.py", "timing/shift/FF/sta.tsv", SIGNOFF_TIMING[:3], False),
     ("flow hold ends missing", "hold_gap.py", "hold_ends.tsv", None, False),
     ("good spares", "spares.py", None, None, True),
-    ("spare input floating", "spares.py", "spare_pins.tsv",
-     replaced(instance_replaced(SPARE_PINS, "spare_g01_dff_0", "\tD\tinput\tspare_g01_low\tspare_g01_tielo"
-                                "\tTIELOx1_ASAP7_75t_R\t7\t7\t0", "\tD\tinput\t-\t-\t-\t0\t0\t0"),
-              "spare_g01_low\tspare_g01_tielo\tTIELOx1_ASAP7_75t_R\t7\t7", "spare_g01_low\tspare_g01_tielo"
-              "\tTIELOx1_ASAP7_75t_R\t6\t6"), False),
+    ("spare input floating", "spares.py", "spare_pins.tsv", spare_pins({("spare_g01_dff_0", "D"): "-"}), False),
     ("spare group missing", "spares.py", "spare_pins.tsv",
      [line for line in SPARE_PINS if not line.startswith("spare_g02_")], False),
     ("spare output on a functional net", "spares.py", "spare_pins.tsv",
@@ -258,19 +322,46 @@ CASES = [
      replaced(SPARE_PINS, "spare_g01_high\tspare_g01_tiehi\tTIEHIx1_ASAP7_75t_R\t1\t1\t0",
               "spare_g01_high\tspare_g01_tiehi\tTIEHIx1_ASAP7_75t_R\t2\t1\t0"), False),
     ("spare area over the share", "spares.py", "spare_cells.tsv",
-     replaced(SPARE_CELLS, "\t32.00000\tcore", "\t16.00000\tcore"), False),
+     replaced(SPARE_CELLS, "\t48.00000\tcore", "\t24.00000\tcore"), False),
     ("unparsed spare pin line", "spares.py", "spare_pins.tsv", SPARE_PINS + ["broken line"], False),
     ("spare cell moved from its planned place", "spares.py", "spare_places.tsv",
      replaced(SPARE_PLACES, "spare_g01_nand2_0\tNAND2x1_ASAP7_75t_R\t50.900", "spare_g01_nand2_0\tNAND2x1_ASAP7_75t_R\t51.116"),
      False),
+    ("fixed layout without its list of used spares", "spares.py", "spare_pins.tsv", FIX_PINS, False),
+]
+
+# Cases on the layout of the fix, checked against its list of used spares
+USED_CASES = [
+    ("good fix", "spares.py", None, None, True),
+    ("used spare missing from the list", "spares.py", "spare_used.tsv",
+     [line for line in SPARE_USED if not line.startswith("spare_g00_inv_0")], False),
+    ("listed spare left tied", "spares.py", "spare_used.tsv",
+     SPARE_USED + ["spare_g00_inv_1\tspare_g00\tinv\tu_rv_port.armed_q polarity"], False),
+    ("unused spare moved off its tie net", "spares.py", "spare_pins.tsv",
+     spare_pins({**FIX_CONNECTIONS, ("spare_g00_inv_1", "A"): "u_rv_port.armed"}, FIX_NETS), False),
+    ("used spare with a floating input", "spares.py", "spare_pins.tsv",
+     spare_pins({**FIX_CONNECTIONS, ("spare_g00_nand2_0", "A"): "-"}, FIX_NETS), False),
+    ("used spare without a load", "spares.py", "spare_pins.tsv",
+     spare_pins({**FIX_CONNECTIONS, ("spare_g00_nand2_0", "B"): "u_rv_port.ready"},
+                {**FIX_NETS, "u_rv_port.armed": ("spare_g00_inv_0", "INVx2_ASAP7_75t_R", 0, 0)}), False),
+    ("used spare flop with its clock tied", "spares.py", "spare_pins.tsv",
+     spare_pins({key: net for key, net in FIX_CONNECTIONS.items() if key != ("spare_g00_sdff_0", "CLK")},
+                FIX_NETS), False),
+    ("used scan flop off the chains", "spares.py", "scan_chains.txt", SCAN_CHAINS, False),
+    ("unused spare flop in a chain of the fix", "spares.py", "scan_chains.txt",
+     replaced(FIX_CHAINS, "1 core_clk 4 inverting {", "1 core_clk 5 inverting {spare_g01_sdff_0} {"), False),
+    ("listed spare of another group", "spares.py", "spare_used.tsv",
+     replaced(SPARE_USED, "spare_g00_inv_0\tspare_g00", "spare_g00_inv_0\tspare_g01"), False),
+    ("unparsed line of the list", "spares.py", "spare_used.tsv", SPARE_USED + ["broken line"], False),
+    ("list of used spares missing", "spares.py", "spare_used.tsv", None, False),
 ]
 
 
-def run_case(work, name, check, changed_file, lines, should_pass):
+def run_case(work, name, check, changed_file, lines, should_pass, files=GOOD, options=()):
     folder = os.path.join(work, name.replace(" ", "_"))
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
-    for file_name, content in GOOD.items():
+    for file_name, content in files.items():
         if file_name == changed_file:
             content = lines
         if content is not None:
@@ -278,7 +369,7 @@ def run_case(work, name, check, changed_file, lines, should_pass):
             with open(os.path.join(folder, file_name), "w") as handle:
                 handle.write("\n".join(content) + "\n")
     command = [sys.executable, os.path.join(HERE, check), folder]
-    command += [word.format(dir=folder) for word in LIMITS[check]]
+    command += [word.format(dir=folder) for word in LIMITS[check] + list(options)]
     result = subprocess.run(command, capture_output=True, text=True)
     passed = result.returncode == 0
     output = result.stdout.strip().splitlines()
@@ -293,6 +384,7 @@ def main():
     work = sys.argv[1] if len(sys.argv) > 1 else "selftest"
     os.makedirs(work, exist_ok=True)
     results = [run_case(work, *case) for case in CASES]
+    results += [run_case(work, *case, files=FIXED, options=["--used", "{dir}/spare_used.tsv"]) for case in USED_CASES]
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed")
     sys.exit(1 if failed else 0)

@@ -104,6 +104,35 @@ def read_chains(path):
     return chains
 
 
+# Fix list lines are 'cell group kind function', tab separated
+def read_used(path, cells, prefix):
+    if not os.path.isfile(path):
+        raise CheckError(f"{path} is missing")
+    listed = {}
+    with open(path) as handle:
+        for line_number, line in enumerate(handle.read().splitlines(), start=1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split("\t")
+            if len(fields) != 4 or not all(field.strip() for field in fields):
+                raise CheckError(f"{path}:{line_number} is not a cell, group, kind and function")
+            name, group, kind, function = fields
+            cell = cells.get(name)
+            if cell is None:
+                raise CheckError(f"{path}:{line_number}: {name} is not a spare cell of the layout")
+            if cell["kind"] in TIE_LEVELS:
+                raise CheckError(f"{path}:{line_number}: {name} is a tie cell")
+            if (group, kind) != (f"{prefix}g{cell['group']}", cell["kind"]):
+                raise CheckError(f"{path}:{line_number}: {name} is kind {cell['kind']} in {prefix}g{cell['group']}, "
+                                 f"not {kind} in {group}")
+            if name in listed:
+                raise CheckError(f"{path}:{line_number}: {name} is listed twice")
+            listed[name] = function
+    if not listed:
+        raise CheckError(f"{path} lists no spare")
+    return listed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("data")
@@ -116,6 +145,7 @@ def main():
     parser.add_argument("--prefix", default="spare_")
     parser.add_argument("--cells", help="cell table, if not DATA/cells.tsv")
     parser.add_argument("--places", help="planned places of the spare cells (instance, centre_x, centre_y)")
+    parser.add_argument("--used", help="spares that a fix uses (cell, group, kind, function)")
     args = parser.parse_args()
     prefix = args.prefix
 
@@ -169,6 +199,7 @@ def main():
     if not groups:
         raise CheckError(f"{path} holds no spare cell")
     order = sorted(groups, key=int)
+    listed = read_used(args.used, cells, prefix) if args.used else {}
 
     # Logic cells and flops
     cells_path = args.cells or os.path.join(args.data, "cells.tsv")
@@ -202,8 +233,28 @@ def main():
         failures += not passed
         return "PASS" if passed else "FAIL"
 
+    def tie_of(cell, pin):
+        tie = "tiehi" if pin in kinds.get(cell["kind"], {}).get("high", set()) else "tielo"
+        return (f"{prefix}g{cell['group']}_{TIE_LEVELS[tie]}", f"{prefix}g{cell['group']}_{tie}",
+                kinds[tie]["master"])
+
+    def tied(cell, pin, net):
+        return net != "-" and (net,) + nets[net][:2] == tie_of(cell, pin)
+
+    def loaded(net):
+        return net != "-" and nets[net][2] + nets[net][4] > 0
+
+    # Spares in use
+    spares = [name for name in sorted(cells) if cells[name]["kind"] not in TIE_LEVELS]
+    used = {name for name in spares
+            if any(not tied(cells[name], pin, net) for pin, net in cells[name]["input"].items())
+            or any(loaded(net) for net in cells[name]["output"].values())}
+
+    # Without a fix list the reach is taken on every whole group, as for the base layout
+    used_groups = sorted({cells[name]["group"] for name in used | set(listed)}, key=int) if args.used else []
+
     # Groups and kinds
-    complete = {}
+    whole = {}
     strays = []
     shortfalls = []
     by_kind = {kind: 0 for kind in kinds}
@@ -218,15 +269,21 @@ def main():
         absent = [member for member in expected if member not in present]
         if absent:
             shortfalls.append(f"{prefix}g{group} lacks {examples(absent, 2)}")
-        complete[group] = not absent and all(expected.get(member) == master for member, master in present.items())
+        whole[group] = not absent and all(expected.get(member) == master for member, master in present.items())
+    complete = {group: whole[group] and group not in used_groups for group in order}
 
     # A gap in the group numbers is a group lost whole
     width = len(order[0])
     lost = [f"{prefix}g{index:0{width}d}" for index in range(int(order[-1])) if f"{index:0{width}d}" not in groups]
+    whole_count = sum(whole.values())
     complete_count = sum(complete.values())
-    passed = not strays and not lost and complete_count == len(groups)
-    line = (f"spare groups: {len(groups)} groups, {complete_count} complete, cells by kind "
-            + ", ".join(f"{kind} {count}" for kind, count in by_kind.items()))
+    passed = not strays and not lost and whole_count == len(groups)
+    if args.used:
+        line = (f"spare groups: {len(groups)} groups, {whole_count} with all their cells, {len(used_groups)} used, "
+                f"{complete_count} left complete, cells by kind ")
+    else:
+        line = f"spare groups: {len(groups)} groups, {complete_count} complete, cells by kind "
+    line += ", ".join(f"{kind} {count}" for kind, count in by_kind.items())
     if shortfalls:
         line += f", incomplete {examples(shortfalls)}"
     if strays:
@@ -235,36 +292,56 @@ def main():
         line += f", groups missing {examples(lost)}"
     print(f"{verdict(passed)} {line}")
 
-    # Tie connections and open outputs
-    spares = [name for name in sorted(cells) if cells[name]["kind"] not in TIE_LEVELS]
+    # Tie connections and open outputs of the unused spares
+    unused = [name for name in spares if name not in listed]
+    described = "unused spares" if args.used else "spares"
     wrong = []
     input_count = 0
     wrong_count = 0
-    for name in spares:
+    for name in unused:
         cell = cells[name]
         high = kinds.get(cell["kind"], {}).get("high", set())
         for pin in sorted(high - set(cell["input"])):
             wrong.append(f"{name}/{pin} missing")
         for pin, net in sorted(cell["input"].items()):
             input_count += 1
-            tie = "tiehi" if pin in high else "tielo"
-            goal = (f"{prefix}g{cell['group']}_{TIE_LEVELS[tie]}", f"{prefix}g{cell['group']}_{tie}",
-                    kinds[tie]["master"])
-            if net == "-" or (net,) + nets[net][:2] != goal:
+            if not tied(cell, pin, net):
                 wrong_count += 1
                 wrong.append(f"{name}/{pin} on {net}")
     print(f"{verdict(not wrong)} spare inputs: {input_count - wrong_count} of {input_count} pins of "
-          f"{len(spares)} spares on their own group's tie nets" + (f", not {examples(wrong)}" if wrong else ""))
+          f"{len(unused)} {described} on their own group's tie nets" + (f", not {examples(wrong)}" if wrong else ""))
 
     driving = []
     output_count = 0
-    for name in spares:
+    for name in unused:
         for pin, net in sorted(cells[name]["output"].items()):
             output_count += 1
             if net != "-":
                 driving.append(f"{name}/{pin} on {net}")
-    print(f"{verdict(not driving)} spare outputs: {output_count - len(driving)} of {output_count} pins open"
+    print(f"{verdict(not driving)} spare outputs: {output_count - len(driving)} of {output_count} pins"
+          + (" of unused spares" if args.used else "") + " open"
           + (f", connected {examples(driving)}" if driving else ""))
+
+    # Spares of the fix
+    if args.used:
+        problems = [f"{name} used but not listed" for name in sorted(used - set(listed))]
+        problems += [f"{name} listed but tied and open" for name in sorted(set(listed) - used)]
+        for name in sorted(used & set(listed)):
+            cell = cells[name]
+            problems += [f"{name}/{pin} floating" for pin, net in sorted(cell["input"].items())
+                         if net == "-" or nets[net][0] == "-"]
+            if not any(loaded(net) for net in cell["output"].values()):
+                problems.append(f"{name} with no load")
+            # A joined register with its clock still on the tie net passes every other test
+            if "CLK" in cell["input"] and tied(cell, "CLK", cell["input"]["CLK"]):
+                problems.append(f"{name}/CLK still tied")
+        used_kinds = {}
+        for name in listed:
+            used_kinds[cells[name]["kind"]] = used_kinds.get(cells[name]["kind"], 0) + 1
+        line = (f"used spares: {len(set(listed) & used)} of {len(listed)} listed in use, listed by kind "
+                + ", ".join(f"{kind} {used_kinds[kind]}" for kind in kinds if kind in used_kinds)
+                + f", {len(used_groups)} groups used ({examples([f'{prefix}g{group}' for group in used_groups], 6)})")
+        print(f"{verdict(not problems)} {line}" + (f", not so {examples(problems)}" if problems else ""))
 
     # Tie net loads
     foreign = []
@@ -304,10 +381,19 @@ def main():
               f"at their planned places" + (f", not {examples(moved)}" if moved else ""))
 
     # Scan chains
-    chained = [f"{flop} in chain {chain}" for chain, flops in chains for flop in flops if flop.startswith(prefix)]
+    scan_used = [name for name in sorted(listed) if "SI" in cells[name]["input"]]
+    chained = [f"{flop} in chain {chain}" for chain, flops in chains for flop in flops
+               if flop.startswith(prefix) and flop not in scan_used]
     flop_total = sum(len(flops) for _, flops in chains)
-    print(f"{verdict(not chained)} scan chains: {len(chains)} chains, {flop_total} flops, "
-          f"{len(chained)} spares" + (f", {examples(chained)}" if chained else ""))
+    if args.used:
+        on_chain = {flop for _, flops in chains for flop in flops}
+        chained += [f"{name} on no chain" for name in scan_used if name not in on_chain]
+        print(f"{verdict(not chained)} scan chains: {len(chains)} chains, {flop_total} flops, "
+              f"{sum(name in on_chain for name in scan_used)} of {len(scan_used)} used scan spares on them"
+              + (f", not so {examples(chained)}" if chained else ""))
+    else:
+        print(f"{verdict(not chained)} scan chains: {len(chains)} chains, {flop_total} flops, "
+              f"{len(chained)} spares" + (f", {examples(chained)}" if chained else ""))
 
     # Area share
     logic_area = sum(float(row["area"]) for row in logic)
@@ -341,8 +427,11 @@ def main():
     # Complete groups in reach of each flop, for the record
     counts = sorted(sum(1 for centre in reachable if manhattan(place, centre) <= args.max_distance)
                     for _, place in flops)
-    print(f"spare groups within {args.max_distance:g} um of a flop: {statistics.mean(counts):.1f} on average, "
-          f"{counts[len(counts) // 10]} or more for 90% of flops, {counts[0]} at least")
+    line = (f"spare groups within {args.max_distance:g} um of a flop: {statistics.mean(counts):.1f} on average, "
+            f"{counts[len(counts) // 10]} or more for 90% of flops, {counts[0]} at least")
+    if args.used:
+        line += f", 3 or more for {100 * sum(count >= 3 for count in counts) / len(counts):.1f}% of flops"
+    print(line)
 
     missed = []
     for unit in units:
@@ -364,17 +453,30 @@ def main():
         centre = centres[group]
         near = [name for name, place in flops if manhattan(place, centre) <= args.max_distance]
         closest = min(flops, key=lambda flop: manhattan(flop[1], centre))[0]
-        table.append([f"{prefix}g{group}", f"{centre[0]:.1f}", f"{centre[1]:.1f}", len(groups[group]),
-                      "yes" if complete[group] else "no", unit_of(closest), len(near)])
+        row = [f"{prefix}g{group}", f"{centre[0]:.1f}", f"{centre[1]:.1f}", len(groups[group]),
+               "yes" if complete[group] else "no", unit_of(closest), len(near)]
+        if args.used:
+            row.insert(4, sum(1 for name in groups[group] if name in used or name in listed))
+        table.append(row)
     covered = sum(1 for distance, _ in distances if distance <= args.max_distance)
-    table.append(["all", "", "", len(cells), f"{complete_count} of {len(groups)}", "", covered])
+    row = ["all", "", "", len(cells), f"{complete_count} of {len(groups)}", "", covered]
+    if args.used:
+        row.insert(4, len(used | set(listed)))
+    table.append(row)
+    headings = ["Group", "x (um)", "y (um)", "Cells", "Complete", "Nearest unit",
+                f"Flops within {args.max_distance:g} um"]
+    if args.used:
+        headings.insert(4, "Used")
     with open(args.table, "w") as handle:
         handle.write(f".. Generated by flow/checks/spares.py from {args.data}.\n\n")
         handle.write(f"Every spare-cell group is listed below with the logic flip-flops within "
                      f"{args.max_distance:g} um of its centre, and the last row counts each flip-flop "
-                     f"once against the complete groups.\n\n")
-        handle.write(rst_table(["Group", "x (um)", "y (um)", "Cells", "Complete", "Nearest unit",
-                                f"Flops within {args.max_distance:g} um"], table))
+                     f"once against the complete groups.")
+        if args.used:
+            handle.write(f" The spares that {args.used} lists are counted as used, and a group with a used "
+                         f"spare is no longer complete.")
+        handle.write("\n\n")
+        handle.write(rst_table(headings, table))
 
     print(f"spares: {len(cells)} cells in {len(groups)} groups, {spare_area:.2f} um2, "
           f"{share:.2f}% of logic cell area")
