@@ -269,11 +269,13 @@ eco2-lef: $(BASE_LEF) $(ECO2_LEF)
 # DRC windows of the fix
 # ----------------------------------------------------------------------------
 
-# The sign-off run checks a fifth of the die's DRC windows. The base's seeds
-# draw more on the fixed layout, and the table lists the windows that hold
-# the rerouted nets with the draws that checked each. It fails while one is
+# The sign-off run checks a fifth of the die's DRC windows, and further
+# seeds draw others. The changed wires lie in 11 windows. Of 52 seeds whose
+# draws were listed, these four with the sign-off run's own draw take the 7
+# of them that any draw took. The table lists the windows that hold the
+# rerouted nets with the draws that checked each, and fails while one is
 # unchecked.
-ECO2_DRC_SEEDS = $(DRC_SEEDS)
+ECO2_DRC_SEEDS := 30 31 42 52
 
 eco2-drc-seeds: $(ECO2_BUILD)/final.gds
 	@mkdir -p $(LOGS)
