@@ -182,7 +182,7 @@ eco2-signoff-ci: eco2-source
 eco2-checks: $(ECO2_BUILD)/final.odb $(ECO2_BUILD)/eco2_spares.tsv $(ECO2_BUILD)/spares/places.tsv
 	$(call eco2_fresh,$(ECO2_BUILD)/checks/final,$(ECO2_BUILD)/final.odb)
 	@status=0; \
-	$(ECO2_MAKE) checks SPARE_USED=$(CURDIR)/$(ECO2_BUILD)/eco2_spares.tsv || status=1; \
+	$(ECO2_MAKE) checks SPARE_USED=$(BUILD_DIR)/eco2_spares.tsv || status=1; \
 	$(MAKE) --no-print-directory eco2-m1-mask || status=1; \
 	$(MAKE) --no-print-directory eco2-timing || status=1; \
 	exit $$status

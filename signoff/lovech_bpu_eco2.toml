@@ -170,3 +170,21 @@ max = 28.05
 [[goal]]
 figure = "cell_area_um2"
 max = 14640
+
+# ----------------------------------------------------------------------------
+# Committed tables
+# ----------------------------------------------------------------------------
+
+# The macro clock, hold-buffer and spare-group tables of the fixed layout,
+# made by make eco2-checks
+[[rebuilt]]
+committed = "runs/r22_macro_clocks.rst"
+built = "build/lovech_bpu_eco2/build/lovech_bpu/macro_clocks.rst"
+
+[[rebuilt]]
+committed = "runs/r22_hold_paths.rst"
+built = "build/lovech_bpu_eco2/build/lovech_bpu/hold_paths.rst"
+
+[[rebuilt]]
+committed = "runs/r22_spare_groups.rst"
+built = "build/lovech_bpu_eco2/build/lovech_bpu/spare_groups.rst"
