@@ -48,6 +48,8 @@ r18   e4d211d   partial      +28.7     0         +0.6     7 tracks   --    14,49
 r19   8692575   partial      +20.8     0         +4.8     7 tracks   --    14,510.5
 r20   9dfbb8a   sign-off     +20.8     0         +4.8     7 tracks   0     14,510.5
 r21   a5d5f22   release      +20.8     0         +4.8     7 tracks   0     14,510.5
+r22a  (none)    equiv FAIL   --        --        --       --         --    14,510.5
+r22   c15a351   ECO sign-off +20.8     0         +3.1     --         0     14,510.5
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
 
 Run r05's sign-off run was stopped after its first checks (its record says
@@ -90,3 +92,9 @@ to 8 ps, and only the sign-off slack and electrical checks ran on it. Run
 r20 is the closing run of release 2.1, from a clean checkout, on the layout
 of r19, and run r21 is the release run on the same layout. The overflow of r18 to r20 is the global router's count before
 detailed routing, and their area includes the spare cells.
+
+Runs r22a and r22 are the first layouts of release 2.2, a metal-only fix of
+release 2.1 on its spare cells. Run r22a was stopped when its equivalence
+check failed on one register whose gate the stage had not rewired. Run r22
+passed every check but ``record``, which only a recording run can pass. The
+fix routes its changed nets incrementally, so no overflow is given.
