@@ -6,11 +6,11 @@ Lovech-BPU (``lovech_bpu``) is delivered to the decoder's top level as one
 hardened block in ASAP7, 250.776 x 171.450 um, with 17 SRAM macros inside.
 It runs on ``core_clk`` at 1.0 GHz and ``ring_clk`` at 200 MHz, and takes a
 single supply pair, ``VDD`` and ``VSS``, on M9. This document gives what the
-top needs to place, connect, time and test it. It describes release 2.1,
-the layout of release 2.0 with spare cells in its base layers for later
-metal-only fixes, and with the same function, ports, pin positions and
-outline (sections 1.5 and 10). The figures are from run r20, the closing
-run of release 2.1, unless stated otherwise, and those that rest on
+top needs to place, connect, time and test it. It describes release 2.2,
+the layout of release 2.1 with a metal-only fix of the configuration
+crossings on its spare cells, and with the same ports, pin positions,
+outline and base layers (sections 1.6 and 10). The figures are from run
+r23, the closing run of release 2.2, unless stated otherwise, and those that rest on
 the abstract SRAM models are estimates (section 9). The ports themselves are
 described in the Lovech-BPU interface document.
 
@@ -20,8 +20,9 @@ described in the Lovech-BPU interface document.
 1.1 Files
 ---------
 
-``make views`` writes the views of the final layout into
-``build/lovech_bpu/views/``, reads them back and compares their timing with
+``make eco2-views`` writes the views of the fixed layout into
+``build/lovech_bpu_eco2/build/lovech_bpu/views/`` (``make views`` those of
+release 2.1 into ``build/lovech_bpu/views/``), reads them back and compares their timing with
 the block's own (section 1.4). The layout is rebuilt first if any of its
 inputs has changed. The files are listed below.
 
@@ -235,6 +236,43 @@ of ``rv_ready`` at SS, 19.7 ps in place of 42.0 ps, and the least hold slack
 at a data port that of ``smp_ready`` at FF, 3.6 ps in place of 6.6 ps. The
 top needs new test patterns, because the chains' order and polarity have
 changed.
+
+1.6 Changes from release 2.1
+----------------------------
+
+Release 2.2 reconnects 11 spare cells of release 2.1 and routes 34 nets
+again, with no cell added, removed, moved or resized (section 10.1). The
+views of run r20 were compared with those of the fixed layout, and the
+differences are listed below.
+
+========================= ===================================================================
+View                      Difference
+========================= ===================================================================
+LEF abstract              none. The file is byte for byte that of release 2.1
+                          (``make eco2-lef``)
+GDS base layers           none. The same cells stand in the same places, fill and taps
+                          included, and only the wires and vias of M2 to M7 and V1 to V6
+                          change (``[frozen]`` of the sign-off run and ``make eco2-m1-mask``)
+Netlist and SPEF          the same port declarations and 86,431 instances, with 11 more nets
+                          and the connections of section 10.1
+Scan chains               chain 2 holds 1,114 flip-flops and is inverting, and chain 16
+                          holds 136 and is non-inverting, each with one new flip-flop
+                          (section 8). The other 15 chains are unchanged
+Liberty and constraints   the same pins and arcs at every corner. The reference arrivals of
+                          ``core_clk`` move by less than 0.01 ps and those of ``ring_clk``
+                          by up to 0.12 ps, and the port delays that include them move with
+                          them. The arcs' figures were not compared one by one with
+                          release 2.1's
+Power                     138.85 mW on the workload at TT, and 27.27 mW of logic power,
+                          as in release 2.1
+========================= ===================================================================
+
+The power-up order that release 2.1 required of the top is no longer owed
+(section 7). The core now takes its first CTRL value after a core reset
+one transfer later than before, because its receiver must first see the
+ring's request at 0. In the top-level testbench's fourth core reset the
+first fetch request after the release came at edge e39, against e24 in
+release 2.1. The top needs new test patterns for chains 2 and 16.
 
 2 Outline
 =========
@@ -480,21 +518,22 @@ core_rst_n    ``desc_ready``, ``fetch_req_valid``,         out of reset at e2, `
 ring_rst_n    flits on ``ring_in`` dropped,                first flit taken at e3, CTRL at its reset value in
               ``ring_out_valid`` low from the first        the core within 40 ``ring_clk`` cycles
               ``ring_clk`` edge after the fall
-power-up      both inputs low together, with both clocks   released in either order, the copies of CTRL,
-              running, for at least four ``ring_clk``      STATUS and BLOCKS at their reset values until
-              cycles                                       the first transfer
+power-up      each input low while its clock starts, or    released in any order, the copies of CTRL,
+              before it, in any order of the two resets    STATUS and BLOCKS at their reset values until
+              and clocks                                   the first transfer
 ============= ============================================ =================================================
 
 ``ring_out_valid`` is not gated by the reset input, so a flit that is on
 ``ring_out`` when ``ring_rst_n`` falls is delivered whole.
 
-The power-up row is a requirement on the top. Once it has been met, the
-inputs may rise in either order and at any interval, and from then on each
-domain may be reset alone. A domain that is reset while the other has not yet
-been reset, because the other clock is stopped or its reset input has not yet
-fallen, can later capture an arbitrary CTRL value into the core or arbitrary
-STATUS and BLOCKS values into the ring. Section 6.2 (Resets) of the
-specification derives the count of four cycles.
+The block asks no order of the two resets or clocks at power-up. Each
+domain must be reset when its clock starts, or before, and from then on
+each domain may be reset alone, with the other clock running or stopped. One
+case remains that the top must avoid: if a domain's clock is stopped while
+the other domain is reset, the stopped domain must be reset when its clock
+restarts, or before. Otherwise a transfer that its synchronizer held when
+the clock stopped can capture a holding register as it changes, for one
+transfer (specification, section 6.2).
 
 In test mode (``test_mode`` = 1) both reset inputs reach the registers
 directly and the outputs are not gated. The core then leaves reset at e1,
@@ -518,7 +557,7 @@ Chain Clock    Length Polarity      First flip-flop                             
 ===== ======== ====== ============= ====================================================================== ======================================================================
 0     core_clk 1112   non-inverting u_fetch_ctrl.ctx_mv1[58]$_SDFFE_PP0P_                                  u_window_store.l0_head[41]$_DFF_P_
 1     core_clk 1112   non-inverting u_window_store.g_l0_entry[5].entry[114]$_DFF_P_                        u_matcher.mv1[13]$_DFFE_PP_
-2     core_clk 1113   non-inverting u_config_sync.status_hold[8]$_DFFE_PP_                                 u_desc_queue.port_data[5]$_DFF_P_
+2     core_clk 1114   inverting     u_config_sync.status_hold[8]$_DFFE_PP_                                 u_desc_queue.port_data[5]$_DFF_P_
 3     core_clk 1112   inverting     u_window_store.g_l1_entry[1].entry[113]$_DFF_P_                        u_window_store.g_l0_entry[5].entry[119]$_DFF_P_
 4     core_clk 1113   inverting     u_window_store.g_l1_entry[3].entry[111]$_DFF_P_                        u_window_store.g_l1_entry[1].entry[62]$_DFF_P_
 5     core_clk 1113   inverting     u_matcher.g_distance_dy[1].g_distance_dx[4].g_group[3].sum[12]$_DFF_P_ u_window_store.g_l1_entry[3].entry[117]$_DFF_P_
@@ -532,11 +571,11 @@ Chain Clock    Length Polarity      First flip-flop                             
 13    core_clk 1113   inverting     u_averager.sum[49]$_DFF_P_                                             u_matcher.e4_cost[67]$_DFF_P_
 14    core_clk 1113   inverting     u_interp_l0.g_line_row[2].g_store[0].stored[51]$_DFF_P_                u_interp_l1.g_line_row[2].g_store[2].stored[52]$_DFF_P_
 15    core_clk 1113   inverting     u_interp_l1.g_line_row[2].g_store[2].stored[54]$_DFF_P_                u_averager.beat_data[38]$_DFF_P_
-16    ring_clk 135    inverting     u_ring_node.in_data[28]$_DFF_P_                                        u_config_sync.ctrl_request$_SDFFE_PP0P_
+16    ring_clk 136    non-inverting u_ring_node.in_data[28]$_DFF_P_                                        u_config_sync.ctrl_request$_SDFFE_PP0P_
 ===== ======== ====== ============= ====================================================================== ======================================================================
 
 The flip-flops of the reset and clock-crossing synchronizers are in no
-chain, and neither are the spare flip-flops (section 10). The clock gates are transparent while ``scan_en`` is 1. In the
+chain, and neither are the spare flip-flops that no fix uses (section 10). The clock gates are transparent while ``scan_en`` is 1. In the
 functional mode ``scan_en`` and ``test_mode`` must be held at 0.
 
 The paths from each ``scan_in`` pin to the first flip-flop of its chain
@@ -595,3 +634,93 @@ chain list (section 8) change with it. The sign-off run of such a fix
 freezes the base layers, pins and outline of release 2.1 under
 ``[frozen]``, with the final DEF of release 2.1 as its start, so the top's
 LEF, pin positions and GDS base layers stay those of release 2.1.
+
+10.1 Fix of release 2.2
+-----------------------
+
+Release 2.2 is the first such fix. Its stage (``eco/eco2.tcl``) took the
+spares of ``spare_g85`` for the CTRL receiver in the core domain and of
+``spare_g05`` for the STATUS receiver in the ring domain, the complete
+groups nearest each receiver's registers, 7.4 um and 8.3 um away. The
+other 106 groups stay complete, and every logic flip-flop still lies within
+19.7 um of one. The spares in use are listed below.
+
+===================== =========================================== ========================================================
+Spare                 Use                                         Function
+===================== =========================================== ========================================================
+``spare_g85_sdff_0``  ``u_config_sync.ctrl_armed``, on chain 2    armed flip-flop of the CTRL receiver
+``spare_g85_aoi22_0`` next state of ``ctrl_armed``                ``~reset & (armed | ~request)``
+``spare_g85_nor2_0``  CTRL capture                                toggle and armed
+``spare_g85_inv_0``   CTRL capture, inverted                      keep term of ``core_ctrl_refine`` and ``core_ctrl_seen``
+``spare_g85_nor2_1``  next state of ``ctrl_ack``                  ``~reset & request``
+``spare_g05_sdff_0``  ``u_config_sync.status_armed``, on chain 16 armed flip-flop of the STATUS receiver, held inverted
+``spare_g05_oai22_0`` next state of ``status_armed``              ``~(run & (armed | ~request))``
+``spare_g05_nand2_0`` STATUS capture, inverted                    keep term of ``ring_status_err`` and ``ring_blocks``
+``spare_g05_inv_0``   STATUS capture                              toggle and armed
+``spare_g05_nand2_1`` next state of ``status_ack``, inverted      ``~(run & request)``
+``spare_g05_inv_1``   next state of ``status_ack``                ``run & request``
+===================== =========================================== ========================================================
+
+The two new flip-flops join the leaves ``clknet_leaf_66_core_clk`` and
+``clknet_leaf_1_ring_clk`` and the scan chains after ``ctrl_ack`` and
+``status_ack``. No asynchronous spare flip-flop is used, so the block stays
+full scan. The nets whose connections changed are listed below, as the
+stage's list gives them. Those that lost a pin were routed again in full,
+and those that only gained pins kept their wires.
+
+============================================ ======================================================================
+Net                                          Change
+============================================ ======================================================================
+``spare_g85_low``                            loses 13 spare pins
+``u_config_sync.ctrl_armed_n``               new net, gains spare_g85_aoi22_0/A1, spare_g85_sdff_0/QN,
+                                             spare_g85_nor2_0/B, u_config_sync.core_ctrl_refine$_SDFFE_PP1P_/SI
+``u_config_sync._180_``                      gains spare_g85_aoi22_0/A2; loses u_config_sync.ctrl_ack$_DFFE_PP_/D
+``net6919``                                  gains spare_g85_aoi22_0/B1, spare_g85_aoi22_0/B2, spare_g85_nor2_1/A;
+                                             loses u_config_sync._598_/C
+``u_config_sync.ctrl_armed_next``            new net, gains spare_g85_aoi22_0/Y, spare_g85_sdff_0/D
+``u_config_sync._243_``                      gains spare_g85_nor2_0/A; loses u_config_sync._684_/A2,
+                                             u_config_sync._670_/A2
+``u_config_sync.ctrl_capture``               new net, gains spare_g85_nor2_0/Y, spare_g85_inv_0/A,
+                                             u_config_sync._683_/A2
+``u_config_sync.ctrl_capture_n``             new net, gains spare_g85_inv_0/Y, u_config_sync._684_/A2,
+                                             u_config_sync._670_/A2
+``u_config_sync._244_``                      loses u_config_sync._683_/A2
+``u_config_sync.u_ctrl_request_sync._01_``   gains spare_g85_nor2_1/B
+``u_config_sync.ctrl_ack_next``              new net, gains spare_g85_nor2_1/Y, u_config_sync.ctrl_ack$_DFFE_PP_/D
+``spare_g05_low``                            loses 14 spare pins
+``u_config_sync.status_armed``               new net, gains spare_g05_oai22_0/A1, spare_g05_sdff_0/QN,
+                                             spare_g05_nand2_0/B, u_ring_node.ring_out_data\[33\]$_DFF_P_/SI
+``u_config_sync.u_status_request_sync._01_`` gains spare_g05_oai22_0/A2
+``_2065_``                                   gains spare_g05_oai22_0/B1, spare_g05_oai22_0/B2, spare_g05_nand2_1/A;
+                                             loses u_config_sync._540_/A2
+``u_config_sync.status_armed_next_n``        new net, gains spare_g05_oai22_0/Y, spare_g05_sdff_0/D
+``u_config_sync._205_``                      gains spare_g05_nand2_0/A; loses u_config_sync._553_/A3,
+                                             u_config_sync._549_/A
+``u_config_sync.status_capture_n``           new net, gains spare_g05_nand2_0/Y, spare_g05_inv_0/A,
+                                             u_config_sync._548_/B
+``u_config_sync.status_capture``             new net, gains spare_g05_inv_0/Y, u_config_sync._553_/A3,
+                                             u_config_sync._549_/A
+``u_config_sync._206_``                      loses u_config_sync._548_/B
+``u_config_sync._176_``                      gains spare_g05_nand2_1/B
+``u_config_sync.status_ack_next_n``          new net, gains spare_g05_nand2_1/Y, spare_g05_inv_1/A
+``u_config_sync.status_ack_next``            new net, gains spare_g05_inv_1/Y, u_config_sync.status_ack$_DFFE_PP_/D
+``u_config_sync._282_``                      loses u_config_sync.status_ack$_DFFE_PP_/D
+``u_config_sync._006_``                      gains u_config_sync._598_/C
+``u_config_sync._182_``                      gains u_config_sync._540_/A2
+``u_config_sync._238_``                      loses u_config_sync._540_/B2
+``u_config_sync.u_ctrl_ack_sync._01_``       gains u_config_sync._540_/B2
+``clknet_leaf_66_core_clk``                  gains spare_g85_sdff_0/CLK
+``net3415``                                  gains spare_g85_sdff_0/SE
+``u_config_sync._108_``                      gains spare_g85_sdff_0/SI; loses
+                                             u_config_sync.core_ctrl_refine$_SDFFE_PP1P_/SI
+``clknet_leaf_1_ring_clk``                   gains spare_g05_sdff_0/CLK
+``net5246``                                  gains spare_g05_sdff_0/SE
+``u_config_sync._104_``                      gains spare_g05_sdff_0/SI; loses
+                                             u_ring_node.ring_out_data\[33\]$_DFF_P_/SI
+============================================ ======================================================================
+
+The sign-off run's frozen check found the base layers, pins and outline of
+release 2.1 unchanged, and M8, M9, V7 and V8 unchanged. M1 changes only by
+the landing pads of the 59 added and 51 removed V1 vias, each inside the
+M1 shape of its pin, so the M1 mask is that of release 2.1. The mask layers
+that change are M2 to M7 and V1 to V6.

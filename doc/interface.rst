@@ -339,13 +339,19 @@ While ``core_rst_n`` is low:
 * return beats are ignored,
 * the descriptor queue, all blocks in flight, STATUS and BLOCKS are cleared,
 * the ring keeps running, and reads of STATUS and BLOCKS give the last
-  values received from the core.
+  values received from the core, or once more the values that were in
+  transfer when the reset began.
 
 The reference cache shares the core reset, so no return is outstanding after
 it. If ``core_rst_n`` rises between edges e0 and e1 of ``core_clk``, the block
 leaves reset at edge e2, and ``desc_ready`` is high after edge e3, so the
 first descriptor can be transferred at e4. The core takes CTRL from the ring
-before it starts the first block (section 3.3).
+before it starts the first block (section 3.3). It takes CTRL from the first
+transfer that the ring starts after the core has seen the ring's request at
+0, at most one transfer after the reset. STATUS and BLOCKS on the ring carry
+the cleared values within 40 ``ring_clk`` cycles after the reset ends, with
+``ring_clk`` running. If ``ring_clk`` is stopped while the core is reset, the
+ring must be reset when ``ring_clk`` restarts, or before.
 
 6.2 Ring reset
 --------------
@@ -360,7 +366,20 @@ within 40 ``ring_clk`` cycles after the ring reset ends. The core keeps
 running with its last CTRL copy until then. If ``ring_rst_n`` rises between
 edges e0 and e1 of ``ring_clk``, the first flit taken is the one captured at
 edge e3. STATUS and BLOCKS copies in the ring are cleared, and follow the
-core values again within 40 ``ring_clk`` cycles after the ring reset ends.
+core values again within 40 ``ring_clk`` cycles after the ring reset ends,
+from the first STATUS transfer that starts after the ring has seen the
+core's request at 0. A CTRL write in the first cycle after the reset reaches
+the core copy as any other write. If ``core_clk`` is stopped while the ring
+is reset, the core must be reset when ``core_clk`` restarts, or before.
+
+6.3 Power-up
+------------
+
+The two resets and clocks may start in any order. Each domain must be reset
+when its clock starts, or before. Until its first transfer arrives, each
+copy of CTRL, STATUS and BLOCKS holds its reset value, and no copy takes a
+value that its sender has not loaded after its first reset, whatever the order
+(specification, section 6.2).
 
 7 Test
 ======

@@ -874,11 +874,15 @@ SRAM lead on earliest launch   --         35 to 62   --         43 to 87
                                           ps                    ps
 ============================== ========== ========== ========== ==========
 
-In release 2.1 the tree builder set the gated cost registers of the matcher
-up to 49 ps after the earliest flip-flops at SS, so the tree is deeper than
-in release 2.0 (312.6 ps at SS in run r16). The macro taps then find no net
-late enough for the 65 ps lead, and the SRAM read paths take about 1,090
-hold buffers, which the hold-buffer goal allows (run r18).
+In release 2.1 the tree is deeper than in release 2.0 (339.2 ps against
+312.6 ps at SS, runs r20 and r16). The tree builder, run on the placement
+with the spare cells standing in the rows, chose a root 11 um from release
+2.0's with five smaller level-2 buffers in place of three BUFx16f, so every
+flip-flop's clock comes later, and the matcher's gated cost registers, on
+the slowest branch, end the tree. The macro taps then find no net late
+enough for the 65 ps lead, and the SRAM read paths take about 1,090 hold
+buffers, which the hold-buffer goal allows. The record of run r23 gives the
+measurements. Release 2.2 keeps these base layers.
 
 7 Derived sizes
 ===============

@@ -15,8 +15,8 @@ capacity. Area is the logic cell area at the last stage measured, without
 fill and taps: after the scan swap for r01, after placement for r02 and
 r04, and routed for the others. Each run has a record of its own in this
 folder, and ``signoff.csv`` holds the figures that the sign-off command
-recorded in r20, the closing run of release 2.1, and in r11, the closing
-run of ECO 1 (release 1.1).
+recorded in r20, the closing run of release 2.1, in r23, the closing run
+of release 2.2, and in r11, the closing run of ECO 1 (release 1.1).
 
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
 Run   Commit    Stage        WNS (ps)  TNS (ps)  Hold     Overflow   DRC   Area (um2)
@@ -50,6 +50,7 @@ r20   9dfbb8a   sign-off     +20.8     0         +4.8     7 tracks   0     14,51
 r21   a5d5f22   release      +20.8     0         +4.8     7 tracks   0     14,510.5
 r22a  (none)    equiv FAIL   --        --        --       --         --    14,510.5
 r22   c15a351   ECO sign-off +20.8     0         +3.1     --         0     14,510.5
+r23   6379d7c   ECO sign-off +20.8     0         +3.1     --         0     14,510.5
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
 
 Run r05's sign-off run was stopped after its first checks (its record says
@@ -97,4 +98,6 @@ Runs r22a and r22 are the first layouts of release 2.2, a metal-only fix of
 release 2.1 on its spare cells. Run r22a was stopped when its equivalence
 check failed on one register whose gate the stage had not rewired. Run r22
 passed every check but ``record``, which only a recording run can pass. The
-fix routes its changed nets incrementally, so no overflow is given.
+fix routes its changed nets incrementally, so no overflow is given. Run r23
+is the closing run of release 2.2 from a clean checkout, whose fixed layout
+is byte for byte that of r22.

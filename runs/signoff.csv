@@ -32,3 +32,20 @@ lovech_bpu-eco1,setup_slack_ns,0.017901
 lovech_bpu-eco1,synth_cells,82756
 lovech_bpu-eco1,timed_endpoints,93039
 lovech_bpu-eco1,wire_length_um,630810
+lovech_bpu-eco2,bench_cycles_per_block,96
+lovech_bpu-eco2,bench_steady_from_ns,625.5
+lovech_bpu-eco2,bench_steady_to_ns,4081.5
+lovech_bpu-eco2,cell_area_um2,14510.5
+lovech_bpu-eco2,core_area_um2,38189.6
+lovech_bpu-eco2,die_area_um2,42995.5
+lovech_bpu-eco2,excepted_endpoints,36304
+lovech_bpu-eco2,exceptions,18
+lovech_bpu-eco2,hold_slack_ns,0.003123
+lovech_bpu-eco2,logic_power_mw,27.2744
+lovech_bpu-eco2,max_delays_ns,1
+lovech_bpu-eco2,period_ns,1
+lovech_bpu-eco2,power_mw,138.85
+lovech_bpu-eco2,setup_slack_ns,0.020817
+lovech_bpu-eco2,synth_cells,75566
+lovech_bpu-eco2,timed_endpoints,93135
+lovech_bpu-eco2,wire_length_um,649860
