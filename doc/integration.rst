@@ -270,9 +270,10 @@ Power                     138.85 mW on the workload at TT, and 27.27 mW of logic
 The power-up order that release 2.1 required of the top is no longer owed
 (section 7). The core now takes its first CTRL value after a core reset
 one transfer later than before, because its receiver must first see the
-ring's request at 0. In the top-level testbench's fourth core reset the
-first fetch request after the release came at edge e39, against e24 in
-release 2.1. The top needs new test patterns for chains 2 and 16.
+ring's request at 0. In the ``core_reset`` run of the sign-off bench the
+first fetch request after the last core reset came at edge e44 in run r23,
+against e24 in run r21, the release run of release 2.1, and the figure
+varies with the phase of the two clocks. The top needs new test patterns for chains 2 and 16.
 
 2 Outline
 =========

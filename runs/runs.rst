@@ -51,6 +51,8 @@ r21   a5d5f22   release      +20.8     0         +4.8     7 tracks   0     14,51
 r22a  (none)    equiv FAIL   --        --        --       --         --    14,510.5
 r22   c15a351   ECO sign-off +20.8     0         +3.1     --         0     14,510.5
 r23   6379d7c   ECO sign-off +20.8     0         +3.1     --         0     14,510.5
+r24a  2dac314   release FAIL --        --        --       --         --    14,510.5
+r24   2dac314   release      +20.8     0         +3.1     --         0     14,510.5
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
 
 Run r05's sign-off run was stopped after its first checks (its record says
@@ -100,4 +102,5 @@ check failed on one register whose gate the stage had not rewired. Run r22
 passed every check but ``record``, which only a recording run can pass. The
 fix routes its changed nets incrementally, so no overflow is given. Run r23
 is the closing run of release 2.2 from a clean checkout, whose fixed layout
-is byte for byte that of r22.
+is byte for byte that of r22. Run r24a, the first release run on its build,
+failed when the disk filled, and run r24 passed.
