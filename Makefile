@@ -23,7 +23,7 @@ SETUP     := flow/setup.tcl $(SETTINGS) $(SDC_FILES)
 .PHONY: all synth floorplan place picture check-floorplan check-floorplan-selftest \
         ci-flow ci model-test bench-units bench-units-selftest bench-four-state \
         bench-units-four-state bench-four-state-selftest interp-reset interp-reset-verilator \
-        interp-reset-selftest signoff-ci signoff-early signoff-full signoff signoff-base drc-seeds drc-windows \
+        interp-reset-selftest signoff-ci signoff-early signoff-full signoff drc-seeds drc-windows \
         clean FORCE
 
 all: place picture check-floorplan
@@ -321,42 +321,26 @@ drc-windows:
 	    --table $(BUILD_DIR)/drc_windows.rst
 
 # ----------------------------------------------------------------------------
-# ECO on the released layout
-# ----------------------------------------------------------------------------
-
-include eco/eco2.mk
-
-# ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 
 # Every step runs, also after a failure, and counts once. The scan flush
-# runs on the stitched netlist, as CI builds no routed design. The ECO's
-# steps in CI need its patched copy alone, and the base check is left out
-# because it needs the routed base.
+# runs on the stitched netlist, as CI builds no routed design.
 CI_STEPS := model-test bench-units bench-units-selftest signoff-ci bench-four-state \
             bench-units-four-state bench-four-state-selftest interp-reset interp-reset-verilator \
             interp-reset-selftest ci-flow check-floorplan check-floorplan-selftest equivalence \
             signoff-early checks-selftest reset-sim reset-sim-selftest power-up-sim \
-            power-up-sim-selftest scan-shift scan-shift-selftest sync-proof sync-proof-selftest \
-            eco2-signoff-ci eco2-power-up-sim eco2-power-up-sim-selftest \
-            eco2-power-up-sim-random
+            power-up-sim-selftest power-up-sim-random scan-shift scan-shift-selftest sync-proof \
+            sync-proof-selftest
 CI_ARGS  := SCAN_NETLIST=$(BUILD_DIR)/3_2_scan_stitch.v SCAN_CHAINS=$(BUILD_DIR)/scan_chains_place.txt
 
-# Release 2.1 to GDS, checked against its hashes, and the fixed layout to
-# GDS. Then the own checks of the fix, the whole sign-off run on it, the
-# hold comparison with that run, the scan flush, the reset, power-up and
-# four-state runs, the hand-off views and both abstracts. The checks come
-# first because the sign-off run compares their tables with the committed
-# ones.
-SIGNOFF_STEPS := checks-selftest eco2-checks eco2-signoff eco2-hold-gap eco2-scan-shift \
-                 eco2-scan-shift-selftest eco2-power-up-sim eco2-power-up-sim-selftest \
-                 eco2-power-up-sim-random eco2-reset-sim eco2-reset-sim-selftest eco2-bench eco2-views \
-                 eco2-views-selftest base-lef eco2-lef
-
-# The same on the layout of release 2.1 alone
-BASE_STEPS := checks signoff-full hold-gap scan-shift reset-sim power-up-sim bench-four-state \
-              bench-units-four-state interp-reset views views-selftest base-lef
+# The layout to GDS, then the own checks, the whole sign-off run, the hold
+# comparison with that run, the scan flush, the reset, power-up and
+# four-state runs and the hand-off views. The checks come first because the
+# sign-off run compares their tables with the committed ones.
+SIGNOFF_STEPS := checks-selftest checks signoff-full hold-gap scan-shift scan-shift-selftest \
+                 reset-sim reset-sim-selftest power-up-sim power-up-sim-selftest power-up-sim-random \
+                 bench-four-state bench-units-four-state interp-reset views views-selftest
 
 define count_steps
 	@passed=0; failed=0; \
@@ -378,10 +362,4 @@ ci:
 
 signoff:
 	$(MAKE) --no-print-directory gds
-	$(MAKE) --no-print-directory base-check
-	$(MAKE) --no-print-directory eco2
 	+$(call count_steps,signoff,$(SIGNOFF_STEPS),)
-
-signoff-base:
-	$(MAKE) --no-print-directory gds
-	+$(call count_steps,signoff-base,$(BASE_STEPS),)

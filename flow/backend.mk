@@ -50,7 +50,7 @@ SCAN_NETLIST ?= $(BUILD_DIR)/final.v
 SCAN_CHAINS  ?= $(BUILD_DIR)/scan_chains.txt
 
 .PHONY: cts grt dataflow route eco finish gds checks checks-selftest hold-gap scan-shift scan-shift-selftest \
-        reset-sim reset-sim-selftest power-up-sim power-up-sim-selftest
+        reset-sim reset-sim-selftest power-up-sim power-up-sim-selftest power-up-sim-random
 
 cts:    $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/4_cts_tree.png
 grt:    $(BUILD_DIR)/5_1_congestion.png
@@ -209,8 +209,17 @@ reset-sim-selftest:
 	    --break-reset; then echo "reset simulation passed a register without reset"; exit 1; fi
 	@echo "reset simulation fails on a register without reset, as it must"
 
-# Both resets held together, released in either order
-POWER_UP_ORDERS := core-first ring-first
+# Power-up orders, the early orders of a domain reset alone, and each
+# domain reset alone in mid-transfer with the other clock running or stopped
+POWER_UP_ORDERS := core-first ring-first together core-clock-first ring-clock-first clocks-before-resets \
+                   ring-early core-early core-alone ring-alone core-alone-ring-stopped ring-alone-core-stopped
+
+# Listed misses, which must fail (exit code 1). Each breaks the rule of the
+# specification, section 6.2: a clock stops while a rising request sits
+# between its synchronizer and the capture, the other domain is reset, and
+# the clock restarts without its own reset just after the other side reloads
+# its holding register, so the capture takes that register as it changes.
+POWER_UP_MISSES := ring-stopped-reload core-stopped-reload
 
 power-up-sim:
 	@status=0; \
@@ -218,19 +227,67 @@ power-up-sim:
 	    python3 tests/reset/power_up.py --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" --order $$order \
 	        --work $(BUILD_DIR)/power_up_$$order || status=1; \
 	done; \
+	for order in $(POWER_UP_MISSES); do \
+	    python3 tests/reset/power_up.py --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" --order $$order \
+	        --work $(BUILD_DIR)/power_up_$$order; miss=$$?; \
+	    if [ $$miss -eq 1 ]; then echo "known miss: $$order"; \
+	    else echo "listed miss $$order ended with $$miss, not 1"; status=1; fi; \
+	done; \
 	exit $$status
 
-# A domain reset alone while the other clock is stopped must fail the check
-# (exit code 1) with an unknown crossing output, in both directions
-POWER_UP_BROKEN := ring-early core-early
+# Early orders, and seeds of their random two-state starts
+POWER_UP_EARLY := ring-early core-early
+POWER_UP_SEEDS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 
+# Known misses of the random starts, as order/seed
+POWER_UP_RANDOM_MISSES :=
+
+# A branch on a register that was never reset goes either way, as in silicon
+power-up-sim-random:
+	@status=0; \
+	for order in $(POWER_UP_EARLY); do \
+	    for seed in $(POWER_UP_SEEDS); do \
+	        echo "seed $$seed"; \
+	        python3 tests/reset/power_up.py --sim "$(SIM) $(call SIM_RANDOM_START_FLAGS,$$seed)" \
+	            --order $$order --work $(BUILD_DIR)/power_up_random_$${order}_$$seed; result=$$?; \
+	        case " $(POWER_UP_RANDOM_MISSES) " in \
+	            *" $$order/$$seed "*) \
+	                if [ $$result -eq 1 ]; then echo "known miss: $$order seed $$seed"; \
+	                else echo "listed miss $$order seed $$seed ended with $$result, not 1"; status=1; fi ;; \
+	            *) if [ $$result -ne 0 ]; then status=1; fi ;; \
+	        esac; \
+	    done; \
+	done; \
+	exit $$status
+
+# Receivers armed from reset, as in release 2.1, must fail the early orders
+# (exit code 1): in four states with an unknown output, and from a random
+# start with a wrong value at one seed or more, known misses left out.
+# Receivers that never arm must fail on copies that stop following.
 power-up-sim-selftest:
-	@for order in $(POWER_UP_BROKEN); do \
-	    work=$(BUILD_DIR)/power_up_$$order; mkdir -p $$work; log=$$work/verdict.txt; \
+	@for order in $(POWER_UP_EARLY); do \
+	    work=$(BUILD_DIR)/power_up_armed_set_$$order; mkdir -p $$work; log=$$work/verdict.txt; \
 	    python3 tests/reset/power_up.py --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" --order $$order \
-	        --work $$work > $$log; status=$$?; \
+	        --plant armed_set --work $$work > $$log; status=$$?; \
 	    cat $$log; \
-	    if [ $$status -ne 1 ]; then echo "power-up run $$order ended with $$status, not 1"; exit 1; fi; \
-	    if ! grep -q "^FAIL [a-z_]*: unknown" $$log; then echo "power-up run $$order shows no unknown output"; exit 1; fi; \
+	    if [ $$status -ne 1 ]; then echo "power-up run $$order with armed_set ended with $$status, not 1"; exit 1; fi; \
+	    if ! grep -q "^FAIL [a-z_]*: unknown" $$log; then echo "power-up run $$order with armed_set shows no unknown output"; exit 1; fi; \
+	    caught=0; \
+	    for seed in $(POWER_UP_SEEDS); do \
+	        case " $(POWER_UP_RANDOM_MISSES) " in *" $$order/$$seed "*) continue ;; esac; \
+	        work=$(BUILD_DIR)/power_up_armed_set_$${order}_$$seed; mkdir -p $$work; log=$$work/verdict.txt; \
+	        python3 tests/reset/power_up.py --sim "$(SIM) $(call SIM_RANDOM_START_FLAGS,$$seed)" --order $$order \
+	            --plant armed_set --work $$work > $$log; status=$$?; \
+	        if [ $$status -eq 1 ] && grep -q "^FAIL [a-z_]*: wrong" $$log; then caught=$$((caught + 1)); \
+	        elif [ $$status -ne 0 ]; then cat $$log; echo "power-up run $$order seed $$seed ended with $$status"; exit 1; fi; \
+	    done; \
+	    echo "armed_set caught in $$order from $$caught random starts"; \
+	    if [ $$caught -eq 0 ]; then exit 1; fi; \
 	done
-	@echo "power-up check fails on a domain reset alone, as it must"
+	@work=$(BUILD_DIR)/power_up_arm_never; mkdir -p $$work; log=$$work/verdict.txt; \
+	python3 tests/reset/power_up.py --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" --order together \
+	    --plant arm_never --work $$work > $$log; status=$$?; \
+	cat $$log; \
+	if [ $$status -ne 1 ]; then echo "power-up run with arm_never ended with $$status, not 1"; exit 1; fi; \
+	if ! grep -q "^FAIL [a-z_]*: wrong .*not taken within" $$log; then echo "power-up run with arm_never shows no copy left behind"; exit 1; fi
+	@echo "power-up check fails on receivers armed from reset and on receivers that never arm, as it must"

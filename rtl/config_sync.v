@@ -54,24 +54,43 @@ module config_sync (
         end
     end
 
+    // The holding register loads on registers alone. The reset input clears
+    // ring_rst_n at once, so an enable that held it could fall just ahead
+    // of an edge and leave the register unloaded while the request toggles.
+    wire ctrl_load = ctrl_request == ctrl_ack_at_ring;
+
     always @(posedge ring_clk) begin
-        if (ctrl_send) begin
+        if (ctrl_load) begin
             ctrl_hold <= ring_ctrl_refine;
         end
     end
 
-    // Receiver. In reset the acknowledgement follows the request without a
-    // capture, so that after reset only a new toggle captures the holding
-    // register, never one that the sender already counts as done.
+    // Receiver. The acknowledgement is cleared by the reset and then follows
+    // the synchronized request at every edge. A constant acknowledgement in
+    // reset lets the sender start one transfer at most, so exactly one
+    // toggle is in flight once the reset ends, whatever the synchronizer
+    // held when the clock started. The holding register is captured only
+    // once the receiver is armed, and it arms at the first edge after its
+    // reset at which it sees the request at 0, the sender's reset value. A
+    // request that was never reset, or the clear of a request from 1 by the
+    // sender's reset, therefore captures nothing.
+    reg ctrl_armed;
+
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
-            ctrl_ack         <= ctrl_request_at_core;
+            ctrl_ack         <= 1'b0;
+            ctrl_armed       <= 1'b0;
             core_ctrl_refine <= 1'b1;
             core_ctrl_seen   <= 1'b0;
-        end else if (ctrl_request_at_core != ctrl_ack) begin
-            ctrl_ack         <= ctrl_request_at_core;
-            core_ctrl_refine <= ctrl_hold;
-            core_ctrl_seen   <= 1'b1;
+        end else begin
+            ctrl_ack <= ctrl_request_at_core;
+            if (!ctrl_request_at_core) begin
+                ctrl_armed <= 1'b1;
+            end
+            if (ctrl_armed && ctrl_request_at_core != ctrl_ack) begin
+                core_ctrl_refine <= ctrl_hold;
+                core_ctrl_seen   <= 1'b1;
+            end
         end
     end
 
@@ -133,22 +152,34 @@ module config_sync (
         end
     end
 
+    // As for CTRL, and here a reset that fell across the edge could load
+    // some bits of the word and not others
+    wire status_load = settled & (status_request == status_ack_at_core);
+
     always @(posedge core_clk) begin
-        if (status_send) begin
+        if (status_load) begin
             status_hold <= {core_status_err, block_count};
         end
     end
 
     // Receiver, as for CTRL
+    reg status_armed;
+
     always @(posedge ring_clk) begin
         if (!ring_rst_n) begin
-            status_ack      <= status_request_at_ring;
+            status_ack      <= 1'b0;
+            status_armed    <= 1'b0;
             ring_status_err <= 1'b0;
             ring_blocks     <= 32'd0;
-        end else if (status_request_at_ring != status_ack) begin
-            status_ack      <= status_request_at_ring;
-            ring_status_err <= status_hold[32];
-            ring_blocks     <= status_hold[31:0];
+        end else begin
+            status_ack <= status_request_at_ring;
+            if (!status_request_at_ring) begin
+                status_armed <= 1'b1;
+            end
+            if (status_armed && status_request_at_ring != status_ack) begin
+                ring_status_err <= status_hold[32];
+                ring_blocks     <= status_hold[31:0];
+            end
         end
     end
 
