@@ -22,7 +22,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "core_clk", "period_ns": 0.833, "target_ns": 0.833},
     {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},

@@ -7,7 +7,10 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# Core clock of release 3.0, 1.2 GHz at SS. The bounds of the crossings and
+# of the asynchronous inputs below are one core period.
+set core_period 833
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -92,8 +95,8 @@ set_output_delay {*}$ring_edge -min 0 $ring_outputs
 # The two clocks are asynchronous. Every path between them is a toggle
 # handshake through sync_2ff or the data that it qualifies, so it is bounded
 # to one core period with the clock latency ignored, and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # asynchronous crossing, no common edge for a hold check
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # asynchronous crossing, no common edge for a hold check
@@ -103,7 +106,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # crossing on their way into the synchronizers and to the gated outputs,
 # and have no hold or removal check.
 set reset_inputs [get_ports {core_rst_n ring_rst_n}]
-set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 # asynchronous reset input, no common edge for a hold or removal check
 set_false_path -hold -from $reset_inputs
 
@@ -115,8 +118,8 @@ set_false_path -hold -from $reset_inputs
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 if {![info exists free_test_ports] || !$free_test_ports} {
-    set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_en scan_in[*]}]
-    set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_en scan_in[*]}]
+    set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
     # static scan input, no common edge for a hold check
     set_false_path -hold -from [get_ports {scan_en scan_in[*]}]
     # static scan output, no common edge for a hold check

@@ -74,9 +74,10 @@ set_output_delay {*}$ring_edge -min 0 $ring_outputs
 # ----------------------------------------------------------------------------
 
 # The tester clocks are not related, and no chain crosses between them. The
-# handshake paths keep the functional bound with no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# handshake paths keep the functional bound, one functional core period,
+# with no hold check.
+set_max_delay 833 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # asynchronous crossing, no common edge for a hold check
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # asynchronous crossing, no common edge for a hold check

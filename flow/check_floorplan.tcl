@@ -57,8 +57,8 @@ set utilization [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "CHECK utilization %.2f %% (cells %.1f um2, macros %.1f um2, core %.1f um2)" \
     [expr {100 * $utilization}] $cell_area $macro_area $core_area]
 if {$check_stage eq "floorplan"} {
-    if {abs($utilization - $core_utilization) > $utilization_tolerance} {
-        fault "utilization [format %.4f $utilization] is off $core_utilization by more than $utilization_tolerance"
+    if {$utilization > $utilization_max} {
+        fault "utilization [format %.4f $utilization] is above $utilization_max"
     }
     set aspect [expr {double([$core dx]) / [$core dy]}]
     if {abs($aspect - $core_aspect) > 0.01} {

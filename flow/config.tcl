@@ -83,7 +83,10 @@ set site_width            0.054
 
 set core_utilization      0.54
 set core_aspect           1.5
-set utilization_tolerance 0.005
+# From the RTL freeze on the outline is fixed, and the netlist may grow up to
+# this utilization of that core. Release 3.0's netlist, built for 833 ps,
+# fills 56.4% (run r25).
+set utilization_max       0.60
 # Core of the RTL freeze, width and height in um (run r05)
 set frozen_core           {239.328 159.570}
 
@@ -97,8 +100,9 @@ set pin_clearance         1.000
 # Bands from west to east. A logic band holds units, and may hold a macro in
 # its south-west corner. A column band holds stacks of macros side by side.
 # Logic is sized at band_density after growth, and the width left over in the
-# core goes to the logic bands by their logic area.
-set band_density          0.65
+# core goes to the logic bands by their logic area. The density was 0.65 up to
+# release 2.2; the larger logic of release 3.0 needs 0.68 to fit (run r25).
+set band_density          0.68
 set band_growth           1.15
 #   band     kind    units                                         macros
 set bands {

@@ -74,7 +74,7 @@ set core_rows   [expr {int(round($core_height / $row_height))}]
 set core_sites  [expr {int(round($core_width / $site_width))}]
 
 # From the RTL freeze on the outline is fixed, and the utilization check
-# below holds the netlist to it
+# below bounds the netlist in it
 if {[llength $frozen_core] == 2} {
     set core_sites [expr {int(round([lindex $frozen_core 0] / $site_width))}]
     set core_rows  [expr {int(round([lindex $frozen_core 1] / $row_height))}]
@@ -103,7 +103,11 @@ puts [format "FLOORPLAN core                   %10.3f x %.3f um, %d rows" $core_
 puts [format "FLOORPLAN die                    %10.3f x %.3f um, margin %.3f x %.3f um" \
     $die_width $die_height $margin_x $margin_y]
 puts [format "FLOORPLAN utilization            %10.2f %%" [expr {100.0 * $utilization}]]
-if {abs($utilization - $core_utilization) > $utilization_tolerance} {
+if {[llength $frozen_core] == 2} {
+    if {$utilization > $utilization_max} {
+        utl::error FLW 2 "utilization [format %.4f $utilization] of the frozen core is above $utilization_max"
+    }
+} elseif {abs($utilization - $core_utilization) > 0.005} {
     utl::error FLW 2 "utilization [format %.4f $utilization] is off the target $core_utilization"
 }
 
