@@ -20,7 +20,7 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
 SETTINGS  := flow/config.tcl flow/settings.mk tools/tools.mk
 SETUP     := flow/setup.tcl $(SETTINGS) $(SDC_FILES)
 
-.PHONY: all synth floorplan place picture check-floorplan check-floorplan-selftest \
+.PHONY: all synth floorplan place picture path-table check-floorplan check-floorplan-selftest \
         ci-flow ci model-test bench-units bench-units-selftest bench-four-state \
         bench-units-four-state bench-four-state-selftest interp-reset interp-reset-verilator \
         interp-reset-selftest signoff-ci signoff-early signoff-full signoff drc-seeds drc-windows \
@@ -139,6 +139,14 @@ $(BUILD_DIR)/3_place.odb: $(STAMPS)/place.sig
 $(BUILD_DIR)/3_place.png: $(BUILD_DIR)/3_place.odb flow/picture.tcl
 	$(call run_stage,picture,PICTURE_DEF=$(BUILD_DIR)/3_place.def PICTURE_IMAGE=$@ $(VIEWER) flow/picture.tcl)
 	@test -s $@
+
+# Every setup end within 60 ps on the placed layout, ideal clocks, by unit and
+# path class, with the failing register pairs in the log
+path-table: $(BUILD_DIR)/3_place.odb flow/path_table.tcl flow/path_classes.py
+	$(call run_stage,path_table,PATH_TABLE_ODB=$< PATH_TABLE_BOUND=60 \
+	    PATH_TABLE_TSV=$(BUILD_DIR)/path_table.tsv $(PNR) flow/path_table.tcl)
+	python3 flow/path_classes.py $(BUILD_DIR)/path_table.tsv --near 60 --out $(BUILD_DIR)/path_classes.rst \
+	    | tee $(LOGS)/path_classes.log
 
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	$(call run_stage,check_floorplan,CHECK_STAGE=floorplan CHECK_DEF=$(BUILD_DIR)/2_floorplan.def \
