@@ -20,7 +20,7 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
 SETTINGS  := flow/config.tcl flow/settings.mk tools/tools.mk
 SETUP     := flow/setup.tcl $(SETTINGS) $(SDC_FILES)
 
-.PHONY: all synth floorplan place picture path-table check-floorplan check-floorplan-selftest \
+.PHONY: all synth floorplan place picture path-table path-table-repaired check-floorplan check-floorplan-selftest \
         ci-flow ci model-test bench-units bench-units-selftest bench-four-state \
         bench-units-four-state bench-four-state-selftest interp-reset interp-reset-verilator \
         interp-reset-selftest signoff-ci signoff-early signoff-full signoff drc-seeds drc-windows \
@@ -143,10 +143,18 @@ $(BUILD_DIR)/3_place.png: $(BUILD_DIR)/3_place.odb flow/picture.tcl
 # Every setup end within 60 ps on the placed layout, ideal clocks, by unit and
 # path class, with the failing register pairs in the log
 path-table: $(BUILD_DIR)/3_place.odb flow/path_table.tcl flow/path_classes.py
-	$(call run_stage,path_table,PATH_TABLE_ODB=$< PATH_TABLE_BOUND=60 \
+	$(call run_stage,path_table,PATH_TABLE_ODB=$< PATH_TABLE_BOUND=60 PATH_TABLE_REPAIR=0 \
 	    PATH_TABLE_TSV=$(BUILD_DIR)/path_table.tsv $(PNR) flow/path_table.tcl)
 	python3 flow/path_classes.py $(BUILD_DIR)/path_table.tsv --near 60 --out $(BUILD_DIR)/path_classes.rst \
 	    | tee $(LOGS)/path_classes.log
+
+# The same within 30 ps after a setup repair of the placement, which is not
+# kept
+path-table-repaired: $(BUILD_DIR)/3_place.odb flow/path_table.tcl flow/path_classes.py
+	$(call run_stage,path_table_repaired,PATH_TABLE_ODB=$< PATH_TABLE_BOUND=30 PATH_TABLE_REPAIR=1 \
+	    PATH_TABLE_TSV=$(BUILD_DIR)/path_table_repaired.tsv $(PNR) flow/path_table.tcl)
+	python3 flow/path_classes.py $(BUILD_DIR)/path_table_repaired.tsv --near 30 \
+	    --out $(BUILD_DIR)/path_classes_repaired.rst | tee $(LOGS)/path_classes_repaired.log
 
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	$(call run_stage,check_floorplan,CHECK_STAGE=floorplan CHECK_DEF=$(BUILD_DIR)/2_floorplan.def \

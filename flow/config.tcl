@@ -100,9 +100,8 @@ set pin_clearance         1.000
 # Bands from west to east. A logic band holds units, and may hold a macro in
 # its south-west corner. A column band holds stacks of macros side by side.
 # Logic is sized at band_density after growth, and the width left over in the
-# core goes to the logic bands by their logic area. The density was 0.65 up to
-# release 2.2; the larger logic of release 3.0 needs 0.68 to fit (run r25).
-set band_density          0.68
+# core goes to the logic bands by their logic area.
+set band_density          0.65
 set band_growth           1.15
 #   band     kind    units                                         macros
 set bands {
@@ -113,6 +112,16 @@ set bands {
     matcher  logic   {u_matcher u_window_store}                    {}
     odd      column  {}                                            {l1_odd p0}
     east     logic   {u_interp_l1 u_averager u_pred_store}         {}
+}
+
+# Band edges of the released floorplan (releases 2.0 to 2.2, run r20), in um
+# from the core's west edge. With these set the bands, and with them the
+# macros, stay where they were released, whatever the logic area; the
+# larger logic of release 3.0 would need a density of 0.68 to size them
+# afresh (run r25).
+set frozen_bands {
+    west 0.000 34.855 list0 34.855 57.887 banks 57.887 93.595
+    matcher 93.595 183.238 odd 183.238 210.586 east 210.586 239.328
 }
 
 # Macros by wrapper path. The fakeram pins are all on the macro's left edge,

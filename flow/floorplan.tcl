@@ -187,7 +187,7 @@ foreach {band kind units roles} $bands {
     set used [expr {$used + $width}]
 }
 set spare [expr {$core_width - $used}]
-if {$spare < 0} {
+if {$spare < 0 && [llength $frozen_bands] == 0} {
     utl::error FLW 5 "bands need [format %.1f $used] um of a core [format %.1f $core_width] um wide"
 }
 
@@ -200,6 +200,23 @@ puts $band_file "# band left right (um, die coordinates)"
 set x $core_x
 foreach {band kind units roles} $bands {
     set width [expr {[dict get $band_width $band] + $spare * [dict get $band_logic $band] / $logic_total}]
+    if {[llength $frozen_bands] > 0} {
+        # Frozen edges: each band must be listed, in order, from the core's
+        # west edge to its east edge without a gap
+        set found [lsearch -exact $frozen_bands $band]
+        if {$found < 0 || $found % 3 != 0} {
+            utl::error FLW 6 "band $band has no frozen edges"
+        }
+        lassign [lrange $frozen_bands [expr {$found + 1}] [expr {$found + 2}]] left right
+        if {abs($core_x + $left - $x) > 0.001} {
+            utl::error FLW 7 "frozen band $band starts at $left um, not where the band before it ends"
+        }
+        set width [expr {$right - $left}]
+        if {$width < [dict get $band_width $band]} {
+            puts [format "FLOORPLAN band %-8s frozen %.2f um, below the %.2f um that band_density gives" \
+                $band $width [dict get $band_width $band]]
+        }
+    }
     dict set band_left $band $x
     dict set band_width $band $width
     puts $band_file [format "%s %.3f %.3f" $band $x [expr {$x + $width}]]
@@ -208,6 +225,9 @@ foreach {band kind units roles} $bands {
     set x [expr {$x + $width}]
 }
 close $band_file
+if {abs($x - $core_x - $core_width) > 0.001} {
+    utl::error FLW 8 "bands end at [format %.3f [expr {$x - $core_x}]] um, not at the core's east edge"
+}
 
 # ----------------------------------------------------------------------------
 # Macro placement

@@ -4,10 +4,18 @@
 # slack and logic depth, ideal clocks
 # ============================================================================
 
+# With PATH_TABLE_REPAIR = 1 the table is made after a setup repair of the
+# placement in this session, which is not written back: it shows what
+# sizing, buffering and threshold swaps alone reach on the RTL as it is.
+
 set stage_input  $::env(PATH_TABLE_ODB)
 source flow/setup.tcl
 
 estimate_parasitics -placement
+if {$::env(PATH_TABLE_REPAIR)} {
+    repair_timing -setup -setup_margin 0
+    estimate_parasitics -placement
+}
 
 set bound  $::env(PATH_TABLE_BOUND)
 set output [open $::env(PATH_TABLE_TSV) w]
