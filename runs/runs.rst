@@ -53,6 +53,7 @@ r22   c15a351   ECO sign-off +20.8     0         +3.1     --         0     14,51
 r23   6379d7c   ECO sign-off +20.8     0         +3.1     --         0     14,510.5
 r24a  2dac314   release FAIL --        --        --       --         --    14,510.5
 r24   2dac314   release      +20.8     0         +3.1     --         0     14,510.5
+r25   e548531   placement    -99.0     -2,151.8  not run  not run    --    15,049.7
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
 
 Run r05's sign-off run was stopped after its first checks (its record says
@@ -104,3 +105,8 @@ fix routes its changed nets incrementally, so no overflow is given. Run r23
 is the closing run of release 2.2 from a clean checkout, whose fixed layout
 is byte for byte that of r22. Run r24a, the first release run on its build,
 failed when the disk filled, and run r24 passed.
+
+Run r25 is the trial of release 3.0: the RTL of release 2.2 placed with
+``core_clk`` at 833 ps in the released floorplan, before any change for
+speed. Its area is the placed logic with the scan swap, spares and port
+buffers, before any repair.
