@@ -1278,3 +1278,217 @@ function.
    keep = ["base_layers", "pins", "outline"]
    layers = ["M8", "M9", "V7", "V8"]
    reason = "metal-only fix of release 2.1"
+
+10 Release 3.0 speed grade
+==========================
+
+Release 3.0 is the block's faster speed grade. It keeps the function of
+release 2.2 and every target of this specification, with ``core_clk`` at
+833 ps (1.2 GHz) at SS, 0.63 V, 100 C, in the same outline, pins and edges.
+This section is the plan of that change, made before it was built. Section
+10.9 names the review of the plan, whose findings are rows of the design
+review, section 8.
+
+10.1 Target
+-----------
+
+The period is 833 ps with 30 ps of setup and 8 ps of hold uncertainty, 5%
+derates and 10% on the SRAM models. The port budgets stay as locked, in ps:
+descriptor 450, fetch request 450, fetch return 500, samples 400, refined
+vector 650 in and out, ring 2,000. Inside the block this leaves 153 ps at
+the refined-vector port (833 - 650 - 30), 353 ps at the descriptor and
+fetch request ports, 303 ps at the fetch return and 403 ps at the sample
+port. The crossings, the reset inputs and the static scan ports are bounded
+to one core period, 833 ps. Shift mode stays at 125 MHz and the ring at
+200 MHz. Every limit of section 9 and of the sign-off limits holds as at
+1.0 GHz: skew at most 80 ps, insertion at most 350 ps, hold buffers under
+10%, SLVT at most 28% of the cells, IR drop 3%, signal M1 to M7 and supply
+M8 and M9, and the die of 42,990 to 43,000 um2.
+
+Release 3.0 adds goals of its own: insertion at SS at most 320 ps, each
+SRAM clock tap 65 +/- 10 ps ahead of its earliest launching flip-flop,
+logic power on the workload at most 35.3 mW (estimate: release 2.0's bound
+of 28.05 mW scaled to 1.2 GHz with 5% more energy a block), logic cell area
+at most 16,100 um2 with spares, and hold buffers at most 2.0% of the logic
+cell area without spares.
+
+10.2 Trial
+----------
+
+Run r25 placed the RTL of release 2.2 with ``core_clk`` at 833 ps, with scan
+flip-flops, clock gates, spares, derates and uncertainty in, in the released
+floorplan. It missed by 99.0 ps with 116 failing ends and 1,687 ends within
+60 ps. After a setup repair of that placement in RVT and LVT cells (``make
+path-table-repaired``), 41 ends failed, 37 of them on the refined-vector
+port, and the worst inner end missed by 6.1 ps. The failing classes were:
+
+=========================== ================== ============ =========== =====================================
+Path                        Class              Placed (ps)  Repaired    Cause
+=========================== ================== ============ =========== =====================================
+``rv_ready`` to rv_port     port               -74.0        -24.2       41 loads behind ``rv_ready``
+E5 to ``rv_data`` (E6)      adder tree         -99.0        met         16-bit add behind the chosen offset
+Interpolator phase          array              -32.4        -3.9        one phase bit on about 40 pins
+E2 group sums               array              -12.6        -6.1        830 ends within 60 ps
+E3 totals                   adder tree         -14.8        +1.0        197 ends within 60 ps
+``smp_ready`` to averager   port               -12.8        +7.9        12 cells to ``space_ok``
+Reset gate to outputs       port               -5.5         +10.1       gate shares the reset tree's stage
+=========================== ================== ============ =========== =====================================
+
+No SRAM path and no crossing was within 60 ps.
+
+10.3 Changes
+------------
+
+The changes are cuts of fan-out and depth that leave every cycle as it is.
+No unit gains a pipeline stage.
+
+========================= ============== ============================================= ========== ===========
+Unit                      Class          Change                                        Cycles     Registers
+========================= ============== ============================================= ========== ===========
+``reset_sync`` (core)     port           gate stage of its own (section 10.5)          none       +1
+``rv_port``               port           registered ready (section 10.4)               none on    0
+                                                                                       the span
+``matcher`` E5            adder tree     keys with the centre flag as the lowest bit   none       0
+``matcher`` E6            adder tree     offsets added to ``mv1`` ahead of the         none       0
+                                         choice, which only selects
+``interp`` (both)         array          phase registers one copy a lane               none       +24 each
+========================= ============== ============================================= ========== ===========
+
+* **Matcher E5.** Each winner of E4 is compared as an 18-bit key, its cost
+  above one bit that is 0 for the centre (the dy = 0 winner when it is the
+  centre offset) and 1 otherwise. A plain comparison of keys then gives the
+  centre every tie that it is part of, and the raster index decides the
+  rest as before (``<=`` against later rows). The select between ``<`` and
+  ``<=`` behind each comparator goes.
+* **Matcher E6.** ``mv1`` is steady from the block's start to E6. The five
+  x and five y components ``mv1 + 4 * (d - 2)`` are formed from it, and E6
+  decodes the winning offset and selects one of each, or the centre when
+  ``refine`` is 0. ``match_offset`` and ``rv_data`` keep their values.
+* **Interpolators.** ``row_phase`` (horizontal pass) and ``h_phase``
+  (vertical pass) are each held in one copy per lane, loaded together as
+  now, so that each copy selects the terms of one lane. Four lanes by two
+  registers of four bits add 12 flip-flops a register, 24 an interpolator. They
+  are scan flip-flops without reset, clocked as the originals are
+  (``row_phase`` on the row clock, ``h_phase`` on the core clock).
+
+The E2 and E3 ends of the matcher and the remaining inner ends are left to
+the layout's repair, which met them in run r25 but for 6.1 ps. If the new
+RTL's repaired placement leaves an inner end below -5 ps, the fallbacks of
+section 10.8 follow in their order.
+
+10.4 Refined-vector port
+------------------------
+
+The port register is loaded only while it is empty, and a transfer empties
+it. ``rv_ready`` then reaches one flip-flop alone: ``rv_valid`` falls at an
+edge with ``rv_valid`` and ``rv_ready`` high and stays high at an edge with
+``rv_ready`` low. Everything else in ``rv_port`` follows registered state:
+
+* The queue pops and ``rv_data`` loads at an edge with ``rv_valid`` low,
+  from the queue's head, or from the matcher's vector when the queue is
+  empty (the bypass); ``rv_valid`` rises with it.
+* A vector from the matcher is pushed unless it bypasses. ``in_ready``
+  (queue not full) is unchanged, and so is the matcher's start, which waits
+  for it.
+* ``rv_data`` and ``rv_valid`` leave from flip-flops; ``rv_valid`` passes
+  the reset gate (one AND cell) as before.
+
+The port behaves as ``doc/interface.rst``, section 5.3 says: the queue holds
+two vectors beyond the port register, ``rv_ready`` may be low for any time,
+and with the queue empty and ``rv_ready`` high the vector is offered at E7,
+as in release 2.2. The one change is the rate: after a transfer the port
+register is empty for one cycle, so vectors leave at most one every two
+cycles, against one a block (96 cycles) made. The assertion of section 2.2
+stands as it is.
+
+The budget on ``rv_ready`` is the port buffer, the wire to ``rv_port``, an
+inverter and the reset term of ``rv_valid``, and the flip-flop's setup: 4
+cells against the 5 to 7 of release 2.2, and one load. The outputs are
+clock-to-output of a flip-flop, the gate on ``rv_valid`` and the output
+buffer, which run r25 timed at 132 ps for ``rv_data`` against 153.
+
+10.5 Reset gate
+---------------
+
+``u_core_reset_sync`` gains a flip-flop ``gate_stage``, cleared
+asynchronously with the two stages and loaded from the first, so that it
+follows the second stage edge for edge. ``gate_n`` is ``gate_stage`` OR
+``test_mode`` and drives only the four gated outputs. The ring's
+synchronizer has no gated output and no such flip-flop (a parameter of
+``reset_sync``). Like the stages, the flip-flop is not a scan flip-flop, and
+in shift mode paths into it are false, as into the stages (section 9.3).
+
+10.6 Cycles
+-----------
+
+No cycle moves, so the figures of sections 2 and 7 stand:
+
+===================================== ============================================
+Figure                                Release 3.0 (as 2.2)
+===================================== ============================================
+Block interval                        96 cycles
+Matcher duration                      at most 14 cycles from the first request,
+                                      and 7 more to E7
+Refined vector after E0               7 cycles, of at most 9
+Reference cache latency at the rate   96 cycles a block up to 165 cycles, 96.25 at
+                                      166 (section 7.3)
+Refined vectors at the port           at most one every 2 cycles (1 in 2.2)
+===================================== ============================================
+
+10.7 Layout
+-----------
+
+The outline, pins and edges are those of release 2.2, and so are the
+floorplan's bands and macros (``frozen_bands`` in the flow settings), which
+at 833 ps would otherwise widen by 5.7 um in the matcher band. The flow
+gains:
+
+* a setup repair after placement, as run r25's probe, so that the clock
+  tree stage starts from repaired paths;
+* the tree with insertion at SS bounded to 320 ps and each SRAM clock tap
+  65 +/- 10 ps ahead of its earliest launching flip-flop, checked by ``make
+  checks``;
+* the spare groups placed after the tree and its taps, so that they no
+  longer steer the tree builder (release 2.2's deeper tree, run r23,
+  section 4), with the rules of section 9.5 (groups by kind, reach at most
+  25 um, at most 3% of logic area);
+* hold repair to the flow's margin, compared end by end with sign-off
+  (``make hold-gap``), and an ECO stage on the routed database for the
+  last violations.
+
+The metal-only procedure of section 9.6 stays the way to fix release 3.0.
+
+10.8 Estimates and fallbacks
+----------------------------
+
+**Area.** Synthesis at 833 ps gives 13,048.9 um2 against 11,990.3 at 1.0 GHz
+(run r25, +8.8%). Release 2.1 grew by 2,520 um2 from synthesis to its routed
+block with spares (run r20); with the trial's repair (1,100 buffers, most
+swaps into LVT at nearly the same area) the routed block is estimated at
+15,700 to 15,900 um2, under the goal of 16,100. The changes of section 10.3
+add 49 flip-flops, about 15 um2.
+
+**Power.** Release 2.1's logic power was 27.27 mW at 1.0 GHz (estimate, run
+r20). Switching scales with the clock to 32.7 mW; the larger netlist and
+the LVT swaps add leakage and switched capacitance, estimated at 1.5 to
+2.5 mW, for 34 to 35 mW against the goal of 35.3 mW (estimates on the
+abstract SRAM models).
+
+**Fallbacks**, each taken only if the one before leaves an inner end below
+-5 ps after the repaired placement, or the routed layout misses by more
+than its ECO stage mends:
+
+1. SLVT cells in the layout's repair, with their share held at 28% by
+   ``make checks``.
+2. An E3 row-sum stage: the four group sums of each offset are added into
+   one row sum (25 registers of 15 bits), which the next edge adds into the
+   accumulator. The refined vector then leaves 8 cycles after E0, of the 9
+   allowed, and the even-row store is freed one cycle later.
+
+10.9 Review
+-----------
+
+The plan was reviewed before it was built, against the requirements, this
+specification and the interface document, by a reviewer who had no part in
+it. The cases worked through and the findings are section 8 of the design
+review.
