@@ -310,3 +310,88 @@ C8    moderate Found by the power-up bench's random starts, not Each acknowledge
                and the core reloaded ``status_hold`` 2 to 3 ns
                before the ring's capture edge (6 of 32 seeds).
 ===== ======== ================================================ ================================================ ==========================================
+
+8 Review of the speed plan of release 3.0
+=========================================
+
+The plan of release 3.0 (specification, section 10) was reviewed before its
+RTL was committed, by a reviewer who had no part in it and received the
+requirements, the specification, the interface document, the RTL and the
+trial run r25. The reviewer worked the longest reference cache latency,
+back-to-back blocks, the refined-vector span with the new stages,
+``rv_ready`` low for many cycles and toggling, a reset of each domain alone
+in mid-block, shift mode through the new registers and the port budgets at
+SS and FF. To test the timing claims the reviewer built the port, the gate
+stage and the E5 and E6 changes in a copy of the project and ran it through
+the clock tree stage, and ran the top-level bench on it, with a return
+latency sweep (``+latency=N``) and one extra matcher cycle for fallback 2.
+Those figures are from placement parasitics and are estimates. The
+interpolator phase copies were not built. The faults found are listed below
+with the fix that the specification now carries and the run or test that
+covers each.
+
+===== ======== ================================================ ================================================ ==========================================
+Item  Severity Failing case                                     Fix                                              Covered by
+===== ======== ================================================ ================================================ ==========================================
+V1    serious  ``rv_ready`` to ``u_rv_port.rv_valid`` cannot    Section 10.4 budgets the port on the sign-off    Sign-off ``slack`` setup/func/SS and
+               meet setup and hold at once. Sign-off takes the  basis. The capture register is clocked from a    hold/func/FF on ``rv_ready`` in the first
+               reference register's late arrival against the    tree net ahead of the mean (``port_tap_lead``,   layout of the new RTL, run r26.
+               capture register's early one with no common-path 30 ps), which shifts the window towards hold,
+               credit (313.9 against 264.0 ps at SS in the      and ``rv_ready`` passes one gate after the port
+               reviewer's trial), and hold is checked at FF     buffer.
+               with a 0 ps minimum delay. With the tree built
+               the path had +3.7 ps of setup and -6.8 ps of
+               hold, and no buffer closes both, since every
+               cell slows more from FF to SS (2.2 to 2.7 times)
+               than the window allows (2.26).
+V2    moderate After the tree, ``rv_valid`` misses from its     Each gated output has a gate stage of its own,   Sign-off setup/func/SS and
+               register (-1.5 to -7.9 ps) and from the gate     placed by its port, four in all. The stage of    output_hold/func/FF on ``rv_valid`` and
+               stage (-7.4 to -15.6 ps), and ``rv_data`` down   ``rv_valid`` is clocked with the capture         ``rv_data``, and the ``clocks`` check on
+               to -7.6 ps. The 132 ps of section 10.4 were      register, ahead of the mean, which the outputs   the port registers, run r26.
+               timed with ideal clocks, and one gate stage      gain, and ``rv_data`` launches from a plain
+               serves outputs on three edges of the die.        leaf.
+V3    moderate The classes of section 10.2 come from one        The classes are taken again from the path table  ``make path-table`` and ``make
+               synthesis. In the reviewer's rebuilds E5 was the of the new RTL (run r26). The E5 keys stay,      path-table-repaired`` on the new RTL, run
+               worst placed end (-54.9 to -57.5 ps) and E3 fell because they equal the tie rule and take a       r26.
+               to -104.1 ps, against +54.7 and -14.8 ps in r25. select out of every comparator.
+V4    serious  Fallback 2 costs the rate. One extra matcher     Fallback 2 is dropped. A stage that takes work   The reviewer's bench run with the extra
+               cycle gives 96.03 cycles a block in ``zero_gap`` out of E2 would be built only with a bench run   cycle. No fallback is built.
+               and ``long_latency`` at return latencies up to   showing 96.00 at the stated latency limit.
+               160 cycles, against the locked 96. It also aimed
+               at E3, which met after repair in r25 (+1.0 ps).
+V5    moderate Section 7.3 gives 96 cycles a block up to a      Sections 7.3 and 10.6 give 163 cycles, and 96.17 ``make latency-limit``: 96.00 at 163
+               return latency of 165 cycles. The bench gives    at 164.                                          cycles and more at 164 (its selftest fails
+               96.00 up to 163, 96.17 at 164 and 96.39 at 165,                                                   at 164).
+               on the RTL of release 2.2 and on the plan's.
+V6    minor    The port's rate and one latency change at the    Interface 5.3 gives the rate of one vector in    The bench's ``backpressure`` and
+               port. With ``rv_ready`` low and three vectors    two cycles, the low cycle after each transfer    ``full_queue`` runs, which check order and
+               held, transfers come at T, T+2 and T+4 (T, T+1,  and the 8-cycle case.                            count. No run checks the edges of either
+               T+2 in release 2.2). A vector whose predecessor                                                   case.
+               leaves at E7 itself is offered after E8.
+V7    minor    ``settle_count`` waits 32 core cycles, 26.7 ns   Section 6.2 gives 6.6 ns. The functional ring at Power-up bench (``make power-up-sim``).
+               at 833 ps, so it covers four ``ring_clk`` edges  5 ns is covered.
+               at periods up to 6.66 ns, not the 8 ns of
+               section 6.2.
+V8    minor    The gate stage and the second stage sample the   The specification says within one edge. The      ``make sync-proof`` and its selftest;
+               first stage, which may be metastable at release, shift-mode false path names the gate stages, and sign-off ``exceptions`` in shift mode.
+               so they may resolve one edge apart. The          the proof runs with no gate, one and four.
+               shift-mode false path and the proof did not
+               cover the new stage or the parameter.
+V9    minor    Documents and the configuration still describe   The block's configuration carries the goal       Sign-off ``goals``; the documents.
+               1.0 GHz. The locked limits allow a period up to  ``period_ns`` at most 0.833, and the documents
+               1.0 ns, so nothing holds release 3.0 to 833 ps.  are updated with the release.
+V10   minor    Fallback 1 (SLVT) is not in the flow's           Section 10.8 says what fallback 1 needs and adds None (estimates).
+               libraries, and 28% of the cells in SLVT would    its leakage. The added registers are 17.9 um2.
+               add 0.35 to 0.4 mW of leakage, more than the
+               estimate leaves under the goal.
+===== ======== ================================================ ================================================ ==========================================
+
+The reviewer found nothing wrong in these cases: the E5 keys give the
+centre every tie it is part of and the lower raster index every other tie,
+for every order of the five winners; the E6 select equals the present
+arithmetic bit for bit, for ``refine`` at 0 too, and ``mv1`` is steady at
+E6; back-to-back blocks stay at 96.00 cycles; the span stays 7 cycles
+whenever the port register is empty at E7; a cycle model of the port lost,
+duplicated and reordered nothing for ``rv_ready`` held high, held low for
+300 cycles, toggling and random, over 20 seeds each; the bench's reset runs
+pass; and the budget, power and area arithmetic of the plan is right.

@@ -724,7 +724,8 @@ synchronous clear of the request is the only term that the reset decides.
 After a core reset the status sender waits 32 core cycles
 (``settle_count``) before it loads ``status_hold`` again, because the ring
 may still be capturing it for the request that the reset cleared. The wait
-covers four ``ring_clk`` edges at periods up to 8 ns. During a ring reset
+covers four ``ring_clk`` edges at periods up to 6.6 ns (26.7 ns at 833 ps),
+and the functional ring runs at 5 ns. During a ring reset
 ``ctrl_hold`` loads only when the request equals the acknowledgement, which
 is after the core has captured the toggle (within four ``core_clk`` cycles,
 ahead of the next ``ring_clk`` edge).
@@ -928,8 +929,8 @@ that, and list 0 interpolation of that block starts 384 cycles after that of
 the first, so its first row is needed about 160 cycles after its request.
 List 0 rows are read as they arrive, so only the first row is on that path.
 The testbench measures the limit by its return latency setting: the rate is
-96 cycles a block up to a latency of 165 cycles and 96.25 at 166. The
-long-latency run uses 150 cycles.
+96 cycles a block up to a latency of 163 cycles and 96.17 at 164 (``make
+latency-limit``). The long-latency run uses 150 cycles.
 
 7.4 COLUMNS
 -----------
@@ -1345,9 +1346,11 @@ No unit gains a pipeline stage.
 ========================= ============== ============================================= ========== ===========
 Unit                      Class          Change                                        Cycles     Registers
 ========================= ============== ============================================= ========== ===========
-``reset_sync`` (core)     port           gate stage of its own (section 10.5)          none       +1
-``rv_port``               port           registered ready (section 10.4)               none on    0
-                                                                                       the span
+``reset_sync`` (core)     port           a gate stage for each gated output            none       +4
+                                         (section 10.5)
+``rv_port``               port           port register loaded only while empty, so     none on    0
+                                         that ``rv_ready`` passes one gate; its        the span
+                                         register ahead of the mean (section 10.4)
 ``matcher`` E5            adder tree     keys with the centre flag as the lowest bit   none       0
 ``matcher`` E6            adder tree     offsets added to ``mv1`` ahead of the         none       0
                                          choice, which only selects
@@ -1372,9 +1375,12 @@ Unit                      Class          Change                                 
   (``row_phase`` on the row clock, ``h_phase`` on the core clock).
 
 The E2 and E3 ends of the matcher and the remaining inner ends are left to
-the layout's repair, which met them in run r25 but for 6.1 ps. If the new
-RTL's repaired placement leaves an inner end below -5 ps, the fallbacks of
-section 10.8 follow in their order.
+the layout's repair, which met them in run r25 but for 6.1 ps. The classes
+of section 10.2 come from one synthesis, and another synthesis of the same
+RTL moves ends by tens of picoseconds between E2, E3 and E5 (design review,
+V3), so the path table of the new RTL decides what follows. If its repaired
+placement leaves an inner end below -5 ps, the fallback of section 10.8
+follows.
 
 10.4 Refined-vector port
 ------------------------
@@ -1382,7 +1388,9 @@ section 10.8 follow in their order.
 The port register is loaded only while it is empty, and a transfer empties
 it. ``rv_ready`` then reaches one flip-flop alone: ``rv_valid`` falls at an
 edge with ``rv_valid`` and ``rv_ready`` high and stays high at an edge with
-``rv_ready`` low. Everything else in ``rv_port`` follows registered state:
+``rv_ready`` low. Its next state is one gate of ``rv_ready`` and two terms
+that registers give early. Everything else in ``rv_port`` follows
+registered state:
 
 * The queue pops and ``rv_data`` loads at an edge with ``rv_valid`` low,
   from the queue's head, or from the matcher's vector when the queue is
@@ -1393,30 +1401,49 @@ edge with ``rv_valid`` and ``rv_ready`` high and stays high at an edge with
 * ``rv_data`` and ``rv_valid`` leave from flip-flops; ``rv_valid`` passes
   the reset gate (one AND cell) as before.
 
-The port behaves as ``doc/interface.rst``, section 5.3 says: the queue holds
-two vectors beyond the port register, ``rv_ready`` may be low for any time,
-and with the queue empty and ``rv_ready`` high the vector is offered at E7,
-as in release 2.2. The one change is the rate: after a transfer the port
-register is empty for one cycle, so vectors leave at most one every two
-cycles, against one a block (96 cycles) made. The assertion of section 2.2
+The port behaves as the interface document, section 5.3, says: the queue
+holds two vectors beyond the port register, ``rv_ready`` may be low for any
+time, and with the queue empty and ``rv_ready`` high the vector is offered
+at E7, as in release 2.2. After a transfer the port register is empty for
+one cycle, so vectors leave at most one every two cycles, against one a
+block (96 cycles) made, and a vector whose predecessor leaves at E7 itself
+is offered one cycle later, 8 cycles after E0. The assertion of section 2.2
 stands as it is.
 
-The budget on ``rv_ready`` is the port buffer, the wire to ``rv_port``, an
-inverter and the reset term of ``rv_valid``, and the flip-flop's setup: 4
-cells against the 5 to 7 of release 2.2, and one load. The outputs are
-clock-to-output of a flip-flop, the gate on ``rv_valid`` and the output
-buffer, which run r25 timed at 132 ps for ``rv_data`` against 153.
+The budget is that of sign-off, which takes the port delays from the mean
+clock arrival of the registers at each corner, the reference register's
+late arrival against the capture register's early one for setup and the
+reverse for hold, with no credit for their common path. The window is
+833 - 650 - 30 - 8 = 145 ps less the register's setup and hold (about 32
+ps). The tree's early and late arrivals differ by about 17% of the
+insertion delay, 45 ps at SS and 28 ps at FF for a mean of 264 and 171 ps
+(design review, V1), so about 40 ps are left for a path that must meet
+setup at SS and hold at FF with the 0 ps minimum input delay. A cell slows
+2.2 to 2.7 times from FF to SS, so a hold buffer costs more setup than the
+window holds. The path is therefore the port buffer and one gate, and the
+capture register is clocked from the net of the tree nearest
+``port_tap_lead`` (30 ps) ahead of the mean at SS. Because the tree's
+buffers slow less from FF to SS than the path's cells do, the earlier clock
+gives hold at FF more than it takes from setup at SS. The tree stage makes
+this tap, and the register's own gate stage (section 10.5) hangs on it too,
+which gains the ``rv_valid`` output the same lead. The sign-off limit on
+port registers, within 5% of the period of the mean, allows it.
 
 10.5 Reset gate
 ---------------
 
-``u_core_reset_sync`` gains a flip-flop ``gate_stage``, cleared
-asynchronously with the two stages and loaded from the first, so that it
-follows the second stage edge for edge. ``gate_n`` is ``gate_stage`` OR
-``test_mode`` and drives only the four gated outputs. The ring's
-synchronizer has no gated output and no such flip-flop (a parameter of
-``reset_sync``). Like the stages, the flip-flop is not a scan flip-flop, and
-in shift mode paths into it are false, as into the stages (section 9.3).
+``u_core_reset_sync`` gains four flip-flops ``gate_stage``, one for each
+gated output (``desc_ready``, ``fetch_req_valid``, ``smp_valid``,
+``rv_valid``), cleared asynchronously with the two stages and loaded from
+the first, so that each follows the second stage within one edge (both
+sample the first stage, which may resolve late at the release). Each
+``gate_n`` bit is its stage OR ``test_mode`` and drives one output gate, so
+that the placer puts each stage by its port on its edge of the die. The
+ring's synchronizer has no gated output and no such flip-flop (the
+parameter ``GATES`` of ``reset_sync`` is 0). Like the stages, the
+flip-flops are not scan flip-flops, and in shift mode paths into them are
+false, as into the stages (section 9.3). ``make sync-proof`` proves the
+test-mode outputs with no gate, one and four.
 
 10.6 Cycles
 -----------
@@ -1430,9 +1457,11 @@ Block interval                        96 cycles
 Matcher duration                      at most 14 cycles from the first request,
                                       and 7 more to E7
 Refined vector after E0               7 cycles, of at most 9
-Reference cache latency at the rate   96 cycles a block up to 165 cycles, 96.25 at
-                                      166 (section 7.3)
-Refined vectors at the port           at most one every 2 cycles (1 in 2.2)
+Reference cache latency at the rate   96 cycles a block up to 163 cycles, 96.17 at
+                                      164 (section 7.3)
+Refined vectors at the port           at most one every 2 cycles (1 in 2.2), and
+                                      8 cycles after E0 when the port register
+                                      empties at E7
 ===================================== ============================================
 
 10.7 Layout
@@ -1448,6 +1477,8 @@ gains:
 * the tree with insertion at SS bounded to 320 ps and each SRAM clock tap
   65 +/- 10 ps ahead of its earliest launching flip-flop, checked by ``make
   checks``;
+* the port tap of section 10.4, for ``u_rv_port.rv_valid`` and the gate
+  stage of ``rv_valid``;
 * the spare groups placed after the tree and its taps, so that they no
   longer steer the tree builder (release 2.2's deeper tree, run r23,
   section 4), with the rules of section 9.5 (groups by kind, reach at most
@@ -1466,7 +1497,7 @@ The metal-only procedure of section 9.6 stays the way to fix release 3.0.
 block with spares (run r20); with the trial's repair (1,100 buffers, most
 swaps into LVT at nearly the same area) the routed block is estimated at
 15,700 to 15,900 um2, under the goal of 16,100. The changes of section 10.3
-add 49 flip-flops, about 15 um2.
+add 52 flip-flops, about 19 um2.
 
 **Power.** Release 2.1's logic power was 27.27 mW at 1.0 GHz (estimate, run
 r20). Switching scales with the clock to 32.7 mW; the larger netlist and
@@ -1474,16 +1505,15 @@ the LVT swaps add leakage and switched capacitance, estimated at 1.5 to
 2.5 mW, for 34 to 35 mW against the goal of 35.3 mW (estimates on the
 abstract SRAM models).
 
-**Fallbacks**, each taken only if the one before leaves an inner end below
--5 ps after the repaired placement, or the routed layout misses by more
-than its ECO stage mends:
-
-1. SLVT cells in the layout's repair, with their share held at 28% by
-   ``make checks``.
-2. An E3 row-sum stage: the four group sums of each offset are added into
-   one row sum (25 registers of 15 bits), which the next edge adds into the
-   accumulator. The refined vector then leaves 8 cycles after E0, of the 9
-   allowed, and the even-row store is freed one cycle later.
+**Fallback**, taken only if the repaired placement of the new RTL leaves an
+inner end below -5 ps, or the routed layout misses by more than its ECO
+stage mends: SLVT cells for the paths that miss, with their share held at
+28% by ``make checks``. The flow reads RVT and LVT views alone, so this
+needs the SLVT Liberty and LEF views in synthesis and layout. At about 14
+nW a cell at TT, 28% of the cells in SLVT would add 0.35 to 0.4 mW of
+leakage, which the power estimate above does not hold. A stage added to the
+matcher is no fallback: one more matcher cycle costs the rate (96.03
+cycles a block, design review V4).
 
 10.9 Review
 -----------
