@@ -96,5 +96,5 @@ set_input_delay {*}$ring_edge -min 0 [get_ports ring_rst_n]
 # reaches the registers through the bypass and the port gate is open. The
 # synchronizer's own registers therefore reach nothing, and paths into them
 # are false in this mode. make sync-proof proves this on the RTL.
-set reset_synchronizers [get_cells {u_core_reset_sync.stages* u_ring_reset_sync.stages*}]
+set reset_synchronizers [get_cells {u_core_reset_sync.stages* u_core_reset_sync.g_gate.gate_stage* u_ring_reset_sync.stages*}]
 set_false_path -to $reset_synchronizers

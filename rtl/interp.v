@@ -289,7 +289,6 @@ module interp #(
     reg  [1:0]   row_slot;
     reg  [4:0]   row_index;
     reg  [1:0]   row_fy;
-    reg  [3:0]   row_phase;
 
     always @(posedge row_clock) begin
         if (return_valid[1])
@@ -303,7 +302,6 @@ module interp #(
             row_slot  <= return_slot[1];
             row_index <= return_row[1];
             row_fy    <= return_frac[1][3:2];
-            row_phase <= 4'b0001 << return_frac[1][1:0];
         end
     end
 
@@ -340,7 +338,6 @@ module interp #(
     reg [1:0]             h_slot;
     reg [4:0]             h_row;
     reg [1:0]             h_group_out;
-    reg [3:0]             h_phase;
     reg [16*COLUMNS-1:0]  h_data;
 
     genvar lane;
@@ -354,6 +351,15 @@ module interp #(
 
             // Bits above 16 and below the shift are never used
             /* verilator lint_off UNUSEDSIGNAL */
+            // One phase register a lane keeps the select fan-out small
+            reg [3:0] row_phase;
+
+            always @(posedge row_clock) begin
+                if (return_valid[1]) begin
+                    row_phase <= 4'b0001 << return_frac[1][1:0];
+                end
+            end
+
             wire [43:0] low  = filter_low (row_phase, tap[0], tap[1], tap[2], tap[3]);
             wire [43:0] high = filter_high(row_phase[3:1], tap[4], tap[5], tap[6], tap[7]);
 
@@ -391,7 +397,6 @@ module interp #(
         h_group_out <= h1_group;
         h_slot      <= h1_slot;
         h_row       <= h1_row;
-        h_phase     <= 4'b0001 << h1_fy;
     end
 
     // ------------------------------------------------------------------------
@@ -492,6 +497,13 @@ module interp #(
             end
             wire [15:0] newest = h_data[16*lane +: 16];
             assign tap[7] = {{6{newest[15]}}, newest};
+
+            // One phase register a lane, as in the horizontal pass
+            reg [3:0] h_phase;
+
+            always @(posedge clk) begin
+                h_phase <= 4'b0001 << h1_fy;
+            end
 
             wire [43:0] low  = filter_low (h_phase, tap[0], tap[1], tap[2], tap[3]);
             wire [43:0] high = filter_high(h_phase[3:1], tap[4], tap[5], tap[6], tap[7]);

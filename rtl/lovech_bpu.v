@@ -48,9 +48,11 @@ module lovech_bpu (
 
     wire core_rst_n_sync;
     wire ring_rst_n_sync;
-    wire core_gate_n;
+    wire [3:0] core_gate_n;
 
-    reset_sync u_core_reset_sync (
+    reset_sync #(
+        .GATES (4)
+    ) u_core_reset_sync (
         .clk       (core_clk),
         .rst_n_in  (core_rst_n),
         .test_mode (test_mode),
@@ -58,7 +60,9 @@ module lovech_bpu (
         .gate_n    (core_gate_n)
     );
 
-    reset_sync u_ring_reset_sync (
+    reset_sync #(
+        .GATES (0)
+    ) u_ring_reset_sync (
         .clk       (ring_clk),
         .rst_n_in  (ring_rst_n),
         .test_mode (test_mode),
@@ -192,10 +196,10 @@ module lovech_bpu (
     // Gated port outputs
     // ========================================================================
 
-    assign desc_ready      = desc_ready_reg & core_gate_n;
-    assign fetch_req_valid = fetch_req_valid_reg & core_gate_n;
-    assign smp_valid       = smp_valid_reg & core_gate_n;
-    assign rv_valid        = rv_valid_reg & core_gate_n;
+    assign desc_ready      = desc_ready_reg & core_gate_n[0];
+    assign fetch_req_valid = fetch_req_valid_reg & core_gate_n[1];
+    assign smp_valid       = smp_valid_reg & core_gate_n[2];
+    assign rv_valid        = rv_valid_reg & core_gate_n[3];
 
     // The ring output is not gated by the reset input, because a gate could
     // not meet the 1.0 ns bound of an asynchronous input against the ring

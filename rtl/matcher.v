@@ -542,18 +542,26 @@ module matcher (
         end
     end
 
-    // The centre flag makes the dy = 0 winner win every tie it is part of.
+    // Each winner is compared as its cost above a bit that is 0 only for the
+    // centre, so the centre wins every tie it is part of and a plain
+    // comparison of keys stands in for a select between < and <=.
+    wire [17:0] final_key [0:4];
+
     generate
+        for (dy = 0; dy < 5; dy = dy + 1) begin : g_final_key
+            if (dy == 2) begin : g_centre
+                assign final_key[dy] = {e4_cost[17 * dy +: 17], !e4_centre};
+            end else begin : g_side
+                assign final_key[dy] = {e4_cost[17 * dy +: 17], 1'b1};
+            end
+        end
+
         for (dy = 0; dy < 5; dy = dy + 1) begin : g_final
             localparam [2:0] DY = dy;
 
             for (other = 0; other < 5; other = other + 1) begin : g_other
-                if (other > dy && other == 2) begin : g_centre
-                    assign final_beats[5 * dy + other] = e4_centre ?
-                        e4_cost[17 * dy +: 17] <  e4_cost[17 * other +: 17] :
-                        e4_cost[17 * dy +: 17] <= e4_cost[17 * other +: 17];
-                end else if (other > dy) begin : g_after
-                    assign final_beats[5 * dy + other] = e4_cost[17 * dy +: 17] <= e4_cost[17 * other +: 17];
+                if (other > dy) begin : g_after
+                    assign final_beats[5 * dy + other] = final_key[dy] <= final_key[other];
                 end else if (other < dy) begin : g_before
                     assign final_beats[5 * dy + other] = !final_beats[5 * other + dy];
                 end else begin : g_self
@@ -580,11 +588,33 @@ module matcher (
     // E6 refined vector and outputs
     // ------------------------------------------------------------------------
 
-    wire [5:0]  chosen   = refine ? e5_offset : 6'o22;
-    wire [2:0]  step_x   = chosen[2:0] - 3'd2;
-    wire [2:0]  step_y   = chosen[5:3] - 3'd2;
-    wire [15:0] refined_x = mv1[15:0]  + {{11{step_x[2]}}, step_x, 2'b00};
-    wire [15:0] refined_y = mv1[31:16] + {{11{step_y[2]}}, step_y, 2'b00};
+    // The five components of each axis are formed from mv1, which is steady
+    // through the block, so that the chosen offset only selects.
+    wire [5:0]  chosen = refine ? e5_offset : 6'o22;
+    wire [15:0] candidate_x [0:4];
+    wire [15:0] candidate_y [0:4];
+    wire [15:0] pick_x [0:4];
+    wire [15:0] pick_y [0:4];
+
+    generate
+        for (dx = 0; dx < 5; dx = dx + 1) begin : g_candidate
+            localparam [15:0] STEP = 4 * dx - 8;
+
+            assign candidate_x[dx] = mv1[15:0]  + STEP;
+            assign candidate_y[dx] = mv1[31:16] + STEP;
+
+            if (dx == 0) begin : g_first
+                assign pick_x[dx] = {16{chosen[2:0] == dx}} & candidate_x[dx];
+                assign pick_y[dx] = {16{chosen[5:3] == dx}} & candidate_y[dx];
+            end else begin : g_next
+                assign pick_x[dx] = pick_x[dx - 1] | ({16{chosen[2:0] == dx}} & candidate_x[dx]);
+                assign pick_y[dx] = pick_y[dx - 1] | ({16{chosen[5:3] == dx}} & candidate_y[dx]);
+            end
+        end
+    endgenerate
+
+    wire [15:0] refined_x = pick_x[4];
+    wire [15:0] refined_y = pick_y[4];
 
     reg result_valid;
 

@@ -5,12 +5,15 @@
 
 `default_nettype none
 
-module reset_sync (
-    input  wire clk,
-    input  wire rst_n_in,
-    input  wire test_mode,
-    output wire rst_n_out,
-    output wire gate_n
+module reset_sync #(
+    // Gated outputs, each with a stage of its own; 0 gives none
+    parameter GATES = 1
+) (
+    input  wire                                  clk,
+    input  wire                                  rst_n_in,
+    input  wire                                  test_mode,
+    output wire                                  rst_n_out,
+    output wire [(GATES > 0 ? GATES : 1) - 1:0] gate_n
 );
 
     reg [1:0] stages;
@@ -31,8 +34,26 @@ module reset_sync (
     assign rst_n_out = stages[1] | (test_mode & rst_n_in);
 
     // Port gating follows the synchronizer and is open in test mode, so that
-    // no path runs from a reset input to an output port while shifting.
-    assign gate_n = stages[1] | test_mode;
+    // no path runs from a reset input to an output port while shifting. Each
+    // gate has a stage of its own, equal to the second, so that it can sit
+    // by its port and does not wait behind the reset tree.
+    generate
+        if (GATES > 0) begin : g_gate
+            reg [GATES-1:0] gate_stage;
+
+            always @(posedge clk or negedge rst_n_in) begin
+                if (!rst_n_in) begin
+                    gate_stage <= {GATES{1'b0}};
+                end else begin
+                    gate_stage <= {GATES{stages[0]}};
+                end
+            end
+
+            assign gate_n = gate_stage | {GATES{test_mode}};
+        end else begin : g_no_gate
+            assign gate_n = 1'b1;
+        end
+    endgenerate
 
 endmodule
 

@@ -28,16 +28,18 @@ module rv_port (
     reg         write_pointer;
     reg  [1:0]  count;
 
+    // The port register loads only while it is empty, and a transfer empties
+    // it. rv_ready, which arrives late, then reaches rv_valid alone.
     wire queue_empty = count == 2'd0;
-    wire port_open   = !rv_valid || rv_ready;
-    wire bypass      = in_valid && queue_empty && port_open;
+    wire port_empty  = !rv_valid;
+    wire bypass      = in_valid && queue_empty && port_empty;
     wire push        = in_valid && !bypass;
-    wire pop         = port_open && !queue_empty;
+    wire pop         = port_empty && !queue_empty;
 
     assign in_ready = !count[1];
 
     // An input is written at the write pointer even when it bypasses the
-    // queue, which keeps rv_ready out of the entry enables.
+    // queue, which keeps the bypass out of the entry enables.
     always @(posedge clk) begin
         if (in_valid) begin
             entry[write_pointer] <= in_data;
@@ -66,16 +68,16 @@ module rv_port (
 
     wire [35:0] next_data = queue_empty ? in_data : entry[read_pointer];
 
+    // Both terms are ready early, so rv_ready passes one gate
+    wire keep_valid = rst_n && rv_valid;
+    wire load_valid = rst_n && port_empty && (!queue_empty || in_valid);
+
     always @(posedge clk) begin
-        if (!rst_n) begin
-            rv_valid <= 1'b0;
-        end else if (port_open) begin
-            rv_valid <= !queue_empty || in_valid;
-        end
+        rv_valid <= (keep_valid && !rv_ready) || load_valid;
     end
 
     always @(posedge clk) begin
-        if (port_open) begin
+        if (port_empty) begin
             rv_data <= next_data;
         end
     end

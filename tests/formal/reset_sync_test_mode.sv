@@ -8,18 +8,24 @@
 // Two synchronizers share their inputs and nothing else, so their stages
 // take values of their own. In test mode the outputs must agree and follow
 // the reset input alone.
-module reset_sync_test_mode (
+module reset_sync_test_mode #(
+    parameter GATES = 1
+) (
     input wire clk,
     input wire rst_n_in,
     input wire test_mode
 );
 
-    wire first_rst_n;
-    wire first_gate_n;
-    wire second_rst_n;
-    wire second_gate_n;
+    localparam WIDTH = GATES > 0 ? GATES : 1;
 
-    reset_sync u_first (
+    wire             first_rst_n;
+    wire [WIDTH-1:0] first_gate_n;
+    wire             second_rst_n;
+    wire [WIDTH-1:0] second_gate_n;
+
+    reset_sync #(
+        .GATES (GATES)
+    ) u_first (
         .clk       (clk),
         .rst_n_in  (rst_n_in),
         .test_mode (test_mode),
@@ -27,7 +33,9 @@ module reset_sync_test_mode (
         .gate_n    (first_gate_n)
     );
 
-    reset_sync u_second (
+    reset_sync #(
+        .GATES (GATES)
+    ) u_second (
         .clk       (clk),
         .rst_n_in  (rst_n_in),
         .test_mode (test_mode),
@@ -44,8 +52,8 @@ module reset_sync_test_mode (
             // Outputs
             assert (first_rst_n == rst_n_in);
             assert (second_rst_n == rst_n_in);
-            assert (first_gate_n);
-            assert (second_gate_n);
+            assert (&first_gate_n);
+            assert (&second_gate_n);
         end
     end
 
