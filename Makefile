@@ -20,11 +20,11 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
 SETTINGS  := flow/config.tcl flow/settings.mk tools/tools.mk
 SETUP     := flow/setup.tcl $(SETTINGS) $(SDC_FILES)
 
-.PHONY: all synth floorplan place picture path-table path-table-repaired check-floorplan check-floorplan-selftest \
-        ci-flow ci model-test bench-units bench-units-selftest bench-four-state \
-        bench-units-four-state bench-four-state-selftest interp-reset interp-reset-verilator \
-        interp-reset-selftest signoff-ci signoff-early signoff-full signoff drc-seeds drc-windows \
-        clean FORCE
+.PHONY: all synth floorplan place picture path-table path-table-repaired check-floorplan \
+        check-floorplan-selftest ci-flow ci model-test bench-units bench-units-selftest bench-four-state \
+        bench-units-four-state bench-four-state-selftest latency-limit latency-limit-selftest \
+        interp-reset interp-reset-verilator interp-reset-selftest signoff-ci signoff-early signoff-full \
+        signoff drc-seeds drc-windows clean FORCE
 
 all: place picture check-floorplan
 
@@ -270,6 +270,34 @@ bench-four-state-selftest:
 	if [ $$status -ne 1 ]; then echo "bench with row_unreset planted ended with $$status, not 1"; exit 1; fi
 	@echo "four-state bench fails on a row address without reset, as it must"
 
+# The rate of 96 cycles a block holds up to the return latency that the
+# specification gives (section 7.3), and not one cycle beyond it
+LATENCY_LIMIT ?= 163
+
+latency-limit:
+	@mkdir -p $(BUILD_DIR)/latency
+	@status=0; \
+	for latency in $(LATENCY_LIMIT) $$(($(LATENCY_LIMIT) + 1)); do \
+	    log=$(BUILD_DIR)/latency/run_$$latency.log; \
+	    $(SIM) $(SIM_FOUR_STATE_FLAGS) -f tests/bench.f --top tb_lovech_bpu \
+	        +test=long_latency +case=workload +latency=$$latency > $$log 2>&1; \
+	    figure=$$(awk '$$1 == "FIGURE" && $$2 == "cycles_per_block" { print $$3 }' $$log); \
+	    if [ -z "$$figure" ]; then echo "FAIL latency $$latency: no cycles_per_block in $$log"; status=1; continue; fi; \
+	    echo "latency $$latency: $$figure cycles a block"; \
+	    if [ $$latency -eq $(LATENCY_LIMIT) ]; then \
+	        [ "$$figure" = "96.00" ] || { echo "FAIL latency $$latency misses the rate"; status=1; }; \
+	    else \
+	        [ "$$figure" != "96.00" ] || { echo "FAIL latency $$latency still holds the rate"; status=1; }; \
+	    fi; \
+	done; \
+	exit $$status
+
+# A limit one cycle higher must fail the check
+latency-limit-selftest:
+	@if $(MAKE) --no-print-directory latency-limit LATENCY_LIMIT=$$(($(LATENCY_LIMIT) + 1)); then \
+	    echo "latency check passed a limit one cycle too high"; exit 1; fi
+	@echo "latency check fails on a limit one cycle too high, as it must"
+
 # Rows of the first block after a reset, in the interpolator alone
 interp-reset:
 	python3 tests/reset/interp_reset.py --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" --work $(BUILD_DIR)/interp_reset
@@ -343,7 +371,8 @@ drc-windows:
 # Every step runs, also after a failure, and counts once. The scan flush
 # runs on the stitched netlist, as CI builds no routed design.
 CI_STEPS := model-test bench-units bench-units-selftest signoff-ci bench-four-state \
-            bench-units-four-state bench-four-state-selftest interp-reset interp-reset-verilator \
+            bench-units-four-state bench-four-state-selftest latency-limit latency-limit-selftest \
+            interp-reset interp-reset-verilator \
             interp-reset-selftest ci-flow check-floorplan check-floorplan-selftest equivalence \
             signoff-early checks-selftest reset-sim reset-sim-selftest power-up-sim \
             power-up-sim-selftest power-up-sim-random scan-shift scan-shift-selftest sync-proof \
