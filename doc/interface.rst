@@ -36,7 +36,7 @@ south    ``ring_in_valid``          1       in  ring_clk   flit from the previou
 south    ``ring_in_data``           48      in  ring_clk   flit (section 3)
 south    ``ring_out_valid``         1       out ring_clk   flit to the next node
 south    ``ring_out_data``          48      out ring_clk   flit
-south    ``core_clk``               1       in             core clock, 1.0 GHz
+south    ``core_clk``               1       in             core clock, 1.2 GHz
 south    ``core_rst_n``             1       in  async      core reset, active low
 south    ``ring_clk``               1       in             ring clock, 200 MHz
 south    ``ring_rst_n``             1       in  async      ring reset, active low
@@ -294,7 +294,14 @@ fill. Sample back-pressure stalls list 1 interpolation in the same way.
 When ``rv_ready`` is high and the refined vector queue is empty, the refined
 vector is on ``rv_data`` with ``rv_valid`` high at most 9 ``core_clk`` cycles
 after the edge at which the list 1 banks capture the address of the last row
-pair read by the matcher (7 in this design).
+pair read by the matcher (7 in this design, or 8 when the vector before it
+leaves at the seventh edge).
+
+From release 3.0, ``rv_valid`` is low for at least one cycle after each
+transfer, so refined vectors leave at most one every two cycles. With
+``rv_ready`` held low and three vectors waiting, the transfers after it
+rises come at edges T, T+2 and T+4. The block makes one vector every 96
+cycles, so the rate limits nothing in use.
 
 5.4 Shared resources
 --------------------
@@ -360,7 +367,7 @@ While ``ring_rst_n`` is low, flits on ``ring_in`` are dropped, and
 ``ring_out_valid`` is low from the first rising edge of ``ring_clk`` after
 ``ring_rst_n`` falls. A flit that is on ``ring_out`` when the reset falls is
 therefore delivered whole. The ring output is not gated by the reset input,
-because such a gate cannot meet the 1.0 ns bound of an asynchronous input
+because such a gate cannot meet the one-period bound of an asynchronous input
 against the ring port's 2.0 ns output budget. CTRL returns to its reset value, which reaches the core copy
 within 40 ``ring_clk`` cycles after the ring reset ends. The core keeps
 running with its last CTRL copy until then. If ``ring_rst_n`` rises between

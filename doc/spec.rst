@@ -9,8 +9,9 @@ Lovech-BPU takes one 16x16 luma block descriptor at a time, forms the list 0
 vector, refines the list 1 merge vector by bilateral matching over 25 integer
 offsets, and sends the bi-predicted 10-bit samples to reconstruction. Each of
 the SoC's two decoder cores carries one. It is one flat level,
-``lovech_bpu``, implemented in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with 17
-SRAM macros. What is visible at the ports and registers is given in the
+``lovech_bpu``, implemented in ASAP7 at 833 ps (1.2 GHz at SS, 0.63 V,
+100 C) from release 3.0, and at 1.0 GHz up to release 2.2, with 17 SRAM
+macros. What is visible at the ports and registers is given in the
 Lovech-BPU interface document; this document gives the internal design, the
 derived sizes and the implementation plan.
 
@@ -63,7 +64,8 @@ E2    400 absolute differences, summed in groups of four
 E3    row sums added into the 25 accumulators, costs final
 E4    minimum of each group of five offsets (one dy)
 E5    minimum of the five group winners, offset index
-E6    refined vector added, range already checked
+E6    refined vector selected from the components formed from ``mv1``, range
+      already checked
 E7    ``rv_data`` port register loaded, ``rv_valid`` high
 ===== ===================================================================
 
@@ -539,7 +541,7 @@ Port                 Width Dir Function
 ``in_data``          36    in
 ``in_ready``         1     out room in the queue
 ``last_read``        1     in  from the matcher, for the latency assertion
-``rv_valid``         1     out port register; gated in the top (section 6.2)
+``rv_valid``         1     out port register, loaded only while empty; gated in the top
 ``rv_data``          36    out
 ``rv_ready``         1     in
 ==================== ===== === ==========================================================
@@ -597,7 +599,7 @@ Wrapper           Ports
 ``sram_64x256``   ``clk``, ``ce``, ``we``, ``addr[5:0]``, ``wdata[255:0]``, ``rdata[255:0]``
 ``clock_gate``    ``clk``, ``enable``, ``test_enable``, ``rst_n``, ``gclk``
 ``sync_2ff``      ``clk``, ``d``, ``q``
-``reset_sync``    ``clk``, ``rst_n_in``, ``test_mode``, ``rst_n_out``, ``gate_n``
+``reset_sync``    ``clk``, ``rst_n_in``, ``test_mode``, ``rst_n_out``, ``gate_n[GATES-1:0]``
 ================= ========================================================================================
 
 Read data of a macro appear after the clock edge that captures the address
@@ -609,7 +611,7 @@ and are registered by the user at the next edge.
 6.1 Clocks
 ----------
 
-The clocks are ``core_clk`` at 1.0 GHz and ``ring_clk`` at 200 MHz,
+The clocks are ``core_clk`` at 1.2 GHz (833 ps) and ``ring_clk`` at 200 MHz,
 asynchronous to each other. The modes are ``func`` (``test_mode`` 0,
 ``scan_en`` 0) and ``shift`` (``test_mode`` 1, ``scan_en`` 1), in which both
 clock ports are driven at 125 MHz. Uncertainty is 30 ps for setup and 8 ps for
@@ -618,7 +620,7 @@ hold in both modes.
 The only crossings are the two toggle handshakes of ``config_sync`` and the
 reset inputs. Each request and acknowledgement toggle passes a ``sync_2ff``,
 and the holding registers that they qualify are captured only after it. The
-crossings are bounded by ``set_max_delay`` of 1.0 ns with the clock latency
+crossings are bounded by ``set_max_delay`` of one core period with the clock latency
 ignored, and their hold checks are removed.
 
 6.2 Resets
@@ -638,8 +640,8 @@ Unit                              Reset, to 0 unless given                      
 ================================= ================================================== ============================================ ============================
 ``lovech_bpu``                    none                                               ``l1_parity_delayed``, ``l1_parity_select``, ``return_valid`` of
                                                                                      ``l1_column_delayed``, ``l1_column_select``  ``u_interp_l1``
-``u_core_reset_sync``             ``stages``, cleared asynchronously by              none
-                                  ``core_rst_n``
+``u_core_reset_sync``             ``stages`` and the four ``gate_stage``, cleared    none
+                                  asynchronously by ``core_rst_n``
 ``u_ring_reset_sync``             ``stages``, cleared asynchronously by              none
                                   ``ring_rst_n``
 ``u_desc_queue``                  ``port_valid``, ``count``, ``write_pointer``,      ``port_data``, ``dq_data`` (gated)           ``port_valid``, ``dq_valid``
@@ -947,7 +949,7 @@ The counts by unit below come from the synthesis of the frozen RTL, with
 clock gates and before the scan swap (run r06). The block is larger than
 the requirements' estimate of 50,000 cells, mostly because the matcher's 400
 absolute differences must finish in one cycle to keep the refined vector
-within 9 cycles, and are built for speed at 1 GHz.
+within 9 cycles, and are built for speed at the core clock.
 
 =================== ========= =========== ============
 Unit                Cells     Flip-flops  Area (um2)
@@ -1075,7 +1077,8 @@ hold at FF.
 ---------------------
 
 Every exception stands in the constraints with its reason. The one false
-path inside a clock is in shift mode, to the reset synchronizers' stages.
+path inside a clock is in shift mode, to the reset synchronizers' stages
+and gate stages.
 In test mode both outputs of a synchronizer are independent of its stages:
 ``rst_n_out`` is 1 while the reset input is high and the stages are cleared
 at once while it is low, and ``gate_n`` is 1. No timing into the stages can

@@ -128,19 +128,27 @@ committed = "runs/r19_spare_groups.rst"
 built = "build/lovech_bpu/spare_groups.rst"
 
 # ----------------------------------------------------------------------------
-# Goals of release 2.0
+# Goals of release 3.0
 # ----------------------------------------------------------------------------
 
-# Logic power at least 10% below release 1.1's 31.17 mW (run r13), on the
-# locked workload. The macro figure is what the SRAM Liberty views and the
-# specification's per-macro powers give, so both figures are estimates.
+# The speed grade of release 3.0, 1.2 GHz at SS. The locked limits allow
+# periods up to 1.0 ns.
+[[goal]]
+figure = "period_ns"
+max = 0.833
+
+# Release 2.0's bound of 28.05 mW scaled to 1.2 GHz with 5% more energy a
+# block, on the locked workload. The macro figure is what the SRAM Liberty
+# views and the specification's per-macro powers give, so both figures are
+# estimates.
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
-max = 28.05
+max = 35.3
 
-# Logic cell area, taps, fill and macros excluded. The hold-buffer share of
-# at most 2.0% of this area is held by the project's own check (make checks).
+# Logic cell area with the spares, taps, fill and macros excluded: release
+# 2.0's bound plus 10%. The hold-buffer share of at most 2.0% of this area
+# without the spares is held by the project's own check (make checks).
 [[goal]]
 figure = "cell_area_um2"
-max = 14640
+max = 16100
