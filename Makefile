@@ -31,7 +31,7 @@ all: place picture check-floorplan
 synth:     $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place:     $(BUILD_DIR)/3_place.odb
-picture:   $(BUILD_DIR)/3_place.png $(BUILD_DIR)/3_place_spares.png
+picture:   $(BUILD_DIR)/3_place.png
 
 # ----------------------------------------------------------------------------
 # Stage signatures
@@ -116,16 +116,7 @@ $(BUILD_DIR)/3_2_scan_stitch.v: $(BUILD_DIR)/3_2_scan_stitch.odb flow/write_netl
 	$(call run_stage,scan_stitch_netlist,NETLIST_INPUT=$< NETLIST_OUTPUT=$@ \
 	    $(PNR) flow/write_netlist.tcl)
 
-# Spare-cell groups, fixed in place before the placement is legalized
-$(STAMPS)/spares.sig: $(BUILD_DIR)/3_2_scan_stitch.odb flow/spares.tcl flow/spare_sites.py \
-        flow/spare_group.tsv $(SETUP) FORCE
-	$(signature)
-
-$(BUILD_DIR)/3_3_spares.odb: $(STAMPS)/spares.sig
-	$(call run_stage,spares,$(PNR) flow/spares.tcl)
-	@grep "^SPARES" $(LOGS)/spares.log
-
-$(STAMPS)/place.sig: $(BUILD_DIR)/3_3_spares.odb flow/place.tcl $(SETUP) FORCE
+$(STAMPS)/place.sig: $(BUILD_DIR)/3_2_scan_stitch.odb flow/place.tcl $(SETUP) FORCE
 	$(signature)
 
 $(BUILD_DIR)/3_place.odb: $(STAMPS)/place.sig

@@ -49,10 +49,11 @@ CHECK_DIR    := $(BUILD_DIR)/checks/$(CHECK_STAGE)
 SCAN_NETLIST ?= $(BUILD_DIR)/final.v
 SCAN_CHAINS  ?= $(BUILD_DIR)/scan_chains.txt
 
-.PHONY: cts grt dataflow route eco finish gds checks checks-selftest hold-gap scan-shift scan-shift-selftest \
+.PHONY: cts spares grt dataflow route eco finish gds checks checks-selftest hold-gap scan-shift scan-shift-selftest \
         reset-sim reset-sim-selftest power-up-sim power-up-sim-selftest power-up-sim-random
 
 cts:    $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/4_cts_tree.png
+spares: $(BUILD_DIR)/4_1_spares.odb $(BUILD_DIR)/4_1_spares.png
 grt:    $(BUILD_DIR)/5_1_congestion.png
 route:  $(BUILD_DIR)/5_route.odb
 eco:    $(BUILD_DIR)/5_eco.odb
@@ -77,13 +78,23 @@ $(BUILD_DIR)/4_cts_tree.png: $(BUILD_DIR)/4_cts.def flow/clock_tree_picture.tcl
 	$(call run_stage,cts_picture,PICTURE_DEF=$< PICTURE_IMAGE=$@ $(VIEWER) -gui flow/clock_tree_picture.tcl)
 	@test -s $@
 
+# Spare-cell groups, fixed in place after the tree is built, with the logic
+# under them moved aside
+$(STAMPS)/spares.sig: $(BUILD_DIR)/4_cts.odb flow/spares.tcl flow/spare_sites.py \
+        flow/spare_group.tsv $(SETUP) FORCE
+	$(signature)
+
+$(BUILD_DIR)/4_1_spares.odb $(BUILD_DIR)/4_1_spares.def &: $(STAMPS)/spares.sig
+	$(call run_stage,spares,$(PNR) flow/spares.tcl)
+	@grep "^SPARES" $(LOGS)/spares.log
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 # Global routing alone, to judge a placement or a tree before the hour of
 # detailed routing
-$(STAMPS)/grt.sig: $(BUILD_DIR)/4_cts.odb flow/route.tcl $(BACKEND) FORCE
+$(STAMPS)/grt.sig: $(BUILD_DIR)/4_1_spares.odb flow/route.tcl $(BACKEND) FORCE
 	$(signature)
 
 $(BUILD_DIR)/5_1_grt.def: $(STAMPS)/grt.sig
@@ -101,7 +112,7 @@ dataflow: $(BUILD_DIR)/5_1_grt.def
 	$(call run_stage,dataflow_grt,DATAFLOW_STAGE=grt $(PNR) flow/dataflow.tcl)
 	@cat $(BUILD_DIR)/reports/dataflow_grt.txt
 
-$(STAMPS)/route.sig: $(BUILD_DIR)/4_cts.odb flow/route.tcl $(BACKEND) FORCE
+$(STAMPS)/route.sig: $(BUILD_DIR)/4_1_spares.odb flow/route.tcl $(BACKEND) FORCE
 	$(signature)
 
 $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.def &: $(STAMPS)/route.sig
@@ -129,9 +140,9 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.def flow/picture.tcl
 	$(call run_stage,final_picture,PICTURE_DEF=$< PICTURE_IMAGE=$@ $(VIEWER) flow/picture.tcl)
 	@test -s $@
 
-# The spare groups on the placement, named by number
-$(BUILD_DIR)/3_place_spares.png: $(BUILD_DIR)/3_place.odb flow/picture.tcl
-	$(call run_stage,spare_picture,PICTURE_DEF=$(BUILD_DIR)/3_place.def PICTURE_IMAGE=$@ PICTURE_SPARES=1 \
+# The spare groups on the placement after the tree, named by number
+$(BUILD_DIR)/4_1_spares.png: $(BUILD_DIR)/4_1_spares.odb flow/picture.tcl
+	$(call run_stage,spare_picture,PICTURE_DEF=$(BUILD_DIR)/4_1_spares.def PICTURE_IMAGE=$@ PICTURE_SPARES=1 \
 	    $(VIEWER) flow/picture.tcl)
 	@test -s $@
 

@@ -165,6 +165,17 @@ set pin_sides {
 }
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The register that rv_ready reaches, and the gate stage of rv_valid, are
+# clocked this far ahead of the registers' mean arrival at the slow corner
+# (specification, section 10.4). The stage's index is matched by ?3?, since
+# the brackets of its name are no pattern.
+set port_tap_registers    {u_rv_port.rv_valid* u_core_reset_sync.g_gate.gate_stage?3?*}
+set port_tap_lead         30.0
+
+# ----------------------------------------------------------------------------
 # Routing layers and power grid
 # ----------------------------------------------------------------------------
 

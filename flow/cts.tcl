@@ -391,6 +391,73 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage 4_cts_tree
 
+# ----------------------------------------------------------------------------
+# Port register taps
+# ----------------------------------------------------------------------------
+
+# The refined-vector port leaves 153 ps in each direction. The clock of the
+# register that rv_ready reaches is taken from a tree net that is
+# port_tap_lead ahead of the registers' mean arrival at the slow corner,
+# which costs it that much setup and gains more hold at the fast corner,
+# since the tree's buffers slow less from fast to slow than the path's
+# cells do. Without it the path cannot meet setup and hold at once.
+proc mean_register_arrival {scene} {
+    set total 0.0
+    set count 0
+    set index 0
+    foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+        if {[incr index] % 10} continue
+        if {[get_property [$pin instance] is_macro]} continue
+        set arrival [clock_arrival [get_full_name $pin] $scene]
+        if {![llength $arrival]} continue
+        set total [expr {$total + [tcl::mathop::+ {*}$arrival] / 2.0}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+proc nominal_arrival {pin scene} {
+    set arrival [clock_arrival $pin $scene]
+    return [expr {[llength $arrival] ? [tcl::mathop::+ {*}$arrival] / 2.0 : ""}]
+}
+
+set port_mean [mean_register_arrival slow]
+foreach pattern $port_tap_registers {
+    set found [get_cells $pattern]
+    if {![llength $found]} { error "port tap register $pattern matches no cell" }
+    foreach cell $found {
+        set inst [$block findInst [get_full_name $cell]]
+        set clock_pin [$inst findITerm CLK]
+        lassign [$clock_pin getAvgXY] ok pin_x pin_y
+        set target [expr {$port_mean - $port_tap_lead}]
+        set best ""
+        dict for {net entry} [tree_nets [$trunk_net getName]] {
+            lassign $entry unfit sinks
+            if {$unfit || ![llength $sinks]} continue
+            set nearest ""
+            foreach sink $sinks {
+                lassign $sink pin sink_x sink_y
+                set reach [expr {(abs($sink_x - $pin_x) + abs($sink_y - $pin_y)) / double($dbu)}]
+                if {$nearest eq "" || $reach < [lindex $nearest 1]} { set nearest [list $pin $reach] }
+            }
+            lassign $nearest pin reach
+            if {$reach > $tap_stub_limit} continue
+            set arrival [nominal_arrival $pin slow]
+            if {$arrival eq ""} continue
+            set miss [expr {abs($arrival + $tap_wire_delay * $reach - $target)}]
+            if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $net] }
+        }
+        if {$best eq ""} { error "port tap register [$inst getName] finds no net on the tree" }
+        set old_net [[$clock_pin getNet] getName]
+        $clock_pin disconnect
+        $clock_pin connect [$block findNet [lindex $best 1]]
+        estimate_parasitics -placement
+        puts [format "port tap %s from %s to %s, slow arrival %.1f ps against a mean of %.1f" \
+            [$inst getName] $old_net [lindex $best 1] \
+            [nominal_arrival "[$inst getName]/CLK" slow] $port_mean]
+    }
+}
+
 # Hold is repaired on the routed layout only, where the parasitics are known
 # (eco.tcl)
 set start [clock seconds]

@@ -3,7 +3,7 @@
 # Design repair, detailed placement and placed timing
 # ============================================================================
 
-set stage_input  build/lovech_bpu/3_3_spares.odb
+set stage_input  build/lovech_bpu/3_2_scan_stitch.odb
 set stage_output build/lovech_bpu/3_place.odb
 source flow/setup.tcl
 
@@ -13,8 +13,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
-# The scan chains moved no cell and the spare cells are fixed, so the
-# placement goes on from where it is
+# The scan chains moved no cell, so the placement goes on from where it is
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 # Port buffers, buffer trees on high fan-out nets, scan_en among them, and
@@ -22,6 +21,11 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 buffer_ports
 estimate_parasitics -placement
 repair_design
+
+# Setup repair with ideal clocks, so that the tree stage starts from paths
+# that meet
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
 
 detailed_placement
 optimize_mirroring

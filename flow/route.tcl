@@ -4,7 +4,7 @@
 # ============================================================================
 
 source flow/corners.tcl
-load_design $build_dir/4_cts.odb
+load_design $build_dir/4_1_spares.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]

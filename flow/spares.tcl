@@ -1,10 +1,10 @@
 # ============================================================================
 # spares.tcl
-# Spare-cell groups after global placement
+# Spare-cell groups after the clock tree
 # ============================================================================
 
-set stage_input  build/lovech_bpu/3_2_scan_stitch.odb
-set stage_output build/lovech_bpu/3_3_spares.odb
+set stage_input  build/lovech_bpu/4_cts.odb
+set stage_output build/lovech_bpu/4_1_spares.odb
 source flow/setup.tcl
 
 set db       [ord::get_db]
@@ -141,6 +141,11 @@ global_connect
 foreach object [concat $spare_insts $spare_nets] {
     $object setDoNotTouch 1
 }
+
+# The groups stand on placed logic, which moves aside. The tree stays as it
+# was built, so the groups no longer steer it.
+detailed_placement
+check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Report
