@@ -24,10 +24,12 @@ MAX_INSERTION_PS := 350
 MAX_HOLD_SHARE   := 10
 MAX_SLVT_SHARE   := 28
 
-# Goals of release 2.0: hold buffers at most 2.0% of logic cell area, and
-# logic cell area at most 14,640 um2
+# Goals of release 3.0: hold buffers at most 2.0% of logic cell area without
+# the spares, logic cell area at most 16,100 um2 with them, and insertion
+# at SS at most 320 ps
 GOAL_HOLD_SHARE  := 2.0
-GOAL_LOGIC_AREA  := 14640
+GOAL_LOGIC_AREA  := 16100
+GOAL_INSERTION_PS := 320
 
 # Spare cells: every logic flop within 25 um of a complete group, and spare
 # area at most 3% of logic cell area
@@ -166,7 +168,7 @@ $(CHECK_DIR)/source.tsv: $(BUILD_DIR)/$(CHECK_STAGE).odb flow/checks/collect.tcl
 checks: $(CHECK_DIR)/source.tsv
 	@status=0; \
 	python3 flow/checks/clock_tree.py $(CHECK_DIR) --max-skew $(MAX_SKEW_PS) \
-	    --max-insertion $(MAX_INSERTION_PS) || status=1; \
+	    --max-insertion $(MAX_INSERTION_PS) --goal-insertion $(GOAL_INSERTION_PS) || status=1; \
 	python3 flow/checks/cell_area.py $(CHECK_DIR) --table $(BUILD_DIR)/hold_buffers.rst \
 	    --max-hold-share $(MAX_HOLD_SHARE) --max-slvt-share $(MAX_SLVT_SHARE) \
 	    --goal-hold-share $(GOAL_HOLD_SHARE) --goal-logic-area $(GOAL_LOGIC_AREA) --spare-prefix spare_ \

@@ -15,6 +15,8 @@ def main():
     parser.add_argument("data")
     parser.add_argument("--max-skew", type=float, required=True)
     parser.add_argument("--max-insertion", type=float, required=True)
+    parser.add_argument("--goal-insertion", type=float, help="insertion goal at --goal-scene, in ps")
+    parser.add_argument("--goal-scene", default="slow")
     parser.add_argument("--scan-enable", default="scan_en")
     args = parser.parse_args()
 
@@ -31,6 +33,8 @@ def main():
         groups.setdefault((row["clock"], row["scene"]), []).append((row["pin"], early, late))
     if not groups:
         raise CheckError(f"{path} holds no flop")
+    if args.goal_insertion is not None and args.goal_scene not in {scene for _, scene in groups}:
+        raise CheckError(f"{path} has no scene {args.goal_scene} for the insertion goal")
 
     failures = 0
     for (clock, scene), pins in sorted(groups.items()):
@@ -46,6 +50,10 @@ def main():
         verdict = "PASS" if insertion <= args.max_insertion else "FAIL"
         failures += verdict == "FAIL"
         print(f"{verdict} insertion {clock} {scene}: {insertion:.1f} ps (limit {args.max_insertion:g})")
+        if args.goal_insertion is not None and scene == args.goal_scene:
+            verdict = "PASS" if insertion <= args.goal_insertion else "FAIL"
+            failures += verdict == "FAIL"
+            print(f"{verdict} insertion goal {clock} {scene}: {insertion:.1f} ps (goal {args.goal_insertion:g})")
 
     path = os.path.join(args.data, "clock_gates.tsv")
     gates = read_tsv(path, ["instance", "master", "se_source"])

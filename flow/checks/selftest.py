@@ -12,7 +12,7 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 
 LIMITS = {
-    "clock_tree.py": ["--max-skew", "80", "--max-insertion", "350"],
+    "clock_tree.py": ["--max-skew", "80", "--max-insertion", "350", "--goal-insertion", "330"],
     "cell_area.py": ["--max-hold-share", "10", "--max-slvt-share", "28", "--goal-hold-share", "5",
                      "--goal-logic-area", "3.0", "--table", "{dir}/hold.rst"],
     "macro_clocks.py": ["--macros", "2", "--table", "{dir}/macros.rst"],
@@ -276,6 +276,8 @@ CASES = [
      replaced(CLOCK_PINS, "b/CLK\tcore_clk\tflop\tfast\t170.0\t180.0", "b/CLK\tcore_clk\tflop\tfast\t260.0\t270.0"), False),
     ("insertion over the limit", "clock_tree.py", "clock_pins.tsv",
      replaced(CLOCK_PINS, "\t300.0\t320.0", "\t330.0\t360.0"), False),
+    ("insertion over the goal", "clock_tree.py", "clock_pins.tsv",
+     replaced(CLOCK_PINS, "\t300.0\t320.0", "\t310.0\t335.0"), False),
     ("clock gate enable not from scan_en", "clock_tree.py", "clock_gates.tsv",
      replaced(CLOCK_GATES, "scan_en", "u_reg/QN"), False),
     ("flop without arrival", "clock_tree.py", "clock_pins.tsv",
