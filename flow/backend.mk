@@ -39,6 +39,11 @@ SPARE_UNITS        := $(shell sed -n '/^set spare_units {/,/}/p' flow/config.tcl
                         sed 's/^ *set spare_units *//; s/ *$$//; s/ /,/g')
 
 MACRO_COUNT      := 17
+
+# Goal of release 3.0: each SRAM clock tap leads its earliest launching flop
+# at the fast corner by this much at the tree stage, as the stage aims
+TAP_LEAD_PS      := 65
+TAP_TOLERANCE_PS := 10
 SCAN_CHAIN_COUNT := 17
 
 # The margin of the flow's hold repair, against which the hold buffers are
@@ -174,6 +179,8 @@ checks: $(CHECK_DIR)/source.tsv
 	    --goal-hold-share $(GOAL_HOLD_SHARE) --goal-logic-area $(GOAL_LOGIC_AREA) --spare-prefix spare_ \
 	    || status=1; \
 	python3 flow/checks/macro_clocks.py $(CHECK_DIR) --table $(BUILD_DIR)/macro_clocks.rst \
+	    --macros $(MACRO_COUNT) || status=1; \
+	python3 flow/checks/tap_leads.py $(BUILD_DIR)/reports --aim $(TAP_LEAD_PS) --tolerance $(TAP_TOLERANCE_PS) \
 	    --macros $(MACRO_COUNT) || status=1; \
 	python3 flow/checks/hold_paths.py $(CHECK_DIR) --table $(BUILD_DIR)/hold_paths.rst \
 	    --flow-margin "$(FLOW_HOLD_MARGIN)" --spare-prefix spare_ || status=1; \

@@ -16,6 +16,7 @@ LIMITS = {
     "cell_area.py": ["--max-hold-share", "10", "--max-slvt-share", "28", "--goal-hold-share", "5",
                      "--goal-logic-area", "3.0", "--table", "{dir}/hold.rst"],
     "macro_clocks.py": ["--macros", "2", "--table", "{dir}/macros.rst"],
+    "tap_leads.py": ["--aim", "65", "--tolerance", "10", "--macros", "2"],
     "hold_paths.py": ["--flow-margin", "15", "--table", "{dir}/hold_paths.rst"],
     "hold_gap.py": ["{dir}/timing", "--margin", "2", "--table", "{dir}/hold_gap.rst"],
     "spares.py": ["--group", "{dir}/spare_group.tsv", "--chains", "{dir}/scan_chains.txt", "--max-distance", "25",
@@ -198,7 +199,14 @@ SPARE_CELLS += [
     "TAP_0\tTAPCELL_ASAP7_75t_R\t0.04374\tcore_welltap",
 ]
 
+TAP_LEADS = [
+    "macro                          tap              earliest   arrival      lead",
+    "m1                             macro_clk_root_1    170.0     101.0      69.0",
+    "m2                             macro_clk_1         165.0     105.0      60.0",
+]
+
 GOOD = {
+    "4_cts_macro_taps.rpt": TAP_LEADS,
     "clock_pins.tsv": CLOCK_PINS,
     "clock_gates.tsv": CLOCK_GATES,
     "cells.tsv": CELLS,
@@ -293,6 +301,12 @@ CASES = [
     ("SLVT over the limit", "cell_area.py", "cells.tsv",
      replaced(CELLS, "_ASAP7_75t_R\t", "_ASAP7_75t_SL\t"), False),
     ("unparsed cell line", "cell_area.py", "cells.tsv", CELLS + ["broken line"], False),
+    ("good tap leads", "tap_leads.py", None, None, True),
+    ("tap lead beyond the tolerance", "tap_leads.py", "4_cts_macro_taps.rpt",
+     replaced(TAP_LEADS, "105.0      60.0", "88.0      77.0"), False),
+    ("tap report short of a macro", "tap_leads.py", "4_cts_macro_taps.rpt", TAP_LEADS[:2], False),
+    ("unparsed tap line", "tap_leads.py", "4_cts_macro_taps.rpt", TAP_LEADS + ["m3 broken"], False),
+    ("tap report missing", "tap_leads.py", "4_cts_macro_taps.rpt", None, False),
     ("good macros", "macro_clocks.py", None, None, True),
     ("macro clock behind its launching flops", "macro_clocks.py", "macros.tsv",
      replaced(MACROS, "m2\tfakeram7_128x64\tfast\t100\t110", "m2\tfakeram7_128x64\tfast\t175\t185"), False),
