@@ -425,9 +425,13 @@ set port_mean [mean_register_arrival slow]
 foreach pattern $port_tap_registers {
     set found [get_cells $pattern]
     if {![llength $found]} { error "port tap register $pattern matches no cell" }
+    set tapped 0
     foreach cell $found {
+        # Tie cells made for a register's pins carry its name too
         set inst [$block findInst [get_full_name $cell]]
         set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL"} continue
+        incr tapped
         lassign [$clock_pin getAvgXY] ok pin_x pin_y
         set target [expr {$port_mean - $port_tap_lead}]
         set best ""
@@ -456,6 +460,7 @@ foreach pattern $port_tap_registers {
             [$inst getName] $old_net [lindex $best 1] \
             [nominal_arrival "[$inst getName]/CLK" slow] $port_mean]
     }
+    if {!$tapped} { error "port tap register $pattern matches no register" }
 }
 
 # Hold is repaired on the routed layout only, where the parasitics are known
