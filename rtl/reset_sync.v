@@ -35,8 +35,9 @@ module reset_sync #(
 
     // Port gating follows the synchronizer and is open in test mode, so that
     // no path runs from a reset input to an output port while shifting. Each
-    // gate has a stage of its own, equal to the second, so that it can sit
-    // by its port and does not wait behind the reset tree.
+    // gate has a stage of its own behind the second, so that it can sit by
+    // its port and does not wait behind the reset tree. The first stage
+    // feeds the second alone, against metastability.
     generate
         if (GATES > 0) begin : g_gate
             reg [GATES-1:0] gate_stage;
@@ -45,7 +46,7 @@ module reset_sync #(
                 if (!rst_n_in) begin
                     gate_stage <= {GATES{1'b0}};
                 end else begin
-                    gate_stage <= {GATES{stages[0]}};
+                    gate_stage <= {GATES{stages[1]}};
                 end
             end
 
