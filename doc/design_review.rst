@@ -372,11 +372,12 @@ V7    minor    ``settle_count`` waits 32 core cycles, 26.7 ns   Section 6.2 give
                at 833 ps, so it covers four ``ring_clk`` edges  5 ns is covered.
                at periods up to 6.66 ns, not the 8 ns of
                section 6.2.
-V8    minor    The gate stage and the second stage sample the   The specification says within one edge. The      ``make sync-proof`` and its selftest;
-               first stage, which may be metastable at release, shift-mode false path names the gate stages, and sign-off ``exceptions`` in shift mode.
-               so they may resolve one edge apart. The          the proof runs with no gate, one and four.
-               shift-mode false path and the proof did not
-               cover the new stage or the parameter.
+V8    minor    The gate stage and the second stage sample the   The gate stages load from the second stage, one  ``make sync-proof`` and its selftest;
+               first stage, which may be metastable at release, edge behind it, because sign-off's crossing      sign-off ``crossings``, and ``exceptions``
+               so they may resolve one edge apart. The          check also requires the first stage to feed the  in shift mode.
+               shift-mode false path and the proof did not      second alone (run r26). The shift-mode false
+               cover the new stage or the parameter.            path names the gate stages, and the proof runs
+                                                                with no gate, one and four.
 V9    minor    Documents and the configuration still describe   The block's configuration carries the goal       Sign-off ``goals``; the documents.
                1.0 GHz. The locked limits allow a period up to  ``period_ns`` at most 0.833, and the documents
                1.0 ns, so nothing holds release 3.0 to 833 ps.  are updated with the release.

@@ -1438,8 +1438,10 @@ port registers, within 5% of the period of the mean, allows it.
 ``u_core_reset_sync`` gains four flip-flops ``gate_stage``, one for each
 gated output (``desc_ready``, ``fetch_req_valid``, ``smp_valid``,
 ``rv_valid``), cleared asynchronously with the two stages and loaded from
-the first, so that each follows the second stage within one edge (both
-sample the first stage, which may resolve late at the release). Each
+the second, so that each opens one edge after ``rst_n_out`` rises. The
+first stage feeds the second alone, as sign-off requires of a
+synchronizer. The gated registers are all 0 in the cycle after the
+release, so the ports show the release sequence of release 2.2. Each
 ``gate_n`` bit is its stage OR ``test_mode`` and drives one output gate, so
 that the placer puts each stage by its port on its edge of the die. The
 ring's synchronizer has no gated output and no such flip-flop (the
