@@ -175,6 +175,15 @@ set pin_sides {
 set port_tap_registers    {u_rv_port.rv_valid* u_core_reset_sync.g_gate.gate_stage?3?*}
 set port_tap_lead         30.0
 
+# Sign-off holds a port register within 5% of the period of the mean (41.7
+# ps), and its arrivals lie up to 3 ps from the tree stage's, so the lead
+# may stray by 6 ps. A register with no tree net near enough gets a buffer
+# of its own.
+set port_tap_tolerance    6.0
+set port_tap_trials       8
+set port_tap_cell         BUFx4_ASAP7_75t_L
+set port_tap_buffer_delay 18.0
+
 # ----------------------------------------------------------------------------
 # Routing layers and power grid
 # ----------------------------------------------------------------------------
