@@ -173,16 +173,20 @@ set pin_sides {
 # (specification, section 10.4). The stage's index is matched by ?3?, since
 # the brackets of its name are no pattern.
 set port_tap_registers    {u_rv_port.rv_valid* u_core_reset_sync.g_gate.gate_stage?3?*}
-set port_tap_lead         30.0
+set port_tap_lead         35.0
+set port_capture_registers {u_rv_port.rv_valid*}
+set port_capture_cell     SDFHx4_ASAP7_75t_L
 
 # Sign-off holds a port register within 5% of the period of the mean (41.7
 # ps), and its arrivals lie up to 3 ps from the tree stage's, so the lead
-# may stray by 6 ps. A register with no tree net near enough gets a buffer
-# of its own.
-set port_tap_tolerance    6.0
-set port_tap_trials       8
-set port_tap_cell         BUFx4_ASAP7_75t_L
-set port_tap_buffer_delay 18.0
+# may stray by 3 ps. Hold at FF wants the lead as long as that allows. A register with no tree net near enough gets a buffer
+# of its own, whose size sets its delay.
+set port_tap_tolerance    3.0
+set port_tap_trials       6
+set port_tap_cells        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+                           BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set port_tap_buffer_delay 20.0
+set port_tap_reach        60.0
 
 # ----------------------------------------------------------------------------
 # Routing layers and power grid

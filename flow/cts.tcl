@@ -303,10 +303,6 @@ set tap_wire_delay 0.3
 # short ones hang there
 set tap_stub_limit 20.0
 
-# A tap that leads too far takes up to this many delay buffers, each about
-# 10 ps at the fast corner
-set tap_delay_cell  BUFx4_ASAP7_75t_$vt
-set tap_delay_limit 4
 
 # Buffers at the end of the trunk, beside the tree's root, drive the macro
 # taps apart from the register tree, one for each column of macros. The
@@ -432,12 +428,12 @@ proc nominal_arrival {pin scene} {
 
 # Tree nets within a stub's reach of a pin, nearest the target first, each
 # as {miss net}, with the arrival estimated at the net's nearest sink
-proc port_candidates {pin_x pin_y target} {
+proc port_candidates {pin_x pin_y target reach_limit {own_net ""}} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set ranked {}
     dict for {net entry} [tree_nets [$::trunk_net getName]] {
         lassign $entry unfit sinks
-        if {$unfit || ![llength $sinks]} continue
+        if {$unfit || ![llength $sinks] || $net eq $own_net} continue
         set nearest ""
         foreach sink $sinks {
             lassign $sink pin sink_x sink_y
@@ -445,7 +441,7 @@ proc port_candidates {pin_x pin_y target} {
             if {$nearest eq "" || $reach < [lindex $nearest 1]} { set nearest [list $pin $reach] }
         }
         lassign $nearest pin reach
-        if {$reach > $::tap_stub_limit} continue
+        if {$reach > $reach_limit} continue
         set arrival [nominal_arrival $pin slow]
         if {$arrival eq ""} continue
         lappend ranked [list [expr {abs($arrival + $::tap_wire_delay * $reach - $target)}] $net]
@@ -453,20 +449,29 @@ proc port_candidates {pin_x pin_y target} {
     return [lsort -real -index 0 $ranked]
 }
 
-# Moves an input pin to each candidate in turn and keeps the one whose lead
-# comes nearest the aim, as {miss net}
-proc best_port_net {iterm register candidates} {
+# Moves an input pin to each candidate in turn, and gives the buffer that
+# drives the register, if any, each of the port tap cells, and keeps the
+# choice whose lead comes nearest the aim, as {miss net cell}
+proc best_port_net {iterm register candidates {buffer ""}} {
     set block [ord::get_db_block]
+    set db [ord::get_db]
+    set cells [expr {$buffer eq "" ? {{}} : $::port_tap_cells}]
     set best ""
     foreach candidate [lrange $candidates 0 [expr {$::port_tap_trials - 1}]] {
         $iterm disconnect
         $iterm connect [$block findNet [lindex $candidate 1]]
-        estimate_parasitics -placement
-        set miss [expr {abs($::port_mean - [nominal_arrival "$register/CLK" slow] - $::port_tap_lead)}]
-        if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss [lindex $candidate 1]] }
+        foreach cell $cells {
+            if {$cell ne ""} { $buffer swapMaster [$db findMaster $cell] }
+            estimate_parasitics -placement
+            set arrival [nominal_arrival "$register/CLK" slow]
+            if {$arrival eq ""} { error "port tap register $register has no clock on [lindex $candidate 1]" }
+            set miss [expr {abs($::port_mean - $arrival - $::port_tap_lead)}]
+            if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss [lindex $candidate 1] $cell] }
+        }
     }
     $iterm disconnect
     $iterm connect [$block findNet [lindex $best 1]]
+    if {$buffer ne ""} { $buffer swapMaster [$db findMaster [lindex $best 2]] }
     estimate_parasitics -placement
     return $best
 }
@@ -485,28 +490,43 @@ foreach pattern $port_tap_registers {
         incr tapped
         set name [$inst getName]
         set old_net [[$clock_pin getNet] getName]
+
+        # The capture register of rv_ready takes the largest scan flop, whose
+        # hold time at FF is about 4 ps shorter
+        set capture [expr {[lsearch -exact $port_capture_registers $pattern] >= 0}]
+        if {$capture} {
+            $inst swapMaster [[ord::get_db] findMaster $port_capture_cell]
+        }
         lassign [$clock_pin getAvgXY] ok pin_x pin_y
         set target [expr {$port_mean - $port_tap_lead}]
-        set best [best_port_net $clock_pin $name [port_candidates $pin_x $pin_y $target]]
+        set best [best_port_net $clock_pin $name [port_candidates $pin_x $pin_y $target $tap_stub_limit]]
         set via "directly"
 
         # No net of the tree lies near enough the aim, so the register gets a
-        # buffer of its own, whose input is moved in the same way
+        # buffer of its own, whose input is moved in the same way and may
+        # reach further, since the stub loads only the buffer
         if {[lindex $best 0] > $port_tap_tolerance} {
-            set buffer [insert_buffer -buffer_cell $port_tap_cell -load_pins [get_pins $name/CLK] \
+            set buffer [insert_buffer -buffer_cell [lindex $port_tap_cells 0] -load_pins [get_pins $name/CLK] \
                 -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
                 -buffer_name port_clk_buf_[incr port_index] -net_name port_clk_$port_index]
-            set buffer_input [[$block findInst [get_full_name $buffer]] findITerm A]
-            set best [best_port_net $buffer_input $name \
-                [port_candidates $pin_x $pin_y [expr {$target - $port_tap_buffer_delay}]]]
+            set buffer_inst [$block findInst [get_full_name $buffer]]
+            set own_net [[[$buffer_inst findITerm Y] getNet] getName]
+            set best [best_port_net [$buffer_inst findITerm A] $name \
+                [port_candidates $pin_x $pin_y [expr {$target - $port_tap_buffer_delay}] $port_tap_reach $own_net] \
+                $buffer_inst]
             set_dont_touch $buffer
-            set via "through [get_full_name $buffer]"
+            set via "through [get_full_name $buffer] ([lindex $best 2])"
         }
         set lead [expr {$port_mean - [nominal_arrival "$name/CLK" slow]}]
         puts [format "port tap %s from %s to %s %s, lead %.1f ps on a mean of %.1f at SS" \
             $name $old_net [lindex $best 1] $via $lead $port_mean]
         if {[lindex $best 0] > $port_tap_tolerance} {
             error "port tap register $name leads by [format %.1f $lead] ps, beyond $port_tap_lead +/- $port_tap_tolerance"
+        }
+
+        # Repair would size the capture register down again
+        if {$capture} {
+            set_dont_touch [get_cells [get_full_name $cell]]
         }
     }
     if {!$tapped} { error "port tap register $pattern matches no register" }
@@ -523,24 +543,6 @@ puts "repair_timing took [expr {[clock seconds] - $start}] s"
 # measured again
 estimate_parasitics -placement
 trial_taps 4
-
-# A macro whose best tap still leads by more than half the tolerance gets
-# delay buffers in front of its tap buffer, one at a time, so that the
-# placement after them leaves it within the tolerance
-set delay_index 0
-dict for {name tap} $taps {
-    for {set added 0} {$added < $tap_delay_limit} {incr added} {
-        if {[tap_lead $name] <= $lead + $tap_tolerance / 2} break
-        set buffer [$block findInst [dict get $tap buffer]]
-        lassign [[$buffer findITerm A] getAvgXY] ok x y
-        set delay [insert_buffer -buffer_cell $tap_delay_cell -load_pins [get_pins [$buffer getName]/A] \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name macro_clk_delay_[incr delay_index] -net_name macro_clk_delay_$delay_index]
-        set_dont_touch $delay
-        estimate_parasitics -placement
-    }
-    puts [format "macro tap %s with %d delay buffers, lead %.1f ps" $name $added [tap_lead $name]]
-}
 
 # A root buffer whose taps all found a better point on the tree is removed
 foreach buffer $root_buffers {
