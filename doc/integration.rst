@@ -9,7 +9,10 @@ single supply pair, ``VDD`` and ``VSS``, on M9. This document gives what the
 top needs to place, connect, time and test it. It describes release 2.2,
 the layout of release 2.1 with a metal-only fix of the configuration
 crossings on its spare cells, and with the same ports, pin positions,
-outline and base layers (sections 1.6 and 10). The figures are from run
+outline and base layers (sections 1.6 and 10). Release 2.2 builds from
+commit 2dac314, and the make targets named here are those of that commit.
+Release 3.0, at 833 ps, is not released yet, and these notes will give its
+changes when it is. The figures are from run
 r23, the closing run of release 2.2, unless stated otherwise, and those that rest on
 the abstract SRAM models are estimates (section 9). The ports themselves are
 described in the Lovech-BPU interface document.
