@@ -44,6 +44,27 @@ MACRO_COUNT      := 17
 # at the fast corner by this much at the tree stage, as the stage aims
 TAP_LEAD_PS      := 65
 TAP_TOLERANCE_PS := 10
+
+# Listed misses of that goal (run r27), each of which must still miss. The
+# setup repair after the tree takes the launching flops of these macros'
+# inputs earlier, and no tap comes earlier than the roots at the trunk's end
+# (specification, section 10.7).
+TAP_LEAD_MISSES := u_desc_queue.u_queue.u_macro, \
+                   u_pred_store.g_bank\[0\].u_bank.u_macro, \
+                   u_pred_store.g_bank\[1\].u_bank.u_macro, \
+                   u_window_store.g_l0_bank\[0\].u_bank.u_macro, \
+                   u_window_store.g_l0_bank\[1\].u_bank.u_macro, \
+                   u_window_store.g_l0_bank\[2\].u_bank.u_macro, \
+                   u_window_store.g_l0_bank\[3\].u_bank.u_macro, \
+                   u_window_store.g_l1_bank\[0\].u_even_bank.u_macro, \
+                   u_window_store.g_l1_bank\[0\].u_odd_bank.u_macro, \
+                   u_window_store.g_l1_bank\[1\].u_even_bank.u_macro, \
+                   u_window_store.g_l1_bank\[1\].u_odd_bank.u_macro, \
+                   u_window_store.g_l1_bank\[2\].u_even_bank.u_macro, \
+                   u_window_store.g_l1_bank\[2\].u_odd_bank.u_macro, \
+                   u_window_store.g_l1_bank\[3\].u_even_bank.u_macro, \
+                   u_window_store.g_l1_bank\[3\].u_odd_bank.u_macro, \
+                   u_window_store.g_l1_bank\[4\].u_odd_bank.u_macro
 SCAN_CHAIN_COUNT := 17
 
 # The margin of the flow's hold repair, against which the hold buffers are
@@ -181,7 +202,7 @@ checks: $(CHECK_DIR)/source.tsv
 	python3 flow/checks/macro_clocks.py $(CHECK_DIR) --table $(BUILD_DIR)/macro_clocks.rst \
 	    --macros $(MACRO_COUNT) || status=1; \
 	python3 flow/checks/tap_leads.py $(BUILD_DIR)/reports --aim $(TAP_LEAD_PS) --tolerance $(TAP_TOLERANCE_PS) \
-	    --macros $(MACRO_COUNT) || status=1; \
+	    --macros $(MACRO_COUNT) --listed-misses "$(TAP_LEAD_MISSES)" || status=1; \
 	python3 flow/checks/hold_paths.py $(CHECK_DIR) --table $(BUILD_DIR)/hold_paths.rst \
 	    --flow-margin "$(FLOW_HOLD_MARGIN)" --spare-prefix spare_ || status=1; \
 	python3 flow/checks/spares.py $(CHECK_DIR) --group flow/spare_group.tsv --chains $(SCAN_CHAINS) \
