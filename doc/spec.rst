@@ -1492,6 +1492,13 @@ gains:
   (``make hold-gap``), and an ECO stage on the routed database for the
   last violations.
 
+In run r27 the tree met the insertion goal (297.8 ps at SS), and 16 of the
+17 SRAM taps missed the lead aim, leading by 30 to 51 ps. The setup repair
+after the tree takes the flops that launch into the macros earlier, and no
+tap comes earlier than the roots at the trunk's end. The read paths of the
+macros took 3 hold buffers, against 1,093 in release 2.1. The 16 taps are
+listed misses of ``make checks``.
+
 The metal-only procedure of section 9.6 stays the way to fix release 3.0.
 
 10.8 Estimates and fallbacks

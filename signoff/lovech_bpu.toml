@@ -113,18 +113,18 @@ plusargs = ["+test=workload +case=workload",
 # Committed tables
 # ----------------------------------------------------------------------------
 
-# The macro clock, hold-buffer and spare-group tables of the release 2.1
-# layout, made by make checks from the final layout
+# The macro clock, hold-buffer and spare-group tables of the release 3.0
+# layout (run r27), made by make checks from the final layout
 [[rebuilt]]
-committed = "runs/r19_macro_clocks.rst"
+committed = "runs/r27_macro_clocks.rst"
 built = "build/lovech_bpu/macro_clocks.rst"
 
 [[rebuilt]]
-committed = "runs/r19_hold_paths.rst"
+committed = "runs/r27_hold_paths.rst"
 built = "build/lovech_bpu/hold_paths.rst"
 
 [[rebuilt]]
-committed = "runs/r19_spare_groups.rst"
+committed = "runs/r27_spare_groups.rst"
 built = "build/lovech_bpu/spare_groups.rst"
 
 # ----------------------------------------------------------------------------
