@@ -245,9 +245,15 @@ reset-sim:
 
 # The reset simulation must fail on an RTL copy whose valid register has no
 # reset
+# The sample count without reset must fail the run. smp_valid without reset
+# is a listed miss: it loads a known value one edge before its port gate
+# opens, so the port never shows it, and the run must still pass.
 reset-sim-selftest:
 	@if python3 tests/reset/reset_x.py --sim "$(SIM)" --work $(BUILD_DIR)/reset_x_broken \
-	    --break-reset; then echo "reset simulation passed a register without reset"; exit 1; fi
+	    --break-reset fifo_count; then echo "reset simulation passed a register without reset"; exit 1; fi
+	@if ! python3 tests/reset/reset_x.py --sim "$(SIM)" --work $(BUILD_DIR)/reset_x_smp_valid \
+	    --break-reset smp_valid; then echo "listed miss smp_valid is now caught; take it off the list"; exit 1; fi
+	@echo "known miss: smp_valid without reset is not seen at the port"
 	@echo "reset simulation fails on a register without reset, as it must"
 
 # Power-up orders, the early orders of a domain reset alone, and each

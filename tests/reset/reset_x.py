@@ -22,21 +22,27 @@ def fail(message):
     sys.exit(1)
 
 
-# A fault for the check's own test: the averager's valid register loses its
-# reset and stays unknown
+# Faults for the check's own test, each a register of the averager that
+# loses its reset. The sample count stays unknown and keeps smp_valid so.
+# smp_valid itself loads a known value at the first edge after the release,
+# one edge before its port gate opens, so its fault is not seen at the port.
 BREAK_FILE = "rtl/averager.v"
-BREAK_TEXT = ("smp_valid <= 1'b0;", "smp_valid <= smp_valid;")
+BREAKS = {
+    "fifo_count": ("fifo_count <= 5'd0;", "fifo_count <= fifo_count;"),
+    "smp_valid": ("smp_valid <= 1'b0;", "smp_valid <= smp_valid;"),
+}
 
 
-def broken_copy(work):
+def broken_copy(work, fault):
+    old, new = BREAKS[fault]
     with open(os.path.join(ROOT, BREAK_FILE)) as handle:
         text = handle.read()
-    if text.count(BREAK_TEXT[0]) != 1:
-        fail(f"{BREAK_FILE} no longer holds '{BREAK_TEXT[0]}' once")
+    if text.count(old) != 1:
+        fail(f"{BREAK_FILE} no longer holds '{old}' once")
     path = os.path.join(work, os.path.basename(BREAK_FILE))
     with open(path, "w") as handle:
-        handle.write(text.replace(*BREAK_TEXT))
-    print(f"{BREAK_FILE} broken: {BREAK_TEXT[1]}")
+        handle.write(text.replace(old, new))
+    print(f"{BREAK_FILE} broken: {new}")
     return path
 
 
@@ -45,7 +51,7 @@ def main():
     parser.add_argument("--sim", required=True, help="simulator command that takes -f and --top")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=600)
-    parser.add_argument("--break-reset", action="store_true")
+    parser.add_argument("--break-reset", choices=sorted(BREAKS), help="register whose reset is taken out")
     args = parser.parse_args()
     args.work = os.path.abspath(args.work)
     os.makedirs(args.work, exist_ok=True)
@@ -60,7 +66,7 @@ def main():
         fail(f"missing sources: {', '.join(missing)}")
 
     if args.break_reset:
-        files[files.index(os.path.join(ROOT, BREAK_FILE))] = broken_copy(args.work)
+        files[files.index(os.path.join(ROOT, BREAK_FILE))] = broken_copy(args.work, args.break_reset)
     file_list = os.path.join(args.work, "files.f")
     with open(file_list, "w") as handle:
         handle.write("\n".join(files) + "\n")
