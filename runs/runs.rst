@@ -55,6 +55,7 @@ r24a  2dac314   release FAIL --        --        --       --         --    14,51
 r24   2dac314   release      +20.8     0         +3.1     --         0     14,510.5
 r25   e548531   placement    -99.0     -2,151.8  not run  not run    --    15,049.7
 r26   6a60bdc   sign-off     +9.1      0         -0.6     --         0     15,599.7
+r27   5148f2d   sign-off     +16.3     0         +3.4     --         0     15,615.0
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
 
 Run r05's sign-off run was stopped after its first checks (its record says
@@ -112,4 +113,6 @@ Run r25 is the trial of release 3.0: the RTL of release 2.2 placed with
 speed. Its area is the placed logic with the scan swap, spares and port
 buffers, before any repair. Run r26 is the first layout and sign-off run of
 the release 3.0 RTL, which failed on the refined-vector port's hold and
-register lead and on the gate stages' crossing.
+register lead and on the gate stages' crossing. Run r27 passed every check
+but ``rebuilt`` and ``record``, which a new layout fails until its tables
+and figures are recorded.
