@@ -376,7 +376,7 @@ CI_ARGS  := SCAN_NETLIST=$(BUILD_DIR)/3_2_scan_stitch.v SCAN_CHAINS=$(BUILD_DIR)
 # sign-off run compares their tables with the committed ones.
 SIGNOFF_STEPS := checks-selftest checks signoff-full hold-gap scan-shift scan-shift-selftest \
                  reset-sim reset-sim-selftest power-up-sim power-up-sim-selftest power-up-sim-random \
-                 bench-four-state bench-units-four-state interp-reset views views-selftest
+                 bench-four-state bench-units-four-state interp-reset views views-selftest lef-check
 
 define count_steps
 	@passed=0; failed=0; \
