@@ -4,17 +4,16 @@ Lovech-BPU integration
 
 Lovech-BPU (``lovech_bpu``) is delivered to the decoder's top level as one
 hardened block in ASAP7, 250.776 x 171.450 um, with 17 SRAM macros inside.
-It runs on ``core_clk`` at 1.0 GHz and ``ring_clk`` at 200 MHz, and takes a
-single supply pair, ``VDD`` and ``VSS``, on M9. This document gives what the
-top needs to place, connect, time and test it. It describes release 2.2,
-the layout of release 2.1 with a metal-only fix of the configuration
-crossings on its spare cells, and with the same ports, pin positions,
-outline and base layers (sections 1.6 and 10). Release 2.2 builds from
-commit 2dac314, and the make targets named here are those of that commit.
-Release 3.0, at 833 ps, is not released yet, and these notes will give its
-changes when it is. The figures are from run
-r23, the closing run of release 2.2, unless stated otherwise, and those that rest on
-the abstract SRAM models are estimates (section 9). The ports themselves are
+It runs on ``core_clk`` at 1.2 GHz (833 ps) and ``ring_clk`` at 200 MHz,
+and takes a single supply pair, ``VDD`` and ``VSS``, on M9. This document
+gives what the top needs to place, connect, time and test it. It describes
+release 3.0, a new layout of the function of release 2.2 at 833 ps, with
+the ports, pin positions, outline and abstract of releases 2.0 to 2.2
+(section 1.7). The figures are from run r27, whose layout the closing run
+of release 3.0 rebuilt, unless stated otherwise, and those that rest on the
+abstract SRAM models are estimates (section 9). Release 2.2 builds from
+commit 2dac314, and sections 1.5, 1.6 and 10.1 keep what changed in the
+releases before. The ports themselves are
 described in the Lovech-BPU interface document.
 
 1 Views
@@ -23,10 +22,8 @@ described in the Lovech-BPU interface document.
 1.1 Files
 ---------
 
-``make eco2-views`` writes the views of the fixed layout into
-``build/lovech_bpu_eco2/build/lovech_bpu/views/`` (``make views`` those of
-release 2.1 into ``build/lovech_bpu/views/``), reads them back and compares their timing with
-the block's own (section 1.4). The layout is rebuilt first if any of its
+``make views`` writes the views into ``build/lovech_bpu/views/``, reads
+them back and compares their timing with the block's own (section 1.4). The layout is rebuilt first if any of its
 inputs has changed. The files are listed below.
 
 =============================== ==============================================================
@@ -78,12 +75,12 @@ sign-off's input driver on it, are given below for the functional mode
 ======== ====== ======= ======= =======
 Clock    Corner Mean    Early   Late
 ======== ====== ======= ======= =======
-core_clk SS     288.775 264.924 312.626
-core_clk TT     223.426 205.146 241.707
-core_clk FF     186.784 171.189 202.378
-ring_clk SS     66.121  60.568  71.671
-ring_clk TT     49.924  45.844  54.002
-ring_clk FF     40.662  37.495  43.843
+core_clk SS     263.796 241.791 285.802
+core_clk TT     202.680 187.082 218.278
+core_clk FF     168.093 155.278 180.909
+ring_clk SS     71.617  65.748  77.485
+ring_clk TT     53.974  49.661  58.282
+ring_clk FF     43.755  40.389  47.133
 ======== ====== ======= ======= =======
 
 The shift mode's mean and reference flip-flop are taken again under that
@@ -118,25 +115,24 @@ pin, all against the clock edge at the clock pin, in ps.
 =================== ====================== ======== ======= ======== =======
 Port                Arc                    SS model SS flat FF model FF flat
 =================== ====================== ======== ======= ======== =======
-``desc_valid``      setup                  41.0     40.6    -16.4    -16.6
-``desc_valid``      hold                   222.2    219.9   156.6    155.6
-``fetch_ret_data``  setup                  -83.7    -83.7   -84.1    -84.1
-``fetch_ret_data``  hold                   206.4    206.4   157.1    157.0
-``rv_ready``        setup                  -11.3    -11.3   -43.0    -43.0
-``rv_ready``        hold                   208.7    201.9   152.8    149.6
-``fetch_req_valid`` clock to output, late  626.1    625.6   351.9    351.6
-``fetch_req_valid`` clock to output, early 479.8    480.2   282.0    282.0
-``rv_data``         clock to output, late  476.1    475.7   288.2    287.9
-``rv_data``         clock to output, early 377.8    378.0   235.8    235.8
-``smp_valid``       clock to output, late  644.9    644.5   379.3    379.1
-``smp_valid``       clock to output, early 430.0    430.0   250.2    250.3
+``desc_valid``      setup                  17.9     17.9    -18.9    -18.8
+``desc_valid``      hold                   185.8    185.7   131.8    131.8
+``fetch_ret_data``  setup                  -65.2    -65.2   -69.0    -68.9
+``fetch_ret_data``  hold                   186.8    186.9   135.0    135.1
+``rv_ready``        setup                  -146.2   -146.2  -103.3   -103.2
+``rv_ready``        hold                   213.8    213.8   141.0    141.0
+``fetch_req_valid`` clock to output, late  501.3    501.0   291.0    290.9
+``fetch_req_valid`` clock to output, early 412.2    412.4   245.5    245.6
+``rv_data``         clock to output, late  395.5    395.4   240.8    240.5
+``rv_data``         clock to output, early 331.0    331.0   203.2    203.3
+``smp_valid``       clock to output, late  537.2    537.0   315.0    314.9
+``smp_valid``       clock to output, early 400.7    400.6   238.3    238.4
 =================== ====================== ======== ======= ======== =======
 
-The models agree with flat timing within 0.5 ps, except for hold at
-``desc_valid`` and ``rv_ready``, where they ask up to 2.2 ps and 6.8 ps more
-than the flat netlist needs. Without the top's derates the latest clock to
-output would be 13 to 30 ps short of the flat figure and the earliest one
-12 to 25 ps long, which would hide setup and hold misses at the top. The
+The models agree with flat timing within 0.3 ps (run r27). Without the
+top's derates the latest clock to output would be 11 to 25 ps short of the
+flat figure and the earliest one 11 to 22 ps long, which would hide setup
+and hold misses at the top. The
 full table, with TT, is ``build/lovech_bpu/model_arcs.rst``.
 
 The models give the clock tree from each clock pin to the registers as
@@ -147,9 +143,9 @@ the minimum period of ``core_clk``.
 ====== ============================ ============================= =============================
 Corner core_clk minimum period (ps) core_clk tree, min / max (ps) ring_clk tree, min / max (ps)
 ====== ============================ ============================= =============================
-SS     980.3                        109.0 / 313.8                 53.9 / 58.3
-TT     691.0                        87.2 / 242.6                  41.4 / 44.7
-FF     541.4                        75.2 / 203.4                  34.4 / 37.3
+SS     817.4                        143.0 / 274.3                 56.4 / 61.1
+TT     579.6                        111.7 / 211.3                 43.6 / 47.2
+FF     455.9                        95.5 / 176.8                  36.3 / 39.5
 ====== ============================ ============================= =============================
 
 The minimum tree path of ``core_clk`` ends at an SRAM clock pin, since the
@@ -178,7 +174,7 @@ will. It passes only if all of the items below hold:
   and of the whole block in sta with the hand-off constraints lie within
   1 ps of those in OpenROAD with the project's constraints.
 
-In run r20 the largest difference in the last item was under 0.05 ps. The
+In run r27 the largest difference in the last item was 0.001 ps. The
 comparison and the worst slack of each port group are in
 ``build/lovech_bpu/port_slacks.rst``, and the pin, supply and scan chain
 tables of sections 3, 4 and 8 in ``build/lovech_bpu/handoff.rst``.
@@ -278,6 +274,46 @@ first fetch request after the last core reset came at edge e44 in run r23,
 against e24 in run r21, the release run of release 2.1, and the figure
 varies with the phase of the two clocks. The top needs new test patterns for chains 2 and 16.
 
+1.7 Changes from release 2.2
+----------------------------
+
+Release 3.0 is a new synthesis and layout of the function of release 2.2
+with ``core_clk`` at 833 ps, in the same outline and floorplan, with the
+same macro places and pins (specification, section 10). The views of run
+r23 were compared with those of run r27, and the differences are listed
+below.
+
+========================= ===================================================================
+View                      Difference
+========================= ===================================================================
+LEF abstract              none. The file is byte for byte that of releases 2.0 to 2.2
+                          (``make lef-check``), with the same 775 pins, outline and 13
+                          obstruction rectangles
+Netlist and SPEF          the same port declarations, 96,356 placed cells in place of 86,431
+                          and 103,037 nets in the SPEF. The layout holds 1,424 hold buffers
+                          in place of 2,676
+Scan chains               the same 17 chains between the same pins, in a new order: 14 core
+                          chains of 1,116 flip-flops, 2 of 1,115 and the ring chain of 136
+                          (section 8)
+Liberty and constraints   ``core_clk`` at 833 ps, and the crossing, reset and static scan
+                          bounds at one period. The reference arrivals of ``core_clk`` are
+                          25 ps earlier at SS and 19 ps earlier at FF (section 1.2), since
+                          the tree is shallower, and those of ``ring_clk`` 5.5 and 3.1 ps
+                          later
+Power                     155.42 mW on the workload at TT in place of 138.85 mW, of which
+                          33.62 mW is logic power in place of 27.27 mW and 121.80 mW the
+                          SRAMs at their fixed figures; static drop 2.12% (estimates)
+GDS                       a new layout under the same top cell, with the same extent and
+                          layers. The three SRAM masters are still empty cells
+========================= ===================================================================
+
+The refined-vector port behaves as the interface document, section 5.3,
+gives: after a transfer ``rv_valid`` is low for one cycle, so vectors leave
+at most one every two cycles, and a vector whose predecessor leaves at the
+seventh edge after E0 is offered at the eighth. The block still makes one
+vector every 96 cycles. The top needs new test patterns, because the chains'
+order and lengths have changed.
+
 2 Outline
 =========
 
@@ -290,9 +326,9 @@ Item                           Value
 Die                            250.776 x 171.450 um
 Core                           239.328 x 159.570 um at (5.724, 5.940)
 Rows                           591, 0.270 um high, site 0.054 um
-Starting utilization           53.61%
+Utilization at the floorplan   56.07% (54% at the RTL freeze)
 SRAM macros                    17, 7174.0 um2
-Logic cells after layout       83,893, 14,154.4 um2
+Logic cells after layout       96,356, 15,615.0 um2 (run r27)
 Signal layers                  M2 to M7
 Supply layers                  M8 and M9
 ============================== ==========================================
@@ -399,16 +435,16 @@ the top are given below, at TT and 0.70 V on the workload. They rest on
 the SRAM power figures and are estimates (section 9).
 
 ====== =================== ================ ====================================
-Rail   Block's drop (r20)  Share of limit   Top's share, at the block's M9 pins
+Rail   Block's drop (r27)  Share of limit   Top's share, at the block's M9 pins
 ====== =================== ================ ====================================
-VDD    13.5 mV, 1.92%      64%              7.5 mV, 1.08%
-VSS    12.8 mV, 1.83%      61%              8.2 mV, 1.17%
+VDD    14.9 mV, 2.12%      71%              6.1 mV, 0.88%
+VSS    14.1 mV, 2.02%      67%              6.9 mV, 0.98%
 ====== =================== ================ ====================================
 
-The figures are those of the IR check in the sign-off report of r20. The
+The figures are those of the IR check in the sign-off report of r27. The
 worst drop of both rails lies at the P0 register files (``u_pred_store``)
 in the east column, at (213.2, 55.3) um for VDD and (213.2, 90.8) um for
-VSS. The block drew 138.8 mW in that run, with each SRAM at the fixed figure
+VSS. The block drew 155.4 mW in that run, with each SRAM at the fixed figure
 given in section 9.
 
 5 Clocks
@@ -420,7 +456,7 @@ between them. Clock uncertainty is 30 ps for setup and 8 ps for hold in
 every mode. In shift mode both clock ports are driven at 125 MHz.
 
 The arrival of each clock at the block's flip-flops is given below, as
-measured in r20 by the own checks with the input driver of sign-off on the
+measured in r27 by the own checks with the input driver of sign-off on the
 clock port and with the timing derates. The mean is taken midway between
 early and late arrival at each flip-flop, and the latest arrival is the
 insertion delay that the specification limits to 350 ps.
@@ -429,17 +465,20 @@ insertion delay that the specification limits to 350 ps.
 Clock      Corner Flops     Mean arrival   Latest arrival   Skew
                             (ps)           (ps)             (ps)
 ========== ====== ========= ============== ================ =========
-core_clk   SS     17,811    288.8          339.2            49.3
-core_clk   FF     17,811    186.8          218.4            31.2
-ring_clk   SS     141       66.1           72.3             1.5
-ring_clk   FF     141       40.7           44.5             1.1
+core_clk   SS     17,864    263.8          297.8            46.6
+core_clk   FF     17,864    168.1          190.4            28.5
+ring_clk   SS     142       71.6           78.2             1.5
+ring_clk   FF     142       43.8           48.0             1.4
 ========== ====== ========= ============== ================ =========
 
 The top balances its own registers that talk to the block against the
 block's mean arrival, which is where the port budgets of section 6 count
-from. The 17 SRAM clock pins are reached earlier, at 156.8 ps on average at
-SS and 107.9 ps at FF, and are no concern of the top, since no SRAM pin is a
-port. The timing models give the tree without the input driver
+from. The 17 SRAM clock pins are reached earlier, at 168.0 ps on average at
+SS and 113.6 ps at FF, and are no concern of the top, since no SRAM pin is a
+port. The capture register of ``rv_ready`` and the gate stage of
+``rv_valid`` are clocked about 35 ps ahead of the mean, within the 5% of
+the period that sign-off allows a port register (specification, section
+10.4). The timing models give the tree without the input driver
 (section 1.3), and the top counts its own tree and driver to the clock pin
 instead.
 
@@ -465,10 +504,10 @@ Ports                                      Edge   Clock     Input (ps)  Output (
 ``ring_in_*``, ``ring_out_*``              south  ring_clk  2000        2000
 ========================================== ====== ========= =========== ============
 
-The 0 ps minimum costs hold buffers at the inputs. Of the 2,676 hold
-buffers of release 2.1, 1,557 are on input paths, 756 of them on
-``desc_data``, 751 on ``fetch_ret_data`` and 48 on ``ring_in_data`` (run
-r20, ``runs/r19_hold_paths.rst``). Without them the worst of these paths
+The 0 ps minimum costs hold buffers at the inputs. Of the 1,424 hold
+buffers of release 3.0, 1,393 are on input paths, 734 of them on
+``desc_data``, 607 on ``fetch_ret_data`` and 48 on ``ring_in_data`` (run
+r27, ``runs/r27_hold_paths.rst``). Without them the worst of these paths
 would lack the hold slack below. A top that guarantees a minimum input
 delay at least that large for a group, counted as the budgets are, does not
 need that group's buffers, and a later release built with that minimum in
@@ -479,25 +518,28 @@ none of them.
 Ports                         Buffers Lacking at SS    Lacking at FF
                                       (ps)             (ps)
 ============================= ======= ================ ================
-``desc_data``                 756     54.3             30.8
-``fetch_ret_data``            751     41.9             33.5
-``ring_in_data``              48      none             4.3
-``fetch_req_ready``,          2       none             none
-``fetch_ret_valid``
+``desc_data``                 734     38.5             34.2
+``fetch_ret_data``            607     18.8             27.7
+``ring_in_data``              48      none             5.1
+``scan_en``                   3       6.3              9.6
+``fetch_req_ready``           1       none             none
 ============================= ======= ================ ================
 
 A top register that launches into ``desc_data``, for example, has 450 ps
 from the block's mean ``core_clk`` arrival to the pin, and the block has the
-remaining 550 ps less the 30 ps uncertainty. Seen from the block's clock
+remaining 383 ps less the 30 ps uncertainty. Seen from the block's clock
 pin, as the hand-off files give it, the same budget is a maximum input
 delay of 450 ps plus the late reference arrival of section 1.2, which is
-762.6 ps at SS and 652.4 ps at FF. The top's clock arrival at its own
+735.8 ps at SS and 630.9 ps at FF. At the refined-vector port the block
+has 153 ps in each direction, and its capture register of ``rv_ready``
+meets hold by 3.4 ps at FF and setup by 16.3 ps at SS (run r27). The top's clock arrival at its own
 registers, relative to the block's mean arrival, is part of its budget.
 
-The reset inputs are bounded to 1.0 ns from the pin to the reset
-synchronizers and to the gated outputs, with clock latency ignored, and
-have no hold or removal check. In the functional mode ``scan_en``, the scan
-inputs and the scan outputs are bounded to 1.0 ns in the same way, with no
+The reset inputs are bounded to one core period (833 ps) from the pin to
+the reset synchronizers and to the gated outputs, with clock latency
+ignored, and have no hold or removal check. In the functional mode
+``scan_en``, the scan inputs and the scan outputs are bounded to 833 ps in
+the same way, with no
 hold check, as they are static in that mode. In shift mode every port has
 4.0 ns of the 8 ns period outside the block, on each side.
 
@@ -556,27 +598,27 @@ polarity from ``scan_in`` to ``scan_out`` and the flip-flop at each end.
 ``lovech_bpu_scan_chains.txt`` gives every chain's polarity and flip-flops
 in shift order, from ``scan_in`` on, for the top's test patterns.
 
-===== ======== ====== ============= ====================================================================== ======================================================================
-Chain Clock    Length Polarity      First flip-flop                                                        Last flip-flop
-===== ======== ====== ============= ====================================================================== ======================================================================
-0     core_clk 1112   non-inverting u_fetch_ctrl.ctx_mv1[58]$_SDFFE_PP0P_                                  u_window_store.l0_head[41]$_DFF_P_
-1     core_clk 1112   non-inverting u_window_store.g_l0_entry[5].entry[114]$_DFF_P_                        u_matcher.mv1[13]$_DFFE_PP_
-2     core_clk 1114   inverting     u_config_sync.status_hold[8]$_DFFE_PP_                                 u_desc_queue.port_data[5]$_DFF_P_
-3     core_clk 1112   inverting     u_window_store.g_l1_entry[1].entry[113]$_DFF_P_                        u_window_store.g_l0_entry[5].entry[119]$_DFF_P_
-4     core_clk 1113   inverting     u_window_store.g_l1_entry[3].entry[111]$_DFF_P_                        u_window_store.g_l1_entry[1].entry[62]$_DFF_P_
-5     core_clk 1113   inverting     u_matcher.g_distance_dy[1].g_distance_dx[4].g_group[3].sum[12]$_DFF_P_ u_window_store.g_l1_entry[3].entry[117]$_DFF_P_
-6     core_clk 1113   non-inverting u_matcher.e4_cost[64]$_DFF_P_                                          u_matcher.g_distance_dy[1].g_distance_dx[2].g_group[3].sum[12]$_DFF_P_
-7     core_clk 1113   inverting     u_desc_queue.port_data[92]$_DFF_P_                                     u_matcher.g_store[31].samples[7]$_DFF_P_
-8     core_clk 1113   inverting     u_interp_l0.line_head[0][15]$_DFF_P_                                   u_interp_l0.g_line_row[1].g_store[0].stored[51]$_DFF_P_
-9     core_clk 1113   inverting     u_interp_l1.h1_part[6][11]$_DFF_P_                                     u_interp_l0.line_head[2][15]$_DFF_P_
-10    core_clk 1113   non-inverting u_matcher.g_cost_dy[4].g_cost_dx[4].total[12]$_DFF_P_                  u_matcher.g_store[5].samples[31]$_DFF_P_
-11    core_clk 1113   inverting     u_matcher.g_store[31].samples[12]$_DFF_P_                              u_matcher.g_cost_dy[4].g_cost_dx[4].total[11]$_DFF_P_
-12    core_clk 1113   inverting     u_matcher.g_store[5].samples[34]$_DFF_P_                               u_interp_l1.h1_part[6][10]$_DFF_P_
-13    core_clk 1113   inverting     u_averager.sum[49]$_DFF_P_                                             u_matcher.e4_cost[67]$_DFF_P_
-14    core_clk 1113   inverting     u_interp_l0.g_line_row[2].g_store[0].stored[51]$_DFF_P_                u_interp_l1.g_line_row[2].g_store[2].stored[52]$_DFF_P_
-15    core_clk 1113   inverting     u_interp_l1.g_line_row[2].g_store[2].stored[54]$_DFF_P_                u_averager.beat_data[38]$_DFF_P_
-16    ring_clk 136    non-inverting u_ring_node.in_data[28]$_DFF_P_                                        u_config_sync.ctrl_request$_SDFFE_PP0P_
-===== ======== ====== ============= ====================================================================== ======================================================================
+===== ======== ====== ============= ======================================================= =======================================================
+Chain Clock    Length Polarity      First flip-flop                                         Last flip-flop
+===== ======== ====== ============= ======================================================= =======================================================
+0     core_clk 1116   non-inverting u_window_store.g_l1_entry[2].entry[68]$_DFF_P_          u_rv_port.entry[1][26]$_DFFE_PP_
+1     core_clk 1116   non-inverting u_window_store.segment_samples[45]$_DFF_P_              u_window_store.g_l1_entry[6].entry[120]$_DFF_P_
+2     core_clk 1116   non-inverting u_window_store.g_l1_entry[6].entry[139]$_DFF_P_         u_window_store.g_l1_entry[0].entry[79]$_DFF_P_
+3     core_clk 1116   inverting     u_window_store.g_l1_entry[0].entry[71]$_DFF_P_          u_window_store.g_l1_entry[2].entry[66]$_DFF_P_
+4     core_clk 1116   non-inverting u_desc_queue.dq_data[194]$_DFF_P_                       u_interp_l0.g_line_row[2].g_store[2].stored[18]$_DFF_P_
+5     core_clk 1116   inverting     u_interp_l1.line_head[6][44]$_DFF_P_                    u_window_store.segment_samples[24]$_DFF_P_
+6     core_clk 1116   inverting     u_rv_port.entry[1][24]$_DFFE_PP_                        u_interp_l0.row_samples[143]$_DFF_P_
+7     core_clk 1116   non-inverting u_interp_l0.row_samples[129]$_DFF_P_                    u_desc_queue.dq_data[157]$_DFF_P_
+8     core_clk 1116   non-inverting u_window_store.even_read_data[13]$_DFF_P_               u_window_store.odd_read_data[67]$_DFF_P_
+9     core_clk 1116   non-inverting u_interp_l0.g_line_row[2].g_store[2].stored[16]$_DFF_P_ u_interp_l0.g_line_row[3].g_store[1].stored[58]$_DFF_P_
+10    core_clk 1116   non-inverting u_interp_l0.g_line_row[3].g_store[1].stored[57]$_DFF_P_ u_matcher.g_store[29].samples[13]$_DFF_P_
+11    core_clk 1116   non-inverting u_matcher.g_store[29].samples[8]$_DFF_P_                u_matcher.band_q[1][136]$_DFF_P_
+12    core_clk 1115   non-inverting u_matcher.band_q[1][139]$_DFF_P_                        u_averager.beat_data[26]$_DFF_P_
+13    core_clk 1116   inverting     u_window_store.odd_read_data[60]$_DFF_P_                u_interp_l1.g_line_row[5].g_store[1].stored[8]$_DFF_P_
+14    core_clk 1116   non-inverting u_interp_l1.g_line_row[4].g_store[1].stored[8]$_DFF_P_  u_interp_l1.line_head[6][41]$_DFF_P_
+15    core_clk 1115   inverting     u_averager.beat_data[23]$_DFF_P_                        u_averager.g_entry[15].stored[27]$_DFF_P_
+16    ring_clk 136    non-inverting u_ring_node.in_data[15]$_DFF_P_                         u_config_sync.status_armed$_SDFFE_PP0P_
+===== ======== ====== ============= ======================================================= =======================================================
 
 The flip-flops of the reset and clock-crossing synchronizers are in no
 chain, and neither are the spare flip-flops that no fix uses (section 10). The clock gates are transparent while ``scan_en`` is 1. In the
@@ -584,7 +626,7 @@ functional mode ``scan_en`` and ``test_mode`` must be held at 0.
 
 The paths from each ``scan_in`` pin to the first flip-flop of its chain
 meet hold in shift mode at every corner, with the port delays counted from
-the block's mean clock arrival (run r20). In run r03 they missed by up to
+the block's mean clock arrival (run r27). In run r03 they missed by up to
 51 ps, before the flow timed the scan ports for hold repair.
 
 9 Estimates
@@ -608,36 +650,37 @@ are estimates:
 10 Spare cells and metal-only fixes
 ===================================
 
-Release 2.1 carries 108 groups of spare cells in its base layers, 1,620
-spare cells and 216 tie cells in all, 277.1 um2 or 1.91% of the logic cell
-area (specification, section 9.5). Each group holds two INVx2, a BUFx4, a
+Release 3.0 carries 108 groups of spare cells in its base layers, placed
+after the clock tree, 1,620 spare cells and 216 tie cells in all, 277.1 um2
+or 1.77% of the logic cell area (specification, section 9.5). Each group holds two INVx2, a BUFx4, a
 BUFx2, two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an XOR2x2, two
 SDFHx1, a DFFASRHQNx1 and an ICGx2, all RVT, with every input on the
 group's own tie cells and every output open. Every logic flip-flop lies
-within 19.7 um of a complete group, and 90% of them have three or more
-groups within 25 um. The spares are not ports and change nothing that the
+within 16.4 um of a complete group, and 90% of them have three or more
+groups within 25 um (run r27). The spares are not ports and change nothing that the
 top sees, but the netlist and the timing views, which hold 17 more cells a
 group.
 
-The groups are listed in ``runs/r19_spare_groups.rst``, made by
+The groups are listed in ``runs/r27_spare_groups.rst``, made by
 ``flow/checks/spares.py`` with ``make checks``, with each group's centre,
-cell count and nearest unit. ``runs/r18_spares.png`` shows them on the
-placement. Spare cells are named ``spare_g<NN>_<kind>_<N>``, their tie cells
+cell count and nearest unit. ``make spares`` draws them on the placement
+after the tree (``4_1_spares.png``). Spare cells are named ``spare_g<NN>_<kind>_<N>``, their tie cells
 ``spare_g<NN>_tiehi`` and ``spare_g<NN>_tielo``, and the tie nets
 ``spare_g<NN>_high`` and ``spare_g<NN>_low``.
 
 A fix after the masks may change only the wires of M2 to M7 and the vias V1
 to V6, since the cells carry their pins on M1 and the supply rails run on
 M1 and M2, and M8 and M9 hold only the supply mesh. It reconnects spares on
-the routed database of release 2.1 and routes the changed nets again with
-no placement step (specification, section 9.6). It must re-time every path
+the routed database of the release and routes the changed nets again with
+no placement step (specification, section 9.6), as release 2.2 did on
+release 2.1. It must re-time every path
 through a changed net, and every path of a clock leaf that gained a pin,
 setup at SS and hold at FF in both modes. A spare SDFH that takes new state
 is stitched into the chain of its leaf, so the top's test patterns and the
 chain list (section 8) change with it. The sign-off run of such a fix
-freezes the base layers, pins and outline of release 2.1 under
-``[frozen]``, with the final DEF of release 2.1 as its start, so the top's
-LEF, pin positions and GDS base layers stay those of release 2.1.
+freezes the base layers, pins and outline of the release that it fixes
+under ``[frozen]``, with that release's final DEF as its start, so the
+top's LEF, pin positions and GDS base layers stay those of that release.
 
 10.1 Fix of release 2.2
 -----------------------

@@ -831,10 +831,10 @@ simulation the first decision was unknown.
 
 Every flip-flop outside ``reset_sync`` and ``sync_2ff`` is a scan flip-flop,
 but for the spare flip-flops, which stay off the chains (section 9.5).
-The 16 core chains are balanced within one flip-flop, at 1,112 or 1,113
-flip-flops, and chain 2 holds 1,114 since the fix of release 2.2 added
-``ctrl_armed``. The ring chain holds the 136 ``ring_clk`` flip-flops,
-``status_armed`` among them. The chains
+The 16 core chains are balanced within one flip-flop, at 1,115 or 1,116
+flip-flops in release 3.0 (run r27), with the per-lane phase registers. The
+ring chain holds the 136 ``ring_clk`` flip-flops, ``status_armed`` among
+them. The chains
 are stitched after the clock tree is built, in the order of the tree's
 leaves, so that neighbours in a chain share a leaf buffer or hang on sibling
 branches. No chain crosses a domain, and none

@@ -15,7 +15,7 @@ capacity. Area is the logic cell area at the last stage measured, without
 fill and taps: after the scan swap for r01, after placement for r02 and
 r04, and routed for the others. Each run has a record of its own in this
 folder, and ``signoff.csv`` holds the figures that the sign-off command
-recorded in r20, the closing run of release 2.1, in r23, the closing run
+recorded in r28, the closing run of release 3.0, in r23, the closing run
 of release 2.2, and in r11, the closing run of ECO 1 (release 1.1).
 
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
@@ -56,6 +56,7 @@ r24   2dac314   release      +20.8     0         +3.1     --         0     14,51
 r25   e548531   placement    -99.0     -2,151.8  not run  not run    --    15,049.7
 r26   6a60bdc   sign-off     +9.1      0         -0.6     --         0     15,599.7
 r27   5148f2d   sign-off     +16.3     0         +3.4     --         0     15,615.0
+r28   19fcae0   sign-off     +16.3     0         +3.4     --         0     15,615.0
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
 
 Run r05's sign-off run was stopped after its first checks (its record says
@@ -115,4 +116,6 @@ buffers, before any repair. Run r26 is the first layout and sign-off run of
 the release 3.0 RTL, which failed on the refined-vector port's hold and
 register lead and on the gate stages' crossing. Run r27 passed every check
 but ``rebuilt`` and ``record``, which a new layout fails until its tables
-and figures are recorded.
+and figures are recorded. Run r28 is the closing run of release 3.0 from a
+clean checkout, on a layout byte for byte that of r27, and wrote the
+record.

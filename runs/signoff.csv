@@ -1,21 +1,21 @@
 name,figure,value
 lovech_bpu,bench_cycles_per_block,96
-lovech_bpu,bench_steady_from_ns,625.5
-lovech_bpu,bench_steady_to_ns,4081.5
-lovech_bpu,cell_area_um2,14510.5
+lovech_bpu,bench_steady_from_ns,525
+lovech_bpu,bench_steady_to_ns,3407.3
+lovech_bpu,cell_area_um2,15615
 lovech_bpu,core_area_um2,38189.6
 lovech_bpu,die_area_um2,42995.5
-lovech_bpu,excepted_endpoints,36300
+lovech_bpu,excepted_endpoints,36416
 lovech_bpu,exceptions,18
-lovech_bpu,hold_slack_ns,0.004842
-lovech_bpu,logic_power_mw,27.2716
-lovech_bpu,max_delays_ns,1
-lovech_bpu,period_ns,1
-lovech_bpu,power_mw,138.847
-lovech_bpu,setup_slack_ns,0.020822
-lovech_bpu,synth_cells,75727
-lovech_bpu,timed_endpoints,93125
-lovech_bpu,wire_length_um,649700
+lovech_bpu,hold_slack_ns,0.00342
+lovech_bpu,logic_power_mw,33.6184
+lovech_bpu,max_delays_ns,0.833
+lovech_bpu,period_ns,0.833
+lovech_bpu,power_mw,155.422
+lovech_bpu,setup_slack_ns,0.016292
+lovech_bpu,synth_cells,85004
+lovech_bpu,timed_endpoints,93383
+lovech_bpu,wire_length_um,698898
 lovech_bpu-eco1,bench_cycles_per_block,96
 lovech_bpu-eco1,bench_steady_from_ns,625.5
 lovech_bpu-eco1,bench_steady_to_ns,4081.5
