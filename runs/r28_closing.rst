@@ -54,6 +54,7 @@ Logic power / total power (mW)               27.27 / 138.85     33.62 / 155.42
 Skew SS / FF (ps, own check)                 49.3 / 31.2        46.6 / 28.5
 Insertion SS / FF (ps, own check)            339.2 / 218.4      297.8 / 190.4
 SRAM tap leads at the tree stage (ps)        43 to 87           30 to 56
+Setup repair buffers                         5,754              8,179
 Hold buffers, share without spares           2,676, 1.66%       1,424, 0.81%
 Hold buffers on inputs / SRAM read paths /   1,557 / 1,093 /    1,393 / 3 / 28
 scan shift                                   --                 
@@ -86,6 +87,10 @@ What each change gained, from the runs of release 3.0:
 * The spare groups after the tree and the shallower tree took the SRAM
   read paths' hold buffers from 1,093 to 3 and insertion from 339.2 to
   297.8 ps.
+
+The setup repair buffers are counted by ``flow/power_breakdown.py`` from
+the power check's instance table, as in run r20. They draw 3.20 mW of the
+33.62 mW of logic power, the flip-flops 14.35 mW and the clock tree 5.37 mW.
 
 3 Open
 ======

@@ -57,6 +57,7 @@ r25   e548531   placement    -99.0     -2,151.8  not run  not run    --    15,04
 r26   6a60bdc   sign-off     +9.1      0         -0.6     --         0     15,599.7
 r27   5148f2d   sign-off     +16.3     0         +3.4     --         0     15,615.0
 r28   19fcae0   sign-off     +16.3     0         +3.4     --         0     15,615.0
+r29   10561d3   release      +16.3     0         +3.4     --         0     15,615.0
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
 
 Run r05's sign-off run was stopped after its first checks (its record says
@@ -118,4 +119,4 @@ register lead and on the gate stages' crossing. Run r27 passed every check
 but ``rebuilt`` and ``record``, which a new layout fails until its tables
 and figures are recorded. Run r28 is the closing run of release 3.0 from a
 clean checkout, on a layout byte for byte that of r27, and wrote the
-record.
+record. Run r29 is the release run of release 3.0 on the build of r28.
