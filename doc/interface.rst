@@ -401,3 +401,25 @@ after ``ring_rst_n`` rises. With ``scan_en`` = 1 the 17 scan chains shift on the
 edge of their clocks: chains 0 to 15 on ``core_clk`` and chain 16 on
 ``ring_clk``. Both clocks are driven at 125 MHz in shift mode. Scan chain
 polarity and length are given in the specification, section 6.
+
+8 Derivative lovech_bpu_deep
+============================
+
+The derivative ``lovech_bpu_deep`` has the ports, widths, data formats,
+registers, resets and test behavior of this document. Its module is named
+``lovech_bpu``, as the base's is. Only the fetch port's flow control
+differs, as the table below gives.
+
+=================================== =============== ==========================
+Figure                              Base            Derivative
+=================================== =============== ==========================
+Window slots                        4               8
+Windows outstanding, at most        8               16
+Return latency at 96 cycles a block specification,  specification,
+                                    section 7.3     section 11.3
+=================================== =============== ==========================
+
+The reference cache of the derivative must therefore accept sixteen
+outstanding window requests, and return them in request order, each
+complete, as section 5.2 gives. The scan chains differ in length
+(specification, section 6.3).

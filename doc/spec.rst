@@ -1534,3 +1534,222 @@ The plan was reviewed before it was built, against the requirements, this
 specification and the interface document, by a reviewer who had no part in
 it. The cases worked through and the findings are section 8 of the design
 review.
+
+11 Derivative lovech_bpu_deep
+=============================
+
+The derivative ``lovech_bpu_deep`` serves an SoC whose reference cache sits
+behind a system cache, so that the first beat of a window can return up to
+500 core cycles after its request. It keeps the function, ports, widths,
+edges, port budgets and core clock of release 3.0 (833 ps at SS), and its
+fourteen window banks are 256x64 macros, each eight windows deep. The base
+``lovech_bpu`` stays as released. This section is the plan of the
+derivative, made before it was built. Section 11.11 names its review,
+whose findings are rows of the design review, section 9.
+
+11.1 Target
+-----------
+
+Every target of section 10.1 holds, with the derivative's own sign-off
+limits: the macro powers at 1.2 GHz are 4.0 mW for a 256x64 bank, 6.0 mW
+for a P0 bank and 7.2 mW for the queue, and the crossings, reset inputs and
+static scan ports are bounded to 833 ps. The rate is 96 cycles a block with
+a return latency of 500 cycles or more, and at most sixteen windows are
+outstanding. The derivative's goals are a period of at most 0.833 ns, logic
+power on the workload of at most 37.0 mW (estimate: release 3.0's bound
+plus 5% for the larger die) and logic cell area of at most 16,900 um2 with
+spares (release 3.0's bound plus 5%).
+
+11.2 Memories
+-------------
+
+The four list 0 and ten list 1 window banks are ``fakeram_256x64`` (16.72 x
+42.0 um), with the pins of ``fakeram7_128x64`` and one more address bit, and
+the same timing view. Each stands behind the wrapper ``sram_256x64`` and has
+a model of the project's own. The window slot count becomes eight, and the
+bank maps of section 4.1 keep their form with a 3-bit slot:
+
+=============== ================== ============ =========================== ===========================
+Instance        Macro              Content      Address                     Word
+=============== ================== ============ =========================== ===========================
+L0 bank 0..3    fakeram_256x64     L0 windows   32 * slot + row (0..22)     as section 4.1
+L1 bank 0..9    fakeram_256x64     L1 windows   32 * slot + row / 2 (0..13) as section 4.1
+P0 bank 0, 1    fakeregfile_128x64 P0           32 * (slot mod 4)           as section 4.1
+                                                + 4 * (row / 2) + group
+Queue           fakeram7_64x256    descriptors  circular, 64 entries        one descriptor
+=============== ================== ============ =========================== ===========================
+
+The P0 store and the queue stay as they are. P0 is held only from the start
+of list 0 interpolation until the averager has read it, which spans at most
+the three stages after the fetch, so four P0 slots suffice. List 0
+interpolation of a block starts only when fewer than four blocks hold P0,
+where a block holds P0 from its list 0 start until the averager has read its
+last P0 word. In normal traffic this never waits, because list 0
+interpolation leads the averager by about two blocks. Under sample
+back-pressure the list 1 stage stops while eight window slots could let
+list 0 interpolation run on, and the count holds it. An assertion checks
+that the count never exceeds four. The port use of section 4.2 is
+unchanged, since each block makes the same accesses.
+
+11.3 Reference cache latency
+----------------------------
+
+By the reasoning of section 7.3, a slot is freed about 220 cycles after list
+0 interpolation of its block starts. With eight slots the request for the
+block eight descriptors later goes out a few cycles after that, and list 0
+interpolation of that block starts 8 x 96 = 768 cycles after that of the
+first, so its first row is needed about 545 cycles after its request. The
+rate should therefore hold up to a return latency of about 545 cycles. The
+derivative's ``make latency-limit`` measures the limit and the failure one
+cycle beyond it, and its testbench has a run at 500 cycles.
+
+Sixteen windows are outstanding at most, two for each slot. The outstanding
+window queue of the fetch controller holds 16 entries, and the return
+buffers of section 7.1 keep their sizes: their bounds rest on the order of
+returns and on matchings being a block apart, neither of which depends on
+the slot count.
+
+11.4 Changes to the units
+-------------------------
+
+One RTL serves both levels. The units take the slot count as a parameter,
+and the top sets it to 4, or to 8 when the derivative's design file defines
+``LOVECH_BPU_DEEP``. The module keeps the name ``lovech_bpu`` in both
+levels. At four slots the base's netlist must not change. The changes are
+given below.
+
+================= ============================================ ====================
+Unit              Change at eight slots                        Registers
+================= ============================================ ====================
+``fetch_ctrl``    3-bit slots, flags and context for 8 slots,  about +260
+                  16-entry outstanding window queue
+``window_store``  ``sram_256x64`` banks, 8-bit addresses,      about +25
+                  row counts and ``l1_full`` for 8 slots
+``interp``,       3-bit slot pointers                          +1 each
+``matcher``
+``pred_store``    P0 slot = slot mod 4                         none
+top               P0 hold count ahead of list 0 interpolation  +3
+================= ============================================ ====================
+
+Every cycle of section 10.6 stays, the refined vector still leaves 7
+cycles after E0 (8 when the port register empties at E7), and the ports
+behave as in release 3.0. The interface document, section 5.2, gives what
+the reference cache of the derivative must accept.
+
+11.5 Outline
+------------
+
+The outline follows the rule of section 9.1: a 1.5:1 core sized so that
+the standard cells after the scan swap and the 17 macros fill 54% of it.
+The floorplan script computes it from the derivative's first synthesis,
+and the outline is fixed at the derivative's RTL freeze. The estimate
+below takes release 3.0's cells (14,365 um2 after the scan swap, run r25)
+and about 190 um2 for the added context and queue.
+
+===================================== =====================================
+Figure                                Estimate
+===================================== =====================================
+Standard cells after the scan swap    about 14,550 um2
+Macros by LEF size                    11,949.3 um2 (14 banks 9,831.4,
+                                      P0 561.8, queue 1,556.1)
+Core at 54%                           about 49,070 um2, 271 x 181 um
+Die, with the margins of section 9.1  about 283 x 193 um, 54,500 um2
+===================================== =====================================
+
+11.6 Floorplan
+--------------
+
+The bands of section 9.2 stay in their order, from the descriptor port in
+the west through list 0 interpolation, matching and list 1 interpolation
+to the sample port in the east. The banks are twice as tall, so a column
+no longer takes a role's macros in one stack. Four 42.0 um banks with
+their keep-outs need 176.6 um, more than the 170 um of a 181 um core above
+the south strip, so a stack holds at most three banks (132.5 um). A stack
+must face its pins to a logic band, never to another macro's back, so the
+fourteen banks need five stacks in three columns:
+
+========= ================================================ ============= ===============
+Band      Content                                          Pins face     Width (um)
+========= ================================================ ============= ===============
+west      queue macro in the south-west corner, fetch,     queue east    by logic
+          descriptor, vector and refined-vector logic
+l0col     L0 banks 0..2                                    east          18.9
+list0     ``u_interp_l0``                                                by logic
+banks     L0 bank 3 and even L1 banks 3, 4;                west; east    35.7
+          even L1 banks 0..2
+matcher   ``u_matcher``, ``u_window_store``                              by logic
+odd       odd L1 banks 0..2; odd L1 banks 3, 4 with the    west; east    35.7
+          two P0 banks above them
+east      ``u_interp_l1``, averager, ``u_pred_store``                    by logic
+========= ================================================ ============= ===============
+
+Six of the ten list 1 banks face the matcher band directly. Even banks 3
+and 4 face the list0 band and odd banks 3 and 4 the east band, so their 60
+read bits each cross the other stack of their column, about 38 um more
+wire than a facing bank. In release 3.0 the read paths out of the banks
+had 558 ps or more of setup slack at SS (run r27), so the longer wire costs
+nothing that matters. The P0 banks sit above odd banks 3 and 4, 88.3 um
+above the column's bottom, facing the averager as before. The columns
+take about 90 um of the 271 um, and the logic bands about 181 um, where
+the logic fills about 45% of the area after the queue macro. Placement
+uses no regions, as section 9.2 gives.
+
+11.7 Pins
+---------
+
+The edges carry the port groups of section 9.2. The north edge, about 271
+um, holds the 296 fetch request and return pins at an average pitch of
+0.92 um (0.81 um in the base), and the west edge, about 181 um, holds the
+descriptor and refined-vector pins at 0.62 um (0.55 um in the base). The
+longer edges leave the pin spacing and the escape on M4 and M5 easier than
+in the base.
+
+11.8 Power grid
+---------------
+
+The grid keeps the base's layers and pitches: rails on M1 and M2, the mesh
+on M8 and M9 with an M9 strap pitch of 12 um and a strap pair over every
+bank column. The macros draw 75.2 mW at the derivative's figures (14 x 4.0,
+2 x 6.0 and 7.2 mW) against 58 mW at the base's, and the logic about 35 mW.
+Release 3.0 dropped 2.12% (run r28). Static drop of a mesh fed from its
+ring grows with the power density and with the square of the size, so the
+derivative should drop about 2.12% x (2.24 / 2.40) x 1.285 = 2.5%, under the
+limit of 3%. A 256x64 bank draws 4.0 mW on 702 um2, the densest load of
+the die. If a rail drops more than 2.8%, the M9 pitch over the bank
+columns is halved.
+
+11.9 Clock tree
+---------------
+
+The tree is built as in release 3.0, with its sink clustering, buffer
+spacing, the port tap of section 10.4, and the SRAM taps of section 10.7
+and their check. The trunk reaches about 12% further on the larger die,
+which adds about 15 to 20 ps, so insertion at SS should be about 315 ps,
+under the limit of 350 ps and the goal of 320 ps of release 3.0. The port
+tap lead is set again on the derivative's tree if its port skew differs.
+
+11.10 Estimates
+---------------
+
+The figures below are estimates on the abstract SRAM models.
+
+======================== ========================= ===================================
+Figure                   Estimate                  Basis
+======================== ========================= ===================================
+Logic cell area          15,800 um2 (goal 16,900)  release 3.0's 15,615.0 um2 (run
+                                                   r28) and the added registers
+Logic power              34.5 to 35.5 mW           33.62 mW (run r28), more wire on
+                         (goal 37.0)               the larger die
+Macro power              75.2 mW                   the sign-off limits' figures
+SRAM read class at SS    over 500 ps of slack      558 ps worst in run r27, plus
+                                                   the crossing of a stack
+Cells                    about 86,500 synthesized  85,004 in release 3.0 (run r28)
+======================== ========================= ===================================
+
+11.11 Review
+------------
+
+The plan was reviewed before it was built, against the requirements, this
+specification and the interface document, by a reviewer who had no part in
+it. The cases worked through and the findings are section 9 of the design
+review.
