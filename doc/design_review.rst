@@ -396,3 +396,77 @@ whenever the port register is empty at E7; a cycle model of the port lost,
 duplicated and reordered nothing for ``rv_ready`` held high, held low for
 300 cycles, toggling and random, over 20 seeds each; the bench's reset runs
 pass; and the budget, power and area arithmetic of the plan is right.
+
+9 Review of the derivative plan
+===============================
+
+The plan of the derivative ``lovech_bpu_deep`` (specification, section 11)
+was reviewed before its RTL was committed, by a reviewer who had no part in
+it and received the requirements, the specification with the plan, the
+interface document, release 3.0's RTL and the derivative's targets. The
+reviewer worked a block at the latency limit and one cycle beyond, sixteen
+windows outstanding with gaps in the returns, the slot wrap over eight slots
+with back-to-back blocks, a core reset and a ring reset alone in mid-traffic
+with all eight slots in use, shift mode through the new bits, the return
+buffers, the bank-to-matcher wires, and the pins, outline and IR drop. To
+test the plan the reviewer built an eight-slot copy of release 3.0's RTL
+and a throughput testbench of its own, and ran them in Verilator with the
+RTL's assertions on. The faults found are listed below with the fix that
+the documents and the RTL now carry and the run or test that covers each.
+
+===== ======== ================================================ ================================================ ==========================================
+Item  Severity Failing case                                     Fix                                              Covered by
+===== ======== ================================================ ================================================ ==========================================
+D1    minor    The P0 hold count starts "at list 0 start",      The count rises at the start of list 0           ``p0_blocks_bounded`` assertion in every
+               which ``interp`` did not show. Counting from     interpolation (``blk_start``, a new output of    run of the derivative's bench; a run at
+               ``done_valid`` of ``u_interp_l0`` instead is one ``interp``) and falls at the averager's read of  latency 500 with long ``smp_ready`` stalls
+               low for 7 cycles after each block, and with a    a block's last P0 word. It is cleared by the     (specification, section 11.11).
+               sample port stalled for 1,500 of every 3,000     core reset and built only at eight slots, so
+               cycles at latency 500 the reviewer's copy read   that the base's netlist is unchanged.
+               648 P0 words of the wrong block (3,016 with no
+               count).
+D2    minor    Table 11.4 gave "+1 each" for ``interp`` and     Section 11.4 lists the slot tags of every unit.  The derivative's bench, whose runs wrap
+               ``matcher``, but each ``interp`` carries ten     Every slot tag takes its width from ``SLOTS``.   the eight slots many times over, with
+               slot tags. With ``done_slot`` left at 2 bits the                                                  samples checked against the model.
+               reviewer's copy hung after 4 blocks, since slot
+               4 set the done flag of slot 0.
+D3    minor    Interface section 6.1 relies on the reference    Interface section 8 requires that no beat of a   The derivative's ``core_reset`` run, whose
+               cache sharing the core reset. Behind a system    request made before a core reset reach           cache model drops what is in flight at
+               cache a return can be up to about 545 cycles     ``fetch_ret`` after it. Return beats carry no    the reset.
+               old at a core reset. A stale list 0 and list 1   slot tag, so the block cannot tell such a beat.
+               pair whose first beat follows the first new
+               request matches the expected rows and is
+               written as the new block's windows.
+D4    minor    The two levels share the module name             Builds, sign-off configurations and records are  The flow's build folders,
+               ``lovech_bpu``, so their abstracts define the    named by level (``build/lovech_bpu_deep``).      ``build/lovech_bpu`` and
+               same cell at two sizes.                          The hand-off views of the derivative are named   ``build/lovech_bpu_deep``, and the
+                                                                at its release. Until then the two abstracts     specification, section 11.4.
+                                                                must not meet in one library, which the
+                                                                integration of two different SoCs allows.
+D5    note     The densest supply load is a P0 bank (6.0 mW on  Section 11.8 names the odd column's east stack   The derivative's sign-off ``drop`` check
+               281 um2), not a 256x64 bank, and the odd         (20 mW), where the drop is reported and where    and the drop figure of its first full
+               column's east stack carries 20 mW. The 2.5%      the finer M9 pitch would go first.               pass.
+               estimate itself is right.
+D6    note     Interface section 8 pointed to chain lengths     Interface section 8 gives the contract latency   The derivative's ``make latency-limit``;
+               that section 6.3 does not give, and to the       of 500 cycles with the measured limit, the chain the derivative's scan chain list.
+               latency estimate as a contract. The ID register  lengths of the derivative's layout, and the
+               keeps ``0x4C425055``.                            reason the ID stays: the register map is that
+                                                                of the base, and each SoC carries one level.
+D7    note     "At four slots the base's netlist must not       The base's synthesized netlist and final DEF     Byte comparison of ``synth.v`` and
+               change" had no stated check.                     are compared byte for byte with release 3.0's    ``final.def`` with run r28's, recorded in
+                                                                closing build.                                   the derivative's first record.
+===== ======== ================================================ ================================================ ==========================================
+
+The reviewer found nothing wrong in these cases. Tracing the RTL gives
+221 cycles of fixed pipeline, so 4 x 96 - 221 = 163 cycles for the base
+and 768 - 221 = 547 for the derivative, and the reviewer's copy measured
+both, with 96.125 cycles a block one cycle beyond. Sixteen windows were
+reached with beat gaps of 10 to 20% at latency 545 without a queue or
+buffer assertion. Two hundred blocks (25 wraps) kept flags, context, row
+counts and ``l1_full`` right, and the even-row store is free about 7 cycles
+before the next block's row 7. A core reset in mid-traffic with a cache
+that drops its returns recovered, and a ring reset alone touches no slot
+state. The return buffer bounds hold at eight slots. The matcher never reads the
+samples of bank 4 of either list, so of the four banks that do not face the
+matcher only bank 3 of each list (50 bits) crosses a stack. The outline, pin pitch and stack heights of the plan
+recompute to the same figures.

@@ -407,19 +407,27 @@ polarity and length are given in the specification, section 6.
 
 The derivative ``lovech_bpu_deep`` has the ports, widths, data formats,
 registers, resets and test behavior of this document. Its module is named
-``lovech_bpu``, as the base's is. Only the fetch port's flow control
-differs, as the table below gives.
+``lovech_bpu``, as the base's is, and its ID register reads ``0x4C425055``
+too, because its register map is the base's and each SoC carries one of the
+two levels. Only the fetch port's flow control differs, as the table below
+gives.
 
 =================================== =============== ==========================
 Figure                              Base            Derivative
 =================================== =============== ==========================
 Window slots                        4               8
 Windows outstanding, at most        8               16
-Return latency at 96 cycles a block specification,  specification,
-                                    section 7.3     section 11.3
+Return latency at 96 cycles a block 163 cycles      500 cycles
 =================================== =============== ==========================
 
-The reference cache of the derivative must therefore accept sixteen
-outstanding window requests, and return them in request order, each
-complete, as section 5.2 gives. The scan chains differ in length
-(specification, section 6.3).
+The reference cache of the derivative must accept sixteen outstanding
+window requests, and return them in request order, each complete, as
+section 5.2 gives. The base's figure is its measured limit (specification,
+section 7.3). The derivative's is the latency that it is built for, and its
+measured limit, which lies higher, is given in the specification, section
+11.3.
+
+A return beat carries no slot, so the block cannot tell a beat of a request
+made before a core reset. No such beat may reach ``fetch_ret`` after the
+core reset, whatever lies behind the reference cache: the reference cache
+must drop or complete every outstanding request before the reset ends.

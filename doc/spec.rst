@@ -1544,7 +1544,7 @@ behind a system cache, so that the first beat of a window can return up to
 edges, port budgets and core clock of release 3.0 (833 ps at SS), and its
 fourteen window banks are 256x64 macros, each eight windows deep. The base
 ``lovech_bpu`` stays as released. This section is the plan of the
-derivative, made before it was built. Section 11.11 names its review,
+derivative, made before it was built. Section 11.12 names its review,
 whose findings are rows of the design review, section 9.
 
 11.1 Target
@@ -1582,9 +1582,11 @@ Queue           fakeram7_64x256    descriptors  circular, 64 entries        one 
 The P0 store and the queue stay as they are. P0 is held only from the start
 of list 0 interpolation until the averager has read it, which spans at most
 the three stages after the fetch, so four P0 slots suffice. List 0
-interpolation of a block starts only when fewer than four blocks hold P0,
-where a block holds P0 from its list 0 start until the averager has read its
-last P0 word. In normal traffic this never waits, because list 0
+interpolation of a block starts only when fewer than four blocks hold P0.
+The count of such blocks rises when ``u_interp_l0`` starts a block
+(``blk_start``, an output of ``interp``) and falls when the averager reads
+the last P0 word of a block. It is cleared by the core reset and built only
+at eight slots. In normal traffic this never waits, because list 0
 interpolation leads the averager by about two blocks. Under sample
 back-pressure the list 1 stage stops while eight window slots could let
 list 0 interpolation run on, and the count holds it. An assertion checks
@@ -1615,18 +1617,24 @@ the slot count.
 One RTL serves both levels. The units take the slot count as a parameter,
 and the top sets it to 4, or to 8 when the derivative's design file defines
 ``LOVECH_BPU_DEEP``. The module keeps the name ``lovech_bpu`` in both
-levels. At four slots the base's netlist must not change. The changes are
-given below.
+levels. At four slots the base's netlist must not change, and its
+synthesized netlist and final DEF are compared byte for byte with those of
+release 3.0. Every slot tag takes its width from the slot count. The
+changes are given below.
 
 ================= ============================================ ====================
 Unit              Change at eight slots                        Registers
 ================= ============================================ ====================
-``fetch_ctrl``    3-bit slots, flags and context for 8 slots,  about +260
+``fetch_ctrl``    3-bit slots, flags and context for 8 slots,  about +245
                   16-entry outstanding window queue
-``window_store``  ``sram_256x64`` banks, 8-bit addresses,      about +25
-                  row counts and ``l1_full`` for 8 slots
-``interp``,       3-bit slot pointers                          +1 each
-``matcher``
+``window_store``  ``sram_256x64`` banks, 8-bit addresses,      about +40
+                  row counts, ``l1_full`` and buffer entries
+                  for 8 slots
+``interp`` (each) ten slot tags (``blk_slot``, ``rd_slot``,    +10
+                  two return tags, ``row_slot``, ``h1_slot``,
+                  ``h_slot``, ``v1_slot``, ``out_slot``,
+                  ``done_slot``) one bit wider
+``matcher``       ``blk_slot`` and ``match_slot``              +2
 ``pred_store``    P0 slot = slot mod 4                         none
 top               P0 hold count ahead of list 0 interpolation  +3
 ================= ============================================ ====================
@@ -1714,9 +1722,10 @@ bank column. The macros draw 75.2 mW at the derivative's figures (14 x 4.0,
 Release 3.0 dropped 2.12% (run r28). Static drop of a mesh fed from its
 ring grows with the power density and with the square of the size, so the
 derivative should drop about 2.12% x (2.24 / 2.40) x 1.285 = 2.5%, under the
-limit of 3%. A 256x64 bank draws 4.0 mW on 702 um2, the densest load of
-the die. If a rail drops more than 2.8%, the M9 pitch over the bank
-columns is halved.
+limit of 3%. The densest loads are the P0 banks (6.0 mW on 281 um2), and
+the odd column's east stack, two P0 banks over two 256x64 banks, draws 20
+mW. The drop is reported at that stack, and if a rail drops more than 2.8%
+the M9 pitch over it is halved first.
 
 11.9 Clock tree
 ---------------
@@ -1746,7 +1755,21 @@ SRAM read class at SS    over 500 ps of slack      558 ps worst in run r27, plus
 Cells                    about 86,500 synthesized  85,004 in release 3.0 (run r28)
 ======================== ========================= ===================================
 
-11.11 Review
+11.11 Verification
+------------------
+
+The derivative has a design file of its own, which sets the define, and a
+testbench made by a script from the locked testbench. The locked testbench
+fails a run when more than eight windows are outstanding, which is the
+base's interface. The derivative's testbench changes that bound to sixteen
+and nothing else of the checks, prints the highest count seen
+(``FIGURE windows_outstanding``), and fails a run whose highest count stays
+below ``+min_outstanding``. Its runs include one at a return latency of 500
+cycles and one that must reach sixteen windows outstanding. Coverage,
+mutants, the reset, power-up and four-state runs and ``make
+latency-limit`` run on the derivative as on the base.
+
+11.12 Review
 ------------
 
 The plan was reviewed before it was built, against the requirements, this
