@@ -15,9 +15,13 @@ TIMES  := $(BUILD_DIR)/run_times.txt
 
 VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-RTL_FILES := $(sort $(wildcard rtl/*.v))
+# The level's RTL files and defines, from its design file
+design_key  = $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_FILE)")).get("$(1)") or [])')
+RTL_FILES   := $(call design_key,files)
+RTL_DEFINES := $(call design_key,defines)
+
 SDC_FILES := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
-SETTINGS  := flow/config.tcl flow/settings.mk tools/tools.mk
+SETTINGS  := flow/config.tcl flow/$(LEVEL)/config.tcl flow/settings.mk flow/$(LEVEL)/level.mk tools/tools.mk
 SETUP     := flow/setup.tcl $(SETTINGS) $(SDC_FILES)
 
 .PHONY: all synth floorplan place picture path-table path-table-repaired check-floorplan \
@@ -59,11 +63,13 @@ FORCE:
 # Synthesis
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/synth.sig: $(RTL_FILES) flow/clock_gate_asap7.v tools/synth.tcl $(SETTINGS) $(SDC_FILES) FORCE
+$(STAMPS)/synth.sig: $(DESIGN_FILE) $(RTL_FILES) flow/clock_gate_asap7.v tools/synth.tcl $(SETTINGS) \
+        $(SDC_FILES) FORCE
+	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_FILE) names no RTL files"; exit 1; }
 	$(signature)
 
 $(BUILD_DIR)/synth.v $(BUILD_DIR)/sync_instances.txt &: $(STAMPS)/synth.sig
-	$(call run_stage,synth,$(SYNTH) tools/synth.tcl)
+	$(call run_stage,synth,SYNTH_RTL="$(RTL_FILES)" SYNTH_DEFINES="$(RTL_DEFINES)" $(SYNTH) tools/synth.tcl)
 	@if grep -E "$(SYNTH_FATAL)" $(LOGS)/synth.log; then rm -f $(BUILD_DIR)/synth.v; exit 1; fi
 	@cat $(BUILD_DIR)/synth_report.txt
 
@@ -72,7 +78,7 @@ $(BUILD_DIR)/synth.v $(BUILD_DIR)/sync_instances.txt &: $(STAMPS)/synth.sig
 # ----------------------------------------------------------------------------
 
 $(STAMPS)/floorplan.sig: $(BUILD_DIR)/synth.v $(BUILD_DIR)/sync_instances.txt \
-        flow/floorplan.tcl flow/pins.tcl flow/pin_positions.tcl $(SETUP) FORCE
+        flow/floorplan.tcl flow/macro_roles.tcl flow/pins.tcl flow/pin_positions.tcl $(SETUP) FORCE
 	$(signature)
 
 $(BUILD_DIR)/2_1_floorplan.odb $(BUILD_DIR)/pin_regions.tcl $(BUILD_DIR)/bands.txt &: $(STAMPS)/floorplan.sig
@@ -208,7 +214,6 @@ include tests/formal/formal.mk
 # Sign-off runs
 # ----------------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_JOBS   := 4
 
 # The function checks, which need no layout
@@ -313,7 +318,7 @@ interp-reset-selftest:
 
 signoff-ci:
 	@mkdir -p $(LOGS)
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI) -j $(SIGNOFF_JOBS) --out build/signoff-ci \
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff-ci \
 	    2>&1 | tee $(LOGS)/signoff_ci.log
 	$(call signoff_verdict,signoff_ci)
 
@@ -321,7 +326,7 @@ signoff-ci:
 signoff-early: $(BUILD_DIR)/3_place.odb
 	@mkdir -p $(LOGS)
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def -j $(SIGNOFF_JOBS) \
-	    --out build/signoff-early 2>&1 | tee $(LOGS)/signoff_early.log
+	    --out $(BUILD_DIR)/signoff-early 2>&1 | tee $(LOGS)/signoff_early.log
 	$(call signoff_verdict,signoff_early)
 
 signoff-full: $(BUILD_DIR)/final.gds
@@ -340,7 +345,7 @@ drc-seeds: $(BUILD_DIR)/final.gds
 	@mkdir -p $(LOGS)
 	@for seed in $(DRC_SEEDS); do \
 	    signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j $(DRC_SEED_JOBS) \
-	        --out build/signoff-drc-seed$$seed > $(LOGS)/signoff_drc_seed$$seed.log 2>&1 & \
+	        --out $(BUILD_DIR)/signoff-drc-seed$$seed > $(LOGS)/signoff_drc_seed$$seed.log 2>&1 & \
 	done; \
 	status=0; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
@@ -351,32 +356,16 @@ drc-seeds: $(BUILD_DIR)/final.gds
 	exit $$status
 
 drc-windows:
-	python3 flow/checks/drc_windows.py --def $(BUILD_DIR)/final.def --drc sign-off build/signoff/$(DESIGN)/drc \
-	    $(foreach seed,$(DRC_SEEDS),--drc seed-$(seed) build/signoff-drc-seed$(seed)/drc) \
+	python3 flow/checks/drc_windows.py --def $(BUILD_DIR)/final.def --drc sign-off build/signoff/$(LEVEL)/drc \
+	    $(foreach seed,$(DRC_SEEDS),--drc seed-$(seed) $(BUILD_DIR)/signoff-drc-seed$(seed)/drc) \
 	    --table $(BUILD_DIR)/drc_windows.rst
 
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 
-# Every step runs, also after a failure, and counts once. The scan flush
-# runs on the stitched netlist, as CI builds no routed design.
-CI_STEPS := model-test bench-units bench-units-selftest signoff-ci bench-four-state \
-            bench-units-four-state bench-four-state-selftest latency-limit latency-limit-selftest \
-            interp-reset interp-reset-verilator \
-            interp-reset-selftest ci-flow check-floorplan check-floorplan-selftest equivalence \
-            signoff-early checks-selftest reset-sim reset-sim-selftest power-up-sim \
-            power-up-sim-selftest power-up-sim-random scan-shift scan-shift-selftest sync-proof \
-            sync-proof-selftest
+# The steps of make ci and make signoff are the level's (flow/LEVEL/level.mk)
 CI_ARGS  := SCAN_NETLIST=$(BUILD_DIR)/3_2_scan_stitch.v SCAN_CHAINS=$(BUILD_DIR)/scan_chains_place.txt
-
-# The layout to GDS, then the own checks, the whole sign-off run, the hold
-# comparison with that run, the scan flush, the reset, power-up and
-# four-state runs and the hand-off views. The checks come first because the
-# sign-off run compares their tables with the committed ones.
-SIGNOFF_STEPS := checks-selftest checks signoff-full hold-gap scan-shift scan-shift-selftest \
-                 reset-sim reset-sim-selftest power-up-sim power-up-sim-selftest power-up-sim-random \
-                 bench-four-state bench-units-four-state interp-reset views views-selftest lef-check
 
 define count_steps
 	@passed=0; failed=0; \

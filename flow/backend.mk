@@ -10,7 +10,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BACKEND      := flow/corners.tcl $(SETTINGS) $(SDC_FILES)
 PYTHON_EXE   ?= python3
 
-MACRO_NAMES  := fakeram7_128x64 fakeregfile_128x64 fakeram7_64x256
+MACRO_NAMES  := $(call design_key,macros)
 GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -25,10 +25,9 @@ MAX_HOLD_SHARE   := 10
 MAX_SLVT_SHARE   := 28
 
 # Goals of release 3.0: hold buffers at most 2.0% of logic cell area without
-# the spares, logic cell area at most 16,100 um2 with them, and insertion
-# at SS at most 320 ps
+# the spares, and insertion at SS at most 320 ps. The logic area goal is the
+# level's.
 GOAL_HOLD_SHARE  := 2.0
-GOAL_LOGIC_AREA  := 16100
 GOAL_INSERTION_PS := 320
 
 # Spare cells: every logic flop within 25 um of a complete group, and spare
@@ -38,33 +37,11 @@ SPARE_MAX_SHARE    := 3
 SPARE_UNITS        := $(shell sed -n '/^set spare_units {/,/}/p' flow/config.tcl | tr -s ' \n{}' ' ' | \
                         sed 's/^ *set spare_units *//; s/ *$$//; s/ /,/g')
 
-MACRO_COUNT      := 17
-
 # Goal of release 3.0: each SRAM clock tap leads its earliest launching flop
-# at the fast corner by this much at the tree stage, as the stage aims
+# at the fast corner by this much at the tree stage, as the stage aims. Each
+# level lists its misses (TAP_LEAD_MISSES).
 TAP_LEAD_PS      := 65
 TAP_TOLERANCE_PS := 10
-
-# Listed misses of that goal (run r27), each of which must still miss. The
-# setup repair after the tree takes the launching flops of these macros'
-# inputs earlier, and no tap comes earlier than the roots at the trunk's end
-# (specification, section 10.7).
-TAP_LEAD_MISSES := u_desc_queue.u_queue.u_macro, \
-                   u_pred_store.g_bank\[0\].u_bank.u_macro, \
-                   u_pred_store.g_bank\[1\].u_bank.u_macro, \
-                   u_window_store.g_l0_bank\[0\].u_bank.u_macro, \
-                   u_window_store.g_l0_bank\[1\].u_bank.u_macro, \
-                   u_window_store.g_l0_bank\[2\].u_bank.u_macro, \
-                   u_window_store.g_l0_bank\[3\].u_bank.u_macro, \
-                   u_window_store.g_l1_bank\[0\].u_even_bank.u_macro, \
-                   u_window_store.g_l1_bank\[0\].u_odd_bank.u_macro, \
-                   u_window_store.g_l1_bank\[1\].u_even_bank.u_macro, \
-                   u_window_store.g_l1_bank\[1\].u_odd_bank.u_macro, \
-                   u_window_store.g_l1_bank\[2\].u_even_bank.u_macro, \
-                   u_window_store.g_l1_bank\[2\].u_odd_bank.u_macro, \
-                   u_window_store.g_l1_bank\[3\].u_even_bank.u_macro, \
-                   u_window_store.g_l1_bank\[3\].u_odd_bank.u_macro, \
-                   u_window_store.g_l1_bank\[4\].u_odd_bank.u_macro
 SCAN_CHAIN_COUNT := 17
 
 # The margin of the flow's hold repair, against which the hold buffers are
@@ -216,7 +193,7 @@ checks-selftest:
 
 # The flow's hold slack at FF against the sign-off run's, end by end, once
 # the sign-off run has timed the final layout
-SIGNOFF_TIMING ?= build/signoff/$(DESIGN)/timing
+SIGNOFF_TIMING ?= build/signoff/$(LEVEL)/timing
 
 hold-gap: $(CHECK_DIR)/source.tsv
 	python3 flow/checks/hold_gap.py $(CHECK_DIR) $(SIGNOFF_TIMING) --margin $(FLOW_HOLD_MARGIN) \

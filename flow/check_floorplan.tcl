@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/config.tcl
+source flow/macro_roles.tcl
 
 # CHECK_STAGE is floorplan (utilization at the start) or place (scan chains)
 set check_def   $::env(CHECK_DEF)
@@ -57,8 +58,11 @@ set utilization [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "CHECK utilization %.2f %% (cells %.1f um2, macros %.1f um2, core %.1f um2)" \
     [expr {100 * $utilization}] $cell_area $macro_area $core_area]
 if {$check_stage eq "floorplan"} {
-    if {$utilization > $utilization_max} {
+    if {[llength $frozen_core] == 2 && $utilization > $utilization_max} {
         fault "utilization [format %.4f $utilization] is above $utilization_max"
+    }
+    if {[llength $frozen_core] != 2 && abs($utilization - $core_utilization) > 0.005} {
+        fault "utilization [format %.4f $utilization] is off the starting $core_utilization"
     }
     set aspect [expr {double([$core dx]) / [$core dy]}]
     if {abs($aspect - $core_aspect) > 0.01} {
@@ -75,11 +79,8 @@ if {$check_stage eq "floorplan"} {
 # lie in the core and clear of other macros, so that they face logic.
 set orient_pins {R0 west MX west MY east R180 east}
 set role_count 0
-foreach {role pattern orient offset} $macro_roles {
-    foreach inst $macros {
-        if {![string match $pattern [$inst getName]]} {
-            continue
-        }
+foreach {role patterns orient offset} $macro_roles {
+    foreach inst [role_macros $patterns $macros] {
         incr role_count
         set name [$inst getName]
         if {[$inst getOrient] ne $orient} {
@@ -241,6 +242,12 @@ foreach net [$block getNets] {
 }
 
 # M9 straps of each supply net: pitch and cover of the bank columns
+foreach {layer width pitch offset} $grid_straps {
+    if {$layer eq "M9"} {
+        set m9_width $width
+        set m9_pitch $pitch
+    }
+}
 foreach net_name [list $supply_net $ground_net] {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
@@ -269,26 +276,38 @@ foreach net_name [list $supply_net $ground_net] {
     if {[um $widest] > 25.0} {
         fault "$net_name straps on M9 stand [format %.2f [um $widest]] um apart"
     }
-    foreach {role pattern orient offset} $macro_roles {
-        if {$role ni {l0 l1_even l1_odd}} {
+    # Every bank stack of a column band, one at least as wide as a strap
+    # pitch and a strap, holds a strap of each net
+    foreach {band kind units stacks} $bands {
+        if {$kind ne "column"} {
             continue
         }
-        set left 1e12
-        set right -1e12
-        foreach inst $macros {
-            if {[string match $pattern [$inst getName]]} {
-                set left  [expr {min($left, [[$inst getBBox] xMin])}]
-                set right [expr {max($right, [[$inst getBBox] xMax])}]
+        foreach stack $stacks {
+            set left 1e12
+            set right -1e12
+            foreach role $stack {
+                foreach {name patterns orient offset} $macro_roles {
+                    if {$name ne $role} {
+                        continue
+                    }
+                    foreach inst [role_macros $patterns $macros] {
+                        set left  [expr {min($left, [[$inst getBBox] xMin])}]
+                        set right [expr {max($right, [[$inst getBBox] xMax])}]
+                    }
+                }
             }
-        }
-        set covered 0
-        foreach strap $straps {
-            if {[lindex $strap 0] >= $left && [lindex $strap 1] <= $right} {
-                set covered 1
+            if {[um [expr {$right - $left}]] < $m9_pitch + $m9_width} {
+                continue
             }
-        }
-        if {!$covered} {
-            fault "no $net_name strap on M9 lies over the $role column"
+            set covered 0
+            foreach strap $straps {
+                if {[lindex $strap 0] >= $left && [lindex $strap 1] <= $right} {
+                    set covered 1
+                }
+            }
+            if {!$covered} {
+                fault "no $net_name strap on M9 lies over the stack {$stack}"
+            }
         }
     }
 }

@@ -9,10 +9,15 @@
 
 set design_name    lovech_bpu
 set sdc_file       constraints/lovech_bpu.sdc
-set build_dir      build/$design_name
 set platform_dir   $::env(FLOW_HOME)/platforms/asap7
 set lib_dir        $platform_dir/lib/NLDM
 set lef_dir        $platform_dir/lef
+
+# Both levels have the top lovech_bpu. The level names the build folder and
+# the file of settings that differ between the base and the derivative.
+set level          [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $design_name}]
+set build_dir      build/$level
+source flow/$level/config.tcl
 
 # ----------------------------------------------------------------------------
 # Libraries, slow corner (SS, 0.63 V, 100 C)
@@ -31,7 +36,6 @@ foreach vt {RVT LVT} {
 }
 
 # The SRAM views are in ns and must follow the cells, which set ps
-set macro_masters  {fakeram7_128x64 fakeregfile_128x64 fakeram7_64x256}
 set macro_libs     {}
 set macro_lefs     {}
 foreach master $macro_masters {
@@ -83,13 +87,6 @@ set site_width            0.054
 
 set core_utilization      0.54
 set core_aspect           1.5
-# From the RTL freeze on the outline is fixed, and the netlist may grow up to
-# this utilization of that core. Release 3.0's netlist, built for 833 ps,
-# fills 56.4% (run r25).
-set utilization_max       0.60
-# Core of the RTL freeze, width and height in um (run r05)
-set frozen_core           {239.328 159.570}
-
 # The die margin holds the core ring and 1 um for the pins' escape on M4 and
 # M5. Ring wires of 1 um and wider need 1 um between them on M8 and M9.
 set ring_offset           0.500
@@ -97,43 +94,12 @@ set ring_width            1.600
 set ring_spacing          1.000
 set pin_clearance         1.000
 
-# Bands from west to east. A logic band holds units, and may hold a macro in
-# its south-west corner. A column band holds stacks of macros side by side.
-# Logic is sized at band_density after growth, and the width left over in the
-# core goes to the logic bands by their logic area.
+# Bands run from west to east. A logic band holds units, and may hold a
+# macro in its south-west corner. A column band holds stacks of macros side
+# by side. Logic is sized at band_density after growth, and the width left
+# over in the core goes to the logic bands by their logic area.
 set band_density          0.65
 set band_growth           1.15
-#   band     kind    units                                         macros
-set bands {
-    west     logic   {u_desc_queue u_vector_unit u_fetch_ctrl u_rv_port
-                      top u_ring_node u_config_sync}               {queue}
-    list0    logic   {u_interp_l0}                                 {}
-    banks    column  {}                                            {l0 l1_even}
-    matcher  logic   {u_matcher u_window_store}                    {}
-    odd      column  {}                                            {l1_odd p0}
-    east     logic   {u_interp_l1 u_averager u_pred_store}         {}
-}
-
-# Band edges of the released floorplan (releases 2.0 to 2.2, run r20), in um
-# from the core's west edge. With these set the bands, and with them the
-# macros, stay where they were released, whatever the logic area; the
-# larger logic of release 3.0 would need a density of 0.68 to size them
-# afresh (run r25).
-set frozen_bands {
-    west 0.000 34.855 list0 34.855 57.887 banks 57.887 93.595
-    matcher 93.595 183.238 odd 183.238 210.586 east 210.586 239.328
-}
-
-# Macros by wrapper path. The fakeram pins are all on the macro's left edge,
-# so R0 faces them west and MY east. The offset is from the column bottom.
-#   role     pattern                      orientation  offset (um)
-set macro_roles {
-    queue    *u_desc_queue*u_macro        MY           0
-    l0       *g_l0_bank*u_macro           R0           0
-    l1_even  *u_even_bank*u_macro         MY           0
-    l1_odd   *u_odd_bank*u_macro          R0           0
-    p0       *u_pred_store*u_macro        MY           21.6
-}
 
 # Keep-out around every macro for standard-cell rows. The bank columns
 # start above a south strip for the ring node and the scan ports.

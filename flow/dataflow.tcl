@@ -249,24 +249,24 @@ proc trace_backward {sinks} {
 # Data-flow groups
 # ----------------------------------------------------------------------------
 
-proc role_pins {role patterns} {
+# Pins of the macros of one kind, found by their wrapper paths, so that both
+# levels' stacks give the same groups
+proc macro_pins {path patterns} {
     set pins {}
-    foreach {name pattern orient offset} $::macro_roles {
-        if {$name ne $role} {
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock] || ![string match $path [$inst getName]]} {
             continue
         }
-        foreach inst [$::block getInsts] {
-            if {![[$inst getMaster] isBlock] || ![string match $pattern [$inst getName]]} {
-                continue
-            }
-            foreach iterm [$inst getITerms] {
-                foreach mterm_pattern $patterns {
-                    if {[string match $mterm_pattern [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-                        lappend pins $iterm
-                    }
+        foreach iterm [$inst getITerms] {
+            foreach mterm_pattern $patterns {
+                if {[string match $mterm_pattern [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+                    lappend pins $iterm
                 }
             }
         }
+    }
+    if {[llength $pins] == 0} {
+        utl::error FLW 46 "no macro pin matches $path $patterns"
     }
     return $pins
 }
@@ -291,13 +291,13 @@ proc cell_outputs {pattern} {
 
 set groups {}
 
-dict set groups "L0 read, banks to register" [trace_forward [role_pins l0 {rd_out*}]]
+dict set groups "L0 read, banks to register" [trace_forward [macro_pins *g_l0_bank*u_macro {rd_out*}]]
 dict set groups "L0 read, register to u_interp_l0" \
     [trace_forward [cell_outputs {u_window_store.l0_rd_data*}] u_interp_l0.*]
 
-dict set groups "P0 write, to banks" [trace_backward [role_pins p0 {wdata_in* waddr_in* wen_in}]]
-dict set groups "P0 read, address to banks" [trace_backward [role_pins p0 {raddr_in* ren_in}]]
-dict set groups "P0 read, banks to bank select" [trace_forward [role_pins p0 {rdata_out*}]]
+dict set groups "P0 write, to banks" [trace_backward [macro_pins *u_pred_store*u_macro {wdata_in* waddr_in* wen_in}]]
+dict set groups "P0 read, address to banks" [trace_backward [macro_pins *u_pred_store*u_macro {raddr_in* ren_in}]]
+dict set groups "P0 read, banks to bank select" [trace_forward [macro_pins *u_pred_store*u_macro {rdata_out*}]]
 dict set groups "P0 read, register to u_averager" \
     [trace_forward [cell_outputs {u_pred_store.rd_data*}] u_averager.*]
 
@@ -308,12 +308,12 @@ set return_ports [lmap name [lsort [lmap bterm [$block getBTerms] { $bterm getNa
 dict set groups "Return, port to u_fetch_ctrl" [trace_forward $return_ports]
 dict set groups "Return, u_fetch_ctrl to u_window_store" \
     [trace_forward [cell_outputs u_fetch_ctrl.*] u_window_store.*]
-dict set groups "Return, write data to L0 banks" [trace_backward [role_pins l0 {wd_in*}]]
-dict set groups "Return, write data to even L1 banks" [trace_backward [role_pins l1_even {wd_in*}]]
-dict set groups "Return, write data to odd L1 banks" [trace_backward [role_pins l1_odd {wd_in*}]]
+dict set groups "Return, write data to L0 banks" [trace_backward [macro_pins *g_l0_bank*u_macro {wd_in*}]]
+dict set groups "Return, write data to even L1 banks" [trace_backward [macro_pins *u_even_bank*u_macro {wd_in*}]]
+dict set groups "Return, write data to odd L1 banks" [trace_backward [macro_pins *u_odd_bank*u_macro {wd_in*}]]
 
-dict set groups "L1 read, even banks to register" [trace_forward [role_pins l1_even {rd_out*}]]
-dict set groups "L1 read, odd banks to register" [trace_forward [role_pins l1_odd {rd_out*}]]
+dict set groups "L1 read, even banks to register" [trace_forward [macro_pins *u_even_bank*u_macro {rd_out*}]]
+dict set groups "L1 read, odd banks to register" [trace_forward [macro_pins *u_odd_bank*u_macro {rd_out*}]]
 
 # ----------------------------------------------------------------------------
 # Wire length, distance and slack by group

@@ -3,9 +3,11 @@
 # Outline, macro placement, pins, tracks and taps
 # ============================================================================
 
-set stage_input  build/lovech_bpu/synth.v
-set stage_output build/lovech_bpu/2_1_floorplan.odb
+source flow/config.tcl
+set stage_input  $build_dir/synth.v
+set stage_output $build_dir/2_1_floorplan.odb
 source flow/setup.tcl
+source flow/macro_roles.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -115,28 +117,20 @@ if {[llength $frozen_core] == 2} {
 # Macros by role
 # ----------------------------------------------------------------------------
 
-# Wrapper instances are found by their paths, in index order
+# Wrapper instances are found by their paths. Every macro has one role.
 set role_macros {}
 set role_orient {}
 set role_offset {}
 set role_width  {}
 set role_height {}
-set found_count 0
-foreach {role pattern orient offset} $macro_roles {
-    set found {}
-    foreach inst $macros {
-        if {[string match $pattern [$inst getName]]} {
-            set index 0
-            regexp {\[([0-9]+)\]} [$inst getName] -> index
-            lappend found [list $index $inst]
+set macro_role  {}
+foreach {role patterns orient offset} $macro_roles {
+    set ordered [role_macros $patterns $macros]
+    foreach inst $ordered {
+        if {[dict exists $macro_role [$inst getName]]} {
+            utl::error FLW 9 "[$inst getName] has the roles [dict get $macro_role [$inst getName]] and $role"
         }
-    }
-    set ordered {}
-    foreach entry [lsort -integer -index 0 $found] {
-        lappend ordered [lindex $entry 1]
-    }
-    if {[llength $ordered] == 0} {
-        utl::error FLW 3 "no macro matches $pattern"
+        dict set macro_role [$inst getName] $role
     }
     set master [[lindex $ordered 0] getMaster]
     dict set role_macros $role $ordered
@@ -144,10 +138,27 @@ foreach {role pattern orient offset} $macro_roles {
     dict set role_offset $role $offset
     dict set role_width  $role [expr {double([$master getWidth]) / $dbu}]
     dict set role_height $role [expr {double([$master getHeight]) / $dbu}]
-    incr found_count [llength $ordered]
 }
-if {$found_count != [llength $macros]} {
-    utl::error FLW 4 "macro roles cover $found_count of [llength $macros] macros"
+if {[dict size $macro_role] != [llength $macros]} {
+    utl::error FLW 4 "macro roles cover [dict size $macro_role] of [llength $macros] macros"
+}
+
+# A stack is as wide as its widest role, and its roles face one way, so
+# that their pin edges line up
+proc stack_width {stack} {
+    set width 0.0
+    foreach role $stack {
+        set width [expr {max($width, [dict get $::role_width $role])}]
+    }
+    return $width
+}
+
+foreach {band kind units roles} $bands {
+    foreach stack $roles {
+        if {[llength [lsort -unique [lmap role $stack { dict get $role_orient $role }]]] > 1} {
+            utl::error FLW 11 "stack {$stack} of band $band mixes orientations"
+        }
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -171,8 +182,8 @@ foreach {band kind units roles} $bands {
     set width [expr {$logic * $band_growth / $band_density / $core_height}]
     if {$kind eq "column"} {
         set width [expr {2 * $macro_halo}]
-        foreach role $roles {
-            set width [expr {$width + [dict get $role_width $role] + $site_width}]
+        foreach stack $roles {
+            set width [expr {$width + [stack_width $stack] + $site_width}]
         }
     } else {
         foreach role $roles {
@@ -195,6 +206,7 @@ set core_x $margin_x
 set core_y $margin_y
 set core_top [expr {$core_y + $core_height}]
 set band_left {}
+set band_right {}
 set band_file [open $build_dir/bands.txt w]
 puts $band_file "# band left right (um, die coordinates)"
 set x $core_x
@@ -218,6 +230,7 @@ foreach {band kind units roles} $bands {
         }
     }
     dict set band_left $band $x
+    dict set band_right $band [expr {$x + $width}]
     dict set band_width $band $width
     puts $band_file [format "%s %.3f %.3f" $band $x [expr {$x + $width}]]
     puts [format "FLOORPLAN band %-8s x %7.2f .. %7.2f um, logic %8.1f um2" \
@@ -238,36 +251,49 @@ proc snap {value origin step} {
     return [expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}]
 }
 
+# A narrower macro in an MY stack keeps its pin edge at the stack's east
+# side, less what the site grid takes off
+proc role_left {left stack role} {
+    global site_width role_width role_orient
+    set spare [expr {[stack_width $stack] - [dict get $role_width $role]}]
+    if {[dict get $role_orient $role] ne "MY" || $spare <= 0} {
+        return $left
+    }
+    return [expr {$left + floor($spare / $site_width + 1e-6) * $site_width}]
+}
+
 # The SRAM pins are 24 nm squares on the macro edge, 24 nm from the supply
 # stripes on M4. The router reaches them cleanly only where an M5 track
 # lies just outside the pin edge, within the offsets of pin_track_window
 # (nm from the track below, pins west for R0 and east for MY). A column
 # is moved east by whole sites until every macro in it has such a track.
-proc pin_track_shift {x roles} {
+proc pin_track_shift {x stacks} {
     global core_x site_width macro_halo role_width role_orient pin_track_window macro_pin_pitch
     set pitch [expr {round($macro_pin_pitch * 1000)}]
     for {set shift 0} {$shift < $pitch / 6} {incr shift} {
         set left [expr {$x + $shift * $site_width}]
         set fits 1
-        foreach role $roles {
+        foreach stack $stacks {
             set left [snap $left $core_x $site_width]
-            set orient [dict get $role_orient $role]
-            set edge $left
-            if {$orient eq "MY"} {
-                set edge [expr {$left + [dict get $role_width $role]}]
+            foreach role $stack {
+                set orient [dict get $role_orient $role]
+                set edge [role_left $left $stack $role]
+                if {$orient eq "MY"} {
+                    set edge [expr {$edge + [dict get $role_width $role]}]
+                }
+                set offset [expr {round($edge * 1000) % $pitch}]
+                lassign [dict get $pin_track_window $orient] low high
+                if {$offset < $low || $offset > $high} {
+                    set fits 0
+                }
             }
-            set offset [expr {round($edge * 1000) % $pitch}]
-            lassign [dict get $pin_track_window $orient] low high
-            if {$offset < $low || $offset > $high} {
-                set fits 0
-            }
-            set left [expr {$left + [dict get $role_width $role] + 2 * $macro_halo}]
+            set left [expr {$left + [stack_width $stack] + 2 * $macro_halo}]
         }
         if {$fits} {
             return $shift
         }
     }
-    utl::error FLW 6 "no site shift gives every macro of {$roles} a track at its pins"
+    utl::error FLW 6 "no site shift gives every macro of {$stacks} a track at its pins"
 }
 
 # A logic band's macro sits in the band's south-west corner, flush with the
@@ -279,21 +305,27 @@ foreach {band kind units roles} $bands {
         set x [dict get $band_left $band]
     }
     set x [expr {$x + [pin_track_shift $x $roles] * $site_width}]
-    foreach role $roles {
+    foreach stack $roles {
         set x [snap $x $core_x $site_width]
         if {$kind eq "logic"} {
             set y $core_y
         } else {
-            set y [expr {$column_bottom + [dict get $role_offset $role]}]
+            set y $column_bottom
         }
-        foreach inst [dict get $role_macros $role] {
-            set y [snap $y $core_y $row_height]
-            place_macro -macro_name [$inst getName] -location [list $x $y] \
-                -orientation [dict get $role_orient $role]
-            $inst setPlacementStatus FIRM
-            set y [expr {$y + [dict get $role_height $role] + 2 * $macro_halo}]
+        foreach role $stack {
+            if {$kind ne "logic"} {
+                set y [expr {$y + [dict get $role_offset $role]}]
+            }
+            set left [role_left $x $stack $role]
+            foreach inst [dict get $role_macros $role] {
+                set y [snap $y $core_y $row_height]
+                place_macro -macro_name [$inst getName] -location [list $left $y] \
+                    -orientation [dict get $role_orient $role]
+                $inst setPlacementStatus FIRM
+                set y [expr {$y + [dict get $role_height $role] + 2 * $macro_halo}]
+            }
         }
-        set x [expr {$x + [dict get $role_width $role] + 2 * $macro_halo}]
+        set x [expr {$x + [stack_width $stack] + 2 * $macro_halo}]
     }
 }
 
@@ -319,9 +351,8 @@ tapcell \
 # ----------------------------------------------------------------------------
 
 # Each group lies on its edge beside the logic that it serves: the west
-# ports above the queue macro, the requests over the west band, the returns
-# over the bank columns and the matcher channel, the others anywhere on
-# their edge.
+# ports above the queue macro, the north groups over their bands, the
+# others anywhere on their edge
 proc port_names {patterns} {
     set names {}
     foreach pattern $patterns {
@@ -336,17 +367,16 @@ set queue_top 0.0
 foreach inst [dict get $role_macros queue] {
     set queue_top [expr {max($queue_top, double([[$inst getBBox] yMax]) / $dbu)}]
 }
-set west_right  [dict get $band_left list0]
-set banks_left  [dict get $band_left banks]
-set banks_right [dict get $band_left east]
 
 # The regions are kept in a file, since placement places the pins again
 set regions [list \
-    [list {desc_* rv_*} left [expr {$queue_top + $pin_corner_avoidance}] [expr {$core_top - $pin_corner_avoidance}]] \
-    [list fetch_req_* top [expr {$core_x + $pin_corner_avoidance}] $west_right] \
-    [list fetch_ret_* top $banks_left $banks_right] \
-    [list smp_* right * *] \
-    [list [dict get $pin_sides bottom] bottom * *]]
+    [list {desc_* rv_*} left [expr {$queue_top + $pin_corner_avoidance}] [expr {$core_top - $pin_corner_avoidance}]]]
+foreach {patterns first last} $pin_bands {
+    set begin [expr {max([dict get $band_left $first], $core_x + $pin_corner_avoidance)}]
+    set end   [expr {min([dict get $band_right $last], $core_x + $core_width - $pin_corner_avoidance)}]
+    lappend regions [list $patterns top $begin $end]
+}
+lappend regions [list smp_* right * *] [list [dict get $pin_sides bottom] bottom * *]
 
 set pin_file [open $build_dir/pin_regions.tcl w]
 foreach region $regions {

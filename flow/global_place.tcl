@@ -3,8 +3,9 @@
 # Global placement
 # ============================================================================
 
-set stage_input  build/lovech_bpu/2_floorplan.odb
-set stage_output build/lovech_bpu/3_1_global_place.odb
+source flow/config.tcl
+set stage_input  $build_dir/2_floorplan.odb
+set stage_output $build_dir/3_1_global_place.odb
 source flow/setup.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

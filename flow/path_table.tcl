@@ -8,6 +8,7 @@
 # placement in this session, which is not written back: it shows what
 # sizing, buffering and threshold swaps alone reach on the RTL as it is.
 
+source flow/config.tcl
 set stage_input  $::env(PATH_TABLE_ODB)
 source flow/setup.tcl
 

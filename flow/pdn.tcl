@@ -3,8 +3,9 @@
 # Power grid from the rails to M9
 # ============================================================================
 
-set stage_input  build/lovech_bpu/2_2_scan.odb
-set stage_output build/lovech_bpu/2_floorplan.odb
+source flow/config.tcl
+set stage_input  $build_dir/2_2_scan.odb
+set stage_output $build_dir/2_floorplan.odb
 source flow/setup.tcl
 
 # ----------------------------------------------------------------------------

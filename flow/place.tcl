@@ -3,8 +3,9 @@
 # Design repair, detailed placement and placed timing
 # ============================================================================
 
-set stage_input  build/lovech_bpu/3_2_scan_stitch.odb
-set stage_output build/lovech_bpu/3_place.odb
+source flow/config.tcl
+set stage_input  $build_dir/3_2_scan_stitch.odb
+set stage_output $build_dir/3_place.odb
 source flow/setup.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

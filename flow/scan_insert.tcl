@@ -3,8 +3,9 @@
 # Swap flip-flops for scan flip-flops
 # ============================================================================
 
-set stage_input  build/lovech_bpu/2_1_floorplan.odb
-set stage_output build/lovech_bpu/2_2_scan.odb
+source flow/config.tcl
+set stage_input  $build_dir/2_1_floorplan.odb
+set stage_output $build_dir/2_2_scan.odb
 source flow/setup.tcl
 
 set db    [ord::get_db]

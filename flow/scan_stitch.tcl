@@ -8,8 +8,9 @@
 # order of the tree's leaves (flow/scan_order.tcl), and its chains are the
 # layout's (scan_chains.txt).
 
-set stage_input  build/lovech_bpu/3_1_global_place.odb
-set stage_output build/lovech_bpu/3_2_scan_stitch.odb
+source flow/config.tcl
+set stage_input  $build_dir/3_1_global_place.odb
+set stage_output $build_dir/3_2_scan_stitch.odb
 source flow/setup.tcl
 
 set block [ord::get_db_block]

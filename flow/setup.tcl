@@ -3,7 +3,7 @@
 # Platform views, design and constraints for a stage
 # ============================================================================
 
-source flow/config.tcl
+# The stage has read flow/config.tcl and set stage_input
 
 set_thread_count $::env(NUM_THREADS)
 

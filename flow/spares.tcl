@@ -3,8 +3,9 @@
 # Spare-cell groups after the clock tree
 # ============================================================================
 
-set stage_input  build/lovech_bpu/4_cts.odb
-set stage_output build/lovech_bpu/4_1_spares.odb
+source flow/config.tcl
+set stage_input  $build_dir/4_cts.odb
+set stage_output $build_dir/4_1_spares.odb
 source flow/setup.tcl
 
 set db       [ord::get_db]

@@ -10,7 +10,7 @@ VIEWS_DIR     := $(BUILD_DIR)/views
 VIEWS_WORK    := $(BUILD_DIR)/views_work
 VIEWS_SOURCE  := $(BUILD_DIR)/final.odb
 VIEWS_NETLIST := $(VIEWS_DIR)/$(DESIGN).v
-VIEWS_CONFIG  := flow/config.tcl flow/settings.mk tools/tools.mk
+VIEWS_CONFIG  := $(SETTINGS)
 
 # Timing model corners, slowest first. ASAP7 has one set of extraction
 # rules, so the two SPEF corners hold the same extraction, and TT takes the

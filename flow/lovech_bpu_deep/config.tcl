@@ -1,0 +1,66 @@
+# ============================================================================
+# config.tcl
+# Flow settings of the deep-window derivative
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+set macro_masters  {fakeram_256x64 fakeregfile_128x64 fakeram7_64x256}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The outline is sized from this level's own netlist at the starting
+# utilization, and the bands by their logic
+set frozen_core           {}
+set frozen_bands          {}
+
+# A 256x64 bank is 42.0 um tall, so four stacked with their keep-outs and
+# the south strip would need 187.4 um of a core about 180 um high. Stacks
+# hold three banks at most, and two columns carry two stacks each, one
+# facing west and one east. A column's stacks are listed west to east, each
+# as one role or as roles stacked from the south.
+#   band     kind    units                                         macros
+set bands {
+    west     logic   {u_desc_queue u_vector_unit u_fetch_ctrl u_rv_port
+                      top u_ring_node u_config_sync}               {queue}
+    l0       column  {}                                            {l0}
+    list0    logic   {u_interp_l0}                                 {}
+    banks    column  {}                                            {l0_l1_even l1_even}
+    matcher  logic   {u_matcher u_window_store}                    {}
+    odd      column  {}                                            {l1_odd {l1_odd_high p0}}
+    east     logic   {u_interp_l1 u_averager u_pred_store}         {}
+}
+
+# Macros by wrapper path. The fakeram pins are all on the macro's left edge,
+# so R0 faces them west and MY east. The offset is from the column bottom,
+# or from the role below in a stack.
+#   role         patterns                                     orientation  offset (um)
+set macro_roles {
+    queue        *u_desc_queue*u_macro                        MY           0
+    l0           *g_l0_bank?[012]?*u_macro                    MY           0
+    l0_l1_even   {*g_l0_bank?3?*u_macro
+                  *g_l1_bank?[34]?.u_even_bank*u_macro}       R0           0
+    l1_even      *g_l1_bank?[012]?.u_even_bank*u_macro        MY           0
+    l1_odd       *g_l1_bank?[012]?.u_odd_bank*u_macro         R0           0
+    l1_odd_high  *g_l1_bank?[34]?.u_odd_bank*u_macro          MY           0
+    p0           *u_pred_store*u_macro                        MY           0
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# No fixed positions: pins are placed within their edge regions
+set pin_positions         {}
+
+# North port groups over the bands from first to last: the requests over
+# the west band, the returns over the bank columns and the matcher
+#   ports         first   last
+set pin_bands {
+    fetch_req_*   west    west
+    fetch_ret_*   banks   odd
+}

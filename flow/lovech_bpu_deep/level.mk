@@ -1,0 +1,36 @@
+# ============================================================================
+# level.mk
+# Make settings of the deep-window derivative
+# ============================================================================
+
+# The top is lovech_bpu, as in the base. Its design file sets the define
+# that gives eight window slots and the 256x64 banks.
+DESIGN          := lovech_bpu
+DESIGN_FILE     := designs/lovech_bpu_deep.json
+SIGNOFF_CONFIG  := signoff/lovech_bpu_deep.toml
+BENCH_FILE_LIST := tests/deep/bench.f
+
+# ----------------------------------------------------------------------------
+# Goals and listed misses of the own checks
+# ----------------------------------------------------------------------------
+
+MACRO_COUNT     := 17
+
+# The derivative's goal: logic cell area at most 16,900 um2 with the spares
+GOAL_LOGIC_AREA := 16900
+
+# No tap lead miss is listed before the first layout of this level
+TAP_LEAD_MISSES :=
+
+# ----------------------------------------------------------------------------
+# Steps of make ci and make signoff
+# ----------------------------------------------------------------------------
+
+# The model and the checks' selftests do not depend on the level and run
+# with the base. The release abstract check (lef-check) is the base's.
+CI_STEPS := signoff-ci bench-four-state latency-limit latency-limit-selftest \
+            ci-flow check-floorplan check-floorplan-selftest equivalence signoff-early \
+            scan-shift scan-shift-selftest
+
+SIGNOFF_STEPS := checks signoff-full hold-gap scan-shift scan-shift-selftest \
+                 bench-four-state views
