@@ -31,12 +31,12 @@ EQUIV_LIBS = $(call config_value,$$std_libs $$macro_libs)
 GATE_RTL   = $(call config_value,$$clock_gate_rtl)
 GATE_CELL  = $(call config_value,$$clock_gate_cell)
 
-# The reference reads the RTL files of design.json with the ICG wrapper in
-# place of the behavioural clock gate, as synthesis does. Against the latch
+# The reference reads the RTL files and defines of the level's design file
+# with the ICG wrapper in place of the behavioural clock gate, as synthesis
+# does. Against the latch
 # and AND gate the whole design stays undecided within the budget, so the
 # two gates are proved equal in a job of their own.
-DESIGN_RTL = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
-EQUIV_RTL  = $(patsubst $(GATE_RTL),$(GATE_CELL),$(DESIGN_RTL))
+EQUIV_RTL  = $(patsubst $(GATE_RTL),$(GATE_CELL),$(RTL_FILES))
 
 DESIGN_JOB = $(EQUIV_DIR)/design
 GATE_JOB   = $(EQUIV_DIR)/clock_gate
@@ -78,16 +78,16 @@ endef
 # Design job
 # ----------------------------------------------------------------------------
 
-$(DESIGN_JOB)/job.yaml: tools/eqcheck_design.yaml.in tools/equivalence.mk flow/config.tcl
+$(DESIGN_JOB)/job.yaml: tools/eqcheck_design.yaml.in tools/equivalence.mk $(SETTINGS)
 	$(call write_job,$<,$(EQUIV_LIBS),$(EQUIV_BUDGET))
 
 # The RTL ties the scan outputs to 0 and the layout connects them to the
 # chains, so both sides lose them
-$(DESIGN_JOB)/in/ref.v: $(RTL_FILES) flow/clock_gate_asap7.v design.json flow/config.tcl \
+$(DESIGN_JOB)/in/ref.v: $(RTL_FILES) flow/clock_gate_asap7.v $(DESIGN_FILE) $(SETTINGS) \
         tools/equivalence.mk
 	@mkdir -p $(@D)
 	$(call run_stage,equivalence_reference,$(REF_WRITER) --top $(DESIGN) \
-	    $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	    $(addprefix -D ,$(RTL_DEFINES)) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	    --findings $(@D)/ref.findings -o $@ $(EQUIV_RTL))
 	@awk 'NF && $$1 !~ /^($(subst $(space),|,$(REF_FINDINGS_OK)))$$/ { print "finding: " $$0; bad = 1 } \
 	    END { exit bad }' $(@D)/ref.findings || { rm -f $@; exit 1; }

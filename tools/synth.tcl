@@ -1,6 +1,6 @@
 # ============================================================================
 # synth.tcl
-# Synthesis of lovech_bpu with gatesyn
+# Synthesis of a level of lovech_bpu with gatesyn
 # ============================================================================
 
 source flow/config.tcl
@@ -20,18 +20,24 @@ foreach lib $macro_libs {
 }
 set_dont_use $dont_use_cells
 
+# The level's RTL files and defines come from its design file, by make
 set sources {}
-foreach file [lsort [glob rtl/*.v]] {
+foreach file [lsort $::env(SYNTH_RTL)] {
     if {$file ne $clock_gate_rtl} {
         lappend sources $file
     }
 }
 lappend sources $clock_gate_cell
 
+set defines {}
+foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+}
+
 # Registers keep their names and polarity for the RTL and equivalence checks
 set_register_policy keep
 set_design_rules -same_polarity
-read_rtl -top $design_name {*}$sources
+read_rtl -top $design_name {*}$defines {*}$sources
 set_keep_hierarchy {*}$kept_modules
 set_keep_registers
 link_design $design_name
