@@ -5,31 +5,35 @@
 
 `default_nettype none
 
-module averager (
-    input  wire        clk,
-    input  wire        rst_n,
-    input  wire        scan_en,
+module averager #(
+    // Window slots, 4 or 8
+    parameter  SLOTS     = 4,
+    localparam SLOT_BITS = $clog2(SLOTS)
+) (
+    input  wire                 clk,
+    input  wire                 rst_n,
+    input  wire                 scan_en,
 
-    input  wire        in_valid,
-    input  wire [1:0]  in_slot,
-    input  wire [3:0]  in_row,
-    input  wire [1:0]  in_group,
-    input  wire [63:0] in_data,
-    input  wire        in_last,
-    input  wire        in_reserve,
-    output reg         space_ok,
+    input  wire                 in_valid,
+    input  wire [SLOT_BITS-1:0] in_slot,
+    input  wire [3:0]           in_row,
+    input  wire [1:0]           in_group,
+    input  wire [63:0]          in_data,
+    input  wire                 in_last,
+    input  wire                 in_reserve,
+    output reg                  space_ok,
 
-    output wire        p0_rd_valid,
-    output wire [1:0]  p0_rd_slot,
-    output wire [3:0]  p0_rd_row,
-    output wire [1:0]  p0_rd_group,
-    input  wire [63:0] p0_rd_data,
+    output wire                 p0_rd_valid,
+    output wire [SLOT_BITS-1:0] p0_rd_slot,
+    output wire [3:0]           p0_rd_row,
+    output wire [1:0]           p0_rd_group,
+    input  wire [63:0]          p0_rd_data,
 
-    output reg         smp_valid,
-    output reg  [39:0] smp_data,
-    output reg         smp_last,
-    input  wire        smp_ready,
-    output reg         block_done
+    output reg                  smp_valid,
+    output reg  [39:0]          smp_data,
+    output reg                  smp_last,
+    input  wire                 smp_ready,
+    output reg                  block_done
 );
 
     localparam [4:0] FIFO_DEPTH  = 5'd16;

@@ -6,42 +6,46 @@
 `default_nettype none
 
 module interp #(
-    parameter LIST    = 0,
+    parameter  LIST      = 0,
     // Group fields and port widths assume four columns
-    parameter COLUMNS = 4
+    parameter  COLUMNS   = 4,
+    // Window slots, 4 or 8
+    parameter  SLOTS     = 4,
+    localparam SLOT_BITS = $clog2(SLOTS)
 ) (
-    input  wire                   clk,
-    input  wire                   rst_n,
-    input  wire                   scan_en,
+    input  wire                  clk,
+    input  wire                  rst_n,
+    input  wire                  scan_en,
 
-    output reg  [1:0]             blk_slot,
-    input  wire                   blk_ready,
-    input  wire [3:0]             blk_frac,
+    output reg  [SLOT_BITS-1:0]  blk_slot,
+    input  wire                  blk_ready,
+    output wire                  blk_start,
+    input  wire [3:0]            blk_frac,
     // The column offset is applied where the top selects rd_data
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [2:0]             blk_off_x,
+    input  wire [2:0]            blk_off_x,
     /* verilator lint_on UNUSEDSIGNAL */
-    input  wire [2:0]             blk_off_y,
-    input  wire [4:0]             rows_avail,
-    input  wire                   space_ok,
-    input  wire                   store_free,
+    input  wire [2:0]            blk_off_y,
+    input  wire [4:0]            rows_avail,
+    input  wire                  space_ok,
+    input  wire                  store_free,
 
-    output reg                    rd_valid,
-    output reg  [1:0]             rd_slot,
-    output reg  [4:0]             rd_row,
+    output reg                   rd_valid,
+    output reg  [SLOT_BITS-1:0]  rd_slot,
+    output reg  [4:0]            rd_row,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [239:0]           rd_data,
+    input  wire [239:0]          rd_data,
     /* verilator lint_on UNUSEDSIGNAL */
 
-    output reg                    out_valid,
-    output reg  [1:0]             out_slot,
-    output reg  [3:0]             out_row,
-    output reg  [1:0]             out_group,
-    output reg  [16*COLUMNS-1:0]  out_data,
-    output reg                    out_last,
-    output reg                    out_reserve,
-    output reg                    done_valid,
-    output reg  [1:0]             done_slot
+    output reg                   out_valid,
+    output reg  [SLOT_BITS-1:0]  out_slot,
+    output reg  [3:0]            out_row,
+    output reg  [1:0]            out_group,
+    output reg  [16*COLUMNS-1:0] out_data,
+    output reg                   out_last,
+    output reg                   out_reserve,
+    output reg                   done_valid,
+    output reg  [SLOT_BITS-1:0]  done_slot
 );
 
     localparam        SPAN        = COLUMNS + 7;
@@ -148,11 +152,13 @@ module interp #(
     wire finish    = take_slot && row_drain;
     wire start     = !active && blk_ready;
 
+    assign blk_start = start;
+
     // Block pointer and row counter
     always @(posedge clk) begin
         if (!rst_n) begin
             active           <= 1'b0;
-            blk_slot         <= 2'd0;
+            blk_slot         <= {SLOT_BITS{1'b0}};
             row              <= 5'd0;
             row_drain        <= 1'b0;
             row_first_output <= 1'b0;
@@ -167,7 +173,7 @@ module interp #(
                 row_has_output   <= 1'b0;
             end else if (finish) begin
                 active   <= 1'b0;
-                blk_slot <= blk_slot + 2'd1;
+                blk_slot <= blk_slot + 1'b1;
             end else if (take_slot) begin
                 row              <= row + 5'd1;
                 row_drain        <= (row == LAST_ROW);
@@ -245,10 +251,10 @@ module interp #(
     // ------------------------------------------------------------------------
 
     // Tags of the rows in flight
-    reg [1:0] return_valid;
-    reg [1:0] return_slot  [0:1];
-    reg [4:0] return_row   [0:1];
-    reg [3:0] return_frac  [0:1];
+    reg [1:0]           return_valid;
+    reg [SLOT_BITS-1:0] return_slot [0:1];
+    reg [4:0]           return_row  [0:1];
+    reg [3:0]           return_frac [0:1];
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -285,10 +291,10 @@ module interp #(
 
     // Columns 0..22 only. The row shifts down one group a cycle, so the taps
     // of every group sit at fixed bits and no group select is in the filter.
-    reg  [229:0] row_samples;
-    reg  [1:0]   row_slot;
-    reg  [4:0]   row_index;
-    reg  [1:0]   row_fy;
+    reg  [229:0]         row_samples;
+    reg  [SLOT_BITS-1:0] row_slot;
+    reg  [4:0]           row_index;
+    reg  [1:0]           row_fy;
 
     always @(posedge row_clock) begin
         if (return_valid[1])
@@ -328,14 +334,14 @@ module interp #(
     // First stage: four partial sums per column
     reg                   h1_valid;
     reg [1:0]             h1_group;
-    reg [1:0]             h1_slot;
+    reg [SLOT_BITS-1:0]   h1_slot;
     reg [4:0]             h1_row;
     reg [1:0]             h1_fy;
     reg [16:0]            h1_part [0:4*COLUMNS-1];
 
     // Second stage: H register
     reg                   h_valid;
-    reg [1:0]             h_slot;
+    reg [SLOT_BITS-1:0]   h_slot;
     reg [4:0]             h_row;
     reg [1:0]             h_group_out;
     reg [16*COLUMNS-1:0]  h_data;
@@ -481,7 +487,7 @@ module interp #(
 
     reg                   v1_valid;
     reg                   v1_last;
-    reg [1:0]             v1_slot;
+    reg [SLOT_BITS-1:0]   v1_slot;
     reg [3:0]             v1_row;
     reg [1:0]             v1_group;
     reg [21:0]            v1_part [0:4*COLUMNS-1];

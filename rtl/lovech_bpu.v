@@ -42,6 +42,14 @@ module lovech_bpu (
     output wire [16:0]  scan_out
 );
 
+    // Window slots of the level
+`ifdef LOVECH_BPU_DEEP
+    localparam SLOTS = 8;
+`else
+    localparam SLOTS = 4;
+`endif
+    localparam SLOT_BITS = $clog2(SLOTS);
+
     // ========================================================================
     // Resets
     // ========================================================================
@@ -80,117 +88,123 @@ module lovech_bpu (
     // ========================================================================
 
     // descriptor path
-    wire         desc_ready_reg;
-    wire         dq_valid;
-    wire [255:0] dq_data;
-    wire         dq_ready;
-    wire         ctrl_seen;
-    wire         core_ctrl_refine;
+    wire                 desc_ready_reg;
+    wire                 dq_valid;
+    wire [255:0]         dq_data;
+    wire                 dq_ready;
+    wire                 ctrl_seen;
+    wire                 core_ctrl_refine;
 
-    wire         cmd_valid;
-    wire         cmd_ready;
-    wire [15:0]  cmd_l0_x;
-    wire [15:0]  cmd_l0_y;
-    wire [15:0]  cmd_l1_x;
-    wire [15:0]  cmd_l1_y;
-    wire [3:0]   cmd_ref_l0;
-    wire [3:0]   cmd_ref_l1;
-    wire [3:0]   cmd_frac_l0;
-    wire [31:0]  cmd_mv1;
-    wire         cmd_refine;
+    wire                 cmd_valid;
+    wire                 cmd_ready;
+    wire [15:0]          cmd_l0_x;
+    wire [15:0]          cmd_l0_y;
+    wire [15:0]          cmd_l1_x;
+    wire [15:0]          cmd_l1_y;
+    wire [3:0]           cmd_ref_l0;
+    wire [3:0]           cmd_ref_l1;
+    wire [3:0]           cmd_frac_l0;
+    wire [31:0]          cmd_mv1;
+    wire                 cmd_refine;
 
     // fetch controller
-    wire         fetch_req_valid_reg;
-    wire         alloc_valid;
-    wire [1:0]   alloc_slot;
-    wire         ret_valid;
-    wire         ret_list;
-    wire [1:0]   ret_slot;
-    wire [4:0]   ret_row;
-    wire         ret_seg;
-    wire [249:0] ret_samples;
-    wire         status_err;
+    wire                 fetch_req_valid_reg;
+    wire                 alloc_valid;
+    wire [SLOT_BITS-1:0] alloc_slot;
+    wire                 ret_valid;
+    wire                 ret_list;
+    wire [SLOT_BITS-1:0] ret_slot;
+    wire [4:0]           ret_row;
+    wire                 ret_seg;
+    wire [249:0]         ret_samples;
+    wire                 status_err;
 
     // slot flags and context
-    wire [3:0]   slot_busy;
-    wire [3:0]   slot_l0_done;
-    wire [3:0]   slot_matched;
-    wire [15:0]  ctx_frac_l0;
-    wire [127:0] ctx_mv1;
-    wire [3:0]   ctx_refine;
-    wire [15:0]  ctx_ref_l1;
-    wire [23:0]  ctx_offset;
-    wire [19:0]  l0_rows;
-    wire [3:0]   l1_full;
+    wire [SLOTS-1:0]     slot_busy;
+    wire [SLOTS-1:0]     slot_l0_done;
+    wire [SLOTS-1:0]     slot_matched;
+    wire [4*SLOTS-1:0]   ctx_frac_l0;
+    wire [32*SLOTS-1:0]  ctx_mv1;
+    wire [SLOTS-1:0]     ctx_refine;
+    wire [4*SLOTS-1:0]   ctx_ref_l1;
+    wire [6*SLOTS-1:0]   ctx_offset;
+    wire [5*SLOTS-1:0]   l0_rows;
+    wire [SLOTS-1:0]     l1_full;
 
     // list 0 interpolator
-    wire [1:0]   l0_slot;
-    wire         l0_rd_valid;
-    wire [1:0]   l0_rd_slot;
-    wire [4:0]   l0_rd_row;
-    wire [239:0] l0_rd_data;
-    wire         l0_out_valid;
-    wire [1:0]   l0_out_slot;
-    wire [3:0]   l0_out_row;
-    wire [1:0]   l0_out_group;
-    wire [63:0]  l0_out_data;
-    wire         l0_done_valid;
-    wire [1:0]   l0_done_slot;
+    wire [SLOT_BITS-1:0] l0_slot;
+    wire                 l0_blk_start;
+    wire                 l0_rd_valid;
+    wire [SLOT_BITS-1:0] l0_rd_slot;
+    wire [4:0]           l0_rd_row;
+    wire [239:0]         l0_rd_data;
+    wire                 l0_out_valid;
+    // The P0 store takes the slot mod 4
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [SLOT_BITS-1:0] l0_out_slot;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [3:0]           l0_out_row;
+    wire [1:0]           l0_out_group;
+    wire [63:0]          l0_out_data;
+    wire                 l0_done_valid;
+    wire [SLOT_BITS-1:0] l0_done_slot;
 
     // Only the list 1 pass feeds the averager, so these stay open
     /* verilator lint_off UNUSEDSIGNAL */
-    wire         l0_out_last;
-    wire         l0_out_reserve;
+    wire                 l0_out_last;
+    wire                 l0_out_reserve;
     /* verilator lint_on UNUSEDSIGNAL */
 
     // matcher
-    wire [1:0]   match_blk_slot;
-    wire         store_free;
-    wire         m_rd_valid;
-    wire [1:0]   m_rd_slot;
-    wire [3:0]   m_rd_pair;
-    wire         m_rd_grant;
-    wire [599:0] l1_rd_data;
-    wire         match_valid;
-    wire [1:0]   match_slot;
-    wire [5:0]   match_offset;
-    wire         match_rv_valid;
-    wire [35:0]  match_rv_data;
-    wire         rv_in_ready;
-    wire         last_read;
+    wire [SLOT_BITS-1:0] match_blk_slot;
+    wire                 store_free;
+    wire                 m_rd_valid;
+    wire [SLOT_BITS-1:0] m_rd_slot;
+    wire [3:0]           m_rd_pair;
+    wire                 m_rd_grant;
+    wire [599:0]         l1_rd_data;
+    wire                 match_valid;
+    wire [SLOT_BITS-1:0] match_slot;
+    wire [5:0]           match_offset;
+    wire                 match_rv_valid;
+    wire [35:0]          match_rv_data;
+    wire                 rv_in_ready;
+    wire                 last_read;
 
     // list 1 interpolator
-    wire [1:0]   l1_slot;
-    wire         l1i_rd_valid;
-    wire [1:0]   l1i_rd_slot;
-    wire [4:0]   l1i_rd_row;
-    reg  [239:0] l1i_rd_data;
-    wire         l1_out_valid;
-    wire [1:0]   l1_out_slot;
-    wire [3:0]   l1_out_row;
-    wire [1:0]   l1_out_group;
-    wire [63:0]  l1_out_data;
-    wire         l1_out_last;
-    wire         l1_out_reserve;
-    wire         l1_done_valid;
-    wire [1:0]   l1_done_slot;
+    wire [SLOT_BITS-1:0] l1_slot;
+    wire                 l1i_rd_valid;
+    wire [SLOT_BITS-1:0] l1i_rd_slot;
+    wire [4:0]           l1i_rd_row;
+    reg  [239:0]         l1i_rd_data;
+    wire                 l1_out_valid;
+    wire [SLOT_BITS-1:0] l1_out_slot;
+    wire [3:0]           l1_out_row;
+    wire [1:0]           l1_out_group;
+    wire [63:0]          l1_out_data;
+    wire                 l1_out_last;
+    wire                 l1_out_reserve;
+    wire                 l1_done_valid;
+    wire [SLOT_BITS-1:0] l1_done_slot;
 
     // averager and outputs
-    wire         space_ok;
-    wire         p0_rd_valid;
-    wire [1:0]   p0_rd_slot;
-    wire [3:0]   p0_rd_row;
-    wire [1:0]   p0_rd_group;
-    wire [63:0]  p0_rd_data;
-    wire         smp_valid_reg;
-    wire         block_done;
-    wire         rv_valid_reg;
+    wire                 space_ok;
+    wire                 p0_rd_valid;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [SLOT_BITS-1:0] p0_rd_slot;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [3:0]           p0_rd_row;
+    wire [1:0]           p0_rd_group;
+    wire [63:0]          p0_rd_data;
+    wire                 smp_valid_reg;
+    wire                 block_done;
+    wire                 rv_valid_reg;
 
     // ring
-    wire         ring_out_valid_reg;
-    wire         ring_ctrl_refine;
-    wire         ring_status_err;
-    wire [31:0]  ring_blocks;
+    wire                 ring_out_valid_reg;
+    wire                 ring_ctrl_refine;
+    wire                 ring_status_err;
+    wire [31:0]          ring_blocks;
 
     // ========================================================================
     // Gated port outputs
@@ -248,7 +262,9 @@ module lovech_bpu (
     // Fetch controller and window store
     // ========================================================================
 
-    fetch_ctrl u_fetch_ctrl (
+    fetch_ctrl #(
+        .SLOTS (SLOTS)
+    ) u_fetch_ctrl (
         .clk             (core_clk),
         .rst_n           (core_rst_n_sync),
         .cmd_valid       (cmd_valid),
@@ -293,7 +309,9 @@ module lovech_bpu (
         .l1_done_slot    (l1_done_slot)
     );
 
-    window_store u_window_store (
+    window_store #(
+        .SLOTS (SLOTS)
+    ) u_window_store (
         .clk          (core_clk),
         .rst_n        (core_rst_n_sync),
         .scan_en      (scan_en),
@@ -325,18 +343,21 @@ module lovech_bpu (
     // List 0 interpolation and P0 store
     // ========================================================================
 
-    wire       l0_blk_ready = slot_busy[l0_slot] & ~slot_l0_done[l0_slot];
+    wire       p0_free;
+    wire       l0_blk_ready = slot_busy[l0_slot] & ~slot_l0_done[l0_slot] & p0_free;
     wire [3:0] l0_blk_frac  = ctx_frac_l0[4 * l0_slot +: 4];
     wire [4:0] l0_avail     = l0_rows[5 * l0_slot +: 5];
 
     interp #(
-        .LIST (0)
+        .LIST  (0),
+        .SLOTS (SLOTS)
     ) u_interp_l0 (
         .clk         (core_clk),
         .rst_n       (core_rst_n_sync),
         .scan_en     (scan_en),
         .blk_slot    (l0_slot),
         .blk_ready   (l0_blk_ready),
+        .blk_start   (l0_blk_start),
         .blk_frac    (l0_blk_frac),
         .blk_off_x   (3'd0),
         .blk_off_y   (3'd0),
@@ -362,16 +383,54 @@ module lovech_bpu (
         .clk      (core_clk),
         .rst_n    (core_rst_n_sync),
         .wr_valid (l0_out_valid),
-        .wr_slot  (l0_out_slot),
+        .wr_slot  (l0_out_slot[1:0]),
         .wr_row   (l0_out_row),
         .wr_group (l0_out_group),
         .wr_data  (l0_out_data),
         .rd_valid (p0_rd_valid),
-        .rd_slot  (p0_rd_slot),
+        .rd_slot  (p0_rd_slot[1:0]),
         .rd_row   (p0_rd_row),
         .rd_group (p0_rd_group),
         .rd_data  (p0_rd_data)
     );
+
+    // ========================================================================
+    // P0 interlock
+    // ========================================================================
+
+    // The P0 store holds four blocks, and a block's P0 slot is its window
+    // slot mod 4. With eight window slots list 0 could run more than four
+    // blocks ahead of the averager, so a block starts list 0 only while
+    // fewer than four blocks hold P0. A block holds P0 from its list 0 start
+    // until the averager reads its last P0 word. At four slots no more than
+    // four blocks are in flight and the interlock is left out.
+    generate
+        if (SLOTS > 4) begin : g_p0_interlock
+            reg  [2:0] p0_blocks;
+
+            wire p0_release = p0_rd_valid & l1_out_last;
+
+            always @(posedge core_clk) begin
+                if (!core_rst_n_sync)
+                    p0_blocks <= 3'd0;
+                else if (l0_blk_start && !p0_release)
+                    p0_blocks <= p0_blocks + 3'd1;
+                else if (p0_release && !l0_blk_start)
+                    p0_blocks <= p0_blocks - 3'd1;
+            end
+
+            assign p0_free = (p0_blocks < 3'd4);
+
+            p0_blocks_bounded: assert property (@(posedge core_clk) disable iff (!core_rst_n_sync)
+                p0_blocks <= 3'd4 && !(p0_release && p0_blocks == 3'd0));
+        end else begin : g_p0_open
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire unused_start = l0_blk_start;
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            assign p0_free = 1'b1;
+        end
+    endgenerate
 
     // ========================================================================
     // Matcher and refined vector port
@@ -383,7 +442,9 @@ module lovech_bpu (
     wire        match_blk_refine = ctx_refine[match_blk_slot];
     wire [3:0]  match_blk_ref_l1 = ctx_ref_l1[4 * match_blk_slot +: 4];
 
-    matcher u_matcher (
+    matcher #(
+        .SLOTS (SLOTS)
+    ) u_matcher (
         .clk          (core_clk),
         .rst_n        (core_rst_n_sync),
         .scan_en      (scan_en),
@@ -463,13 +524,17 @@ module lovech_bpu (
     end
 
     interp #(
-        .LIST (1)
+        .LIST  (1),
+        .SLOTS (SLOTS)
     ) u_interp_l1 (
         .clk         (core_clk),
         .rst_n       (core_rst_n_sync),
         .scan_en     (scan_en),
         .blk_slot    (l1_slot),
         .blk_ready   (l1_blk_ready),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .blk_start   (),
+        /* verilator lint_on PINCONNECTEMPTY */
         .blk_frac    ({l1_frac_y, l1_frac_x}),
         .blk_off_x   (l1_off_x),
         .blk_off_y   (l1_off_y),
@@ -495,7 +560,9 @@ module lovech_bpu (
     // Averager
     // ========================================================================
 
-    averager u_averager (
+    averager #(
+        .SLOTS (SLOTS)
+    ) u_averager (
         .clk         (core_clk),
         .rst_n       (core_rst_n_sync),
         .scan_en     (scan_en),

@@ -5,41 +5,45 @@
 
 `default_nettype none
 
-module matcher (
-    input  wire         clk,
-    input  wire         rst_n,
-    input  wire         scan_en,
+module matcher #(
+    // Window slots, 4 or 8
+    parameter  SLOTS     = 4,
+    localparam SLOT_BITS = $clog2(SLOTS)
+) (
+    input  wire                 clk,
+    input  wire                 rst_n,
+    input  wire                 scan_en,
 
-    input  wire         cap_valid,
-    input  wire [3:0]   cap_row,
-    input  wire [1:0]   cap_group,
-    input  wire [63:0]  cap_data,
-    output reg          store_free,
+    input  wire                 cap_valid,
+    input  wire [3:0]           cap_row,
+    input  wire [1:0]           cap_group,
+    input  wire [63:0]          cap_data,
+    output reg                  store_free,
 
-    output reg  [1:0]   blk_slot,
-    input  wire         blk_ready,
-    input  wire [31:0]  blk_mv1,
-    input  wire         blk_refine,
-    input  wire [3:0]   blk_ref_l1,
+    output reg  [SLOT_BITS-1:0] blk_slot,
+    input  wire                 blk_ready,
+    input  wire [31:0]          blk_mv1,
+    input  wire                 blk_refine,
+    input  wire [3:0]           blk_ref_l1,
 
-    output reg          rd_valid,
-    output wire [1:0]   rd_slot,
-    output reg  [3:0]   rd_pair,
-    input  wire         rd_grant,
+    output reg                  rd_valid,
+    output wire [SLOT_BITS-1:0] rd_slot,
+    output reg  [3:0]           rd_pair,
+    input  wire                 rd_grant,
     // Samples 0..2 and 23..29 of each row lie outside the matched columns.
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [599:0] rd_data,
+    input  wire [599:0]         rd_data,
     /* verilator lint_on UNUSEDSIGNAL */
 
-    output wire         match_valid,
-    output reg  [1:0]   match_slot,
-    output reg  [5:0]   match_offset,
+    output wire                 match_valid,
+    output reg  [SLOT_BITS-1:0] match_slot,
+    output reg  [5:0]           match_offset,
 
-    output wire         rv_valid,
-    output reg  [35:0]  rv_data,
-    input  wire         rv_ready,
+    output wire                 rv_valid,
+    output reg  [35:0]          rv_data,
+    input  wire                 rv_ready,
 
-    output reg          last_read
+    output reg                  last_read
 );
 
     // ------------------------------------------------------------------------
@@ -141,12 +145,12 @@ module matcher (
     always @(posedge clk) begin
         if (!rst_n) begin
             busy     <= 1'b0;
-            blk_slot <= 2'd0;
+            blk_slot <= {SLOT_BITS{1'b0}};
         end else if (start) begin
             busy     <= 1'b1;
         end else if (e5_valid) begin
             busy     <= 1'b0;
-            blk_slot <= blk_slot + 2'd1;
+            blk_slot <= blk_slot + 1'b1;
         end
     end
 

@@ -5,46 +5,59 @@
 
 `default_nettype none
 
-module window_store (
-    input  wire         clk,
-    input  wire         rst_n,
-    input  wire         scan_en,
+module window_store #(
+    // Window slots, 4 or 8
+    parameter  SLOTS     = 4,
+    localparam SLOT_BITS = $clog2(SLOTS)
+) (
+    input  wire                 clk,
+    input  wire                 rst_n,
+    input  wire                 scan_en,
 
-    input  wire         alloc_valid,
-    input  wire [1:0]   alloc_slot,
+    input  wire                 alloc_valid,
+    input  wire [SLOT_BITS-1:0] alloc_slot,
 
-    input  wire         ret_valid,
-    input  wire         ret_list,
-    input  wire [1:0]   ret_slot,
-    input  wire [4:0]   ret_row,
-    input  wire         ret_seg,
-    input  wire [249:0] ret_samples,
+    input  wire                 ret_valid,
+    input  wire                 ret_list,
+    input  wire [SLOT_BITS-1:0] ret_slot,
+    input  wire [4:0]           ret_row,
+    input  wire                 ret_seg,
+    input  wire [249:0]         ret_samples,
 
-    output reg  [19:0]  l0_rows,
-    output reg  [3:0]   l1_full,
+    output reg  [5*SLOTS-1:0]   l0_rows,
+    output reg  [SLOTS-1:0]     l1_full,
 
-    input  wire         l0_rd_valid,
-    input  wire [1:0]   l0_rd_slot,
-    input  wire [4:0]   l0_rd_row,
-    output reg  [239:0] l0_rd_data,
+    input  wire                 l0_rd_valid,
+    input  wire [SLOT_BITS-1:0] l0_rd_slot,
+    input  wire [4:0]           l0_rd_row,
+    output reg  [239:0]         l0_rd_data,
 
-    input  wire         l1i_rd_valid,
-    input  wire [1:0]   l1i_rd_slot,
-    input  wire [4:0]   l1i_rd_row,
-    input  wire         m_rd_valid,
-    input  wire [1:0]   m_rd_slot,
-    input  wire [3:0]   m_rd_pair,
-    output wire         m_rd_grant,
-    output wire [599:0] l1_rd_data
+    input  wire                 l1i_rd_valid,
+    input  wire [SLOT_BITS-1:0] l1i_rd_slot,
+    input  wire [4:0]           l1i_rd_row,
+    input  wire                 m_rd_valid,
+    input  wire [SLOT_BITS-1:0] m_rd_slot,
+    input  wire [3:0]           m_rd_pair,
+    output wire                 m_rd_grant,
+    output wire [599:0]         l1_rd_data
 );
 
     // Buffer entries are {slot, row, samples}, sample i at bits 10i+9:10i
     localparam L0_SAMPLE_BITS = 240;
     localparam L1_SAMPLE_BITS = 300;
-    localparam L0_ENTRY_BITS  = L0_SAMPLE_BITS + 7;
-    localparam L1_ENTRY_BITS  = L1_SAMPLE_BITS + 7;
+    localparam L0_ENTRY_BITS  = L0_SAMPLE_BITS + SLOT_BITS + 5;
+    localparam L1_ENTRY_BITS  = L1_SAMPLE_BITS + SLOT_BITS + 5;
+    localparam ADDRESS_BITS   = SLOT_BITS + 5;
 
     localparam [4:0] L1_LAST_ROW = 5'd26;
+
+    // Banks of 128 words hold four slots and banks of 256 words eight. The
+    // deep banks are loops of their own, empty at four slots, so that the
+    // base keeps its bank instance names.
+    localparam L0_SHALLOW = (SLOTS > 4) ? 0 : 4;
+    localparam L0_DEEP    = (SLOTS > 4) ? 4 : 0;
+    localparam L1_SHALLOW = (SLOTS > 4) ? 0 : 5;
+    localparam L1_DEEP    = (SLOTS > 4) ? 5 : 0;
 
     genvar index;
 
@@ -76,8 +89,8 @@ module window_store (
 
     wire [L0_ENTRY_BITS-1:0] l0_write_entry = l0_head_valid ? l0_head : l0_incoming_entry;
 
-    wire [1:0] l0_write_slot = l0_write_entry[L0_ENTRY_BITS-1 -: 2];
-    wire [4:0] l0_write_row  = l0_write_entry[L0_SAMPLE_BITS +: 5];
+    wire [SLOT_BITS-1:0] l0_write_slot = l0_write_entry[L0_ENTRY_BITS-1 -: SLOT_BITS];
+    wire [4:0]           l0_write_row  = l0_write_entry[L0_SAMPLE_BITS +: 5];
 
     generate
         for (index = 0; index < 7; index = index + 1) begin : g_l0_entry
@@ -147,13 +160,24 @@ module window_store (
     // List 0 banks
     // ------------------------------------------------------------------------
 
-    wire        l0_bank_enable  = l0_rd_valid | l0_write;
-    wire [6:0]  l0_bank_address = l0_rd_valid ? {l0_rd_slot, l0_rd_row} : {l0_write_slot, l0_write_row};
-    wire [63:0] l0_bank_data [0:3];
+    wire                    l0_bank_enable  = l0_rd_valid | l0_write;
+    wire [ADDRESS_BITS-1:0] l0_bank_address = l0_rd_valid ? {l0_rd_slot, l0_rd_row} : {l0_write_slot, l0_write_row};
+    wire [63:0]             l0_bank_data [0:3];
 
     generate
-        for (index = 0; index < 4; index = index + 1) begin : g_l0_bank
+        for (index = 0; index < L0_SHALLOW; index = index + 1) begin : g_l0_bank
             sram_128x64 u_bank (
+                .clk   (clk),
+                .ce    (l0_bank_enable),
+                .we    (l0_write),
+                .addr  (l0_bank_address),
+                .wdata ({4'd0, l0_write_entry[60*index +: 60]}),
+                .rdata (l0_bank_data[index])
+            );
+        end
+
+        for (index = 0; index < L0_DEEP; index = index + 1) begin : g_l0_bank_deep
+            sram_256x64 u_bank (
                 .clk   (clk),
                 .ce    (l0_bank_enable),
                 .we    (l0_write),
@@ -213,8 +237,8 @@ module window_store (
 
     wire [L1_ENTRY_BITS-1:0] l1_write_entry = l1_head_valid ? l1_head : l1_incoming_entry;
 
-    wire [1:0] l1_write_slot = l1_write_entry[L1_ENTRY_BITS-1 -: 2];
-    wire [4:0] l1_write_row  = l1_write_entry[L1_SAMPLE_BITS +: 5];
+    wire [SLOT_BITS-1:0] l1_write_slot = l1_write_entry[L1_ENTRY_BITS-1 -: SLOT_BITS];
+    wire [4:0]           l1_write_row  = l1_write_entry[L1_SAMPLE_BITS +: 5];
 
     generate
         for (index = 0; index < 7; index = index + 1) begin : g_l1_entry
@@ -284,19 +308,19 @@ module window_store (
     // List 1 banks
     // ------------------------------------------------------------------------
 
-    wire [6:0] l1_read_address  = l1i_rd_valid ? {l1i_rd_slot, 1'b0, l1i_rd_row[4:1]} : {m_rd_slot, 1'b0, m_rd_pair};
-    wire [6:0] l1_write_address = {l1_write_slot, 1'b0, l1_write_row[4:1]};
+    wire [ADDRESS_BITS-1:0] l1_read_address  = l1i_rd_valid ? {l1i_rd_slot, 1'b0, l1i_rd_row[4:1]} : {m_rd_slot, 1'b0, m_rd_pair};
+    wire [ADDRESS_BITS-1:0] l1_write_address = {l1_write_slot, 1'b0, l1_write_row[4:1]};
 
-    wire       even_write = l1_write & ~l1_write_odd;
-    wire       odd_write  = l1_write & l1_write_odd;
+    wire                    even_write = l1_write & ~l1_write_odd;
+    wire                    odd_write  = l1_write & l1_write_odd;
 
-    wire [6:0] even_address = even_read ? l1_read_address : l1_write_address;
-    wire [6:0] odd_address  = odd_read ? l1_read_address : l1_write_address;
+    wire [ADDRESS_BITS-1:0] even_address = even_read ? l1_read_address : l1_write_address;
+    wire [ADDRESS_BITS-1:0] odd_address  = odd_read ? l1_read_address : l1_write_address;
 
     wire [63:0] l1_bank_data [0:9];
 
     generate
-        for (index = 0; index < 5; index = index + 1) begin : g_l1_bank
+        for (index = 0; index < L1_SHALLOW; index = index + 1) begin : g_l1_bank
             sram_128x64 u_even_bank (
                 .clk   (clk),
                 .ce    (even_read | even_write),
@@ -315,6 +339,26 @@ module window_store (
                 .rdata (l1_bank_data[index + 5])
             );
         end
+
+        for (index = 0; index < L1_DEEP; index = index + 1) begin : g_l1_bank_deep
+            sram_256x64 u_even_bank (
+                .clk   (clk),
+                .ce    (even_read | even_write),
+                .we    (even_write),
+                .addr  (even_address),
+                .wdata ({4'd0, l1_write_entry[60*index +: 60]}),
+                .rdata (l1_bank_data[index])
+            );
+
+            sram_256x64 u_odd_bank (
+                .clk   (clk),
+                .ce    (odd_read | odd_write),
+                .we    (odd_write),
+                .addr  (odd_address),
+                .wdata ({4'd0, l1_write_entry[60*index +: 60]}),
+                .rdata (l1_bank_data[index + 5])
+            );
+        end
     endgenerate
 
     // ------------------------------------------------------------------------
@@ -325,18 +369,18 @@ module window_store (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            l0_rows <= 20'd0;
-            l1_full <= 4'd0;
+            l0_rows <= {(5*SLOTS){1'b0}};
+            l1_full <= {SLOTS{1'b0}};
         end else begin
-            for (slot = 0; slot < 4; slot = slot + 1) begin
-                if (alloc_valid && alloc_slot == slot[1:0]) begin
+            for (slot = 0; slot < SLOTS; slot = slot + 1) begin
+                if (alloc_valid && alloc_slot == slot[SLOT_BITS-1:0]) begin
                     l0_rows[5*slot +: 5] <= 5'd0;
                     l1_full[slot]        <= 1'b0;
                 end else begin
-                    if (l0_write && l0_write_slot == slot[1:0]) begin
+                    if (l0_write && l0_write_slot == slot[SLOT_BITS-1:0]) begin
                         l0_rows[5*slot +: 5] <= l0_rows[5*slot +: 5] + 5'd1;
                     end
-                    if (l1_write && l1_write_slot == slot[1:0] && l1_write_row == L1_LAST_ROW) begin
+                    if (l1_write && l1_write_slot == slot[SLOT_BITS-1:0] && l1_write_row == L1_LAST_ROW) begin
                         l1_full[slot] <= 1'b1;
                     end
                 end

@@ -1,0 +1,28 @@
+// ============================================================================
+// sram_256x64.v
+// Wrapper of the 256x64 single-port SRAM macro
+// ============================================================================
+
+`default_nettype none
+
+module sram_256x64 (
+    input  wire        clk,
+    input  wire        ce,
+    input  wire        we,
+    input  wire [7:0]  addr,
+    input  wire [63:0] wdata,
+    output wire [63:0] rdata
+);
+
+    fakeram_256x64 u_macro (
+        .clk     (clk),
+        .ce_in   (ce),
+        .we_in   (we),
+        .addr_in (addr),
+        .wd_in   (wdata),
+        .rd_out  (rdata)
+    );
+
+endmodule
+
+`default_nettype wire
