@@ -227,9 +227,13 @@ endef
 model-test:
 	python3 model/test_model.py
 
+# The level's sign-off configuration names its design file, whose defines
+# set the slot count, and the bench with the unit checks
+LEVEL_CONFIG := --config $(SIGNOFF_CONFIG)
+
 # The bench with the P0 read and clock gate checks bound into the units
 bench-units:
-	python3 tests/bench_units.py --sim "$(SIM) $(SIM_BENCH_FLAGS)" --work $(BUILD_DIR)/bench_units
+	python3 tests/bench_units.py $(LEVEL_CONFIG) --sim "$(SIM) $(SIM_BENCH_FLAGS)" --work $(BUILD_DIR)/bench_units
 
 # Each planted fault must fail a run of the bench (exit code 1), not keep it
 # from running (2)
@@ -238,39 +242,41 @@ BENCH_FAULTS := p0_extra_read row_gate_open range_unchecked row_early line_entry
 
 bench-units-selftest:
 	@for fault in $(BENCH_FAULTS); do \
-	    python3 tests/bench_units.py --sim "$(SIM) $(SIM_BENCH_FLAGS)" \
+	    python3 tests/bench_units.py $(LEVEL_CONFIG) --sim "$(SIM) $(SIM_BENCH_FLAGS)" \
 	        --work $(BUILD_DIR)/bench_units_$$fault --plant $$fault; status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "bench with $$fault planted ended with $$status, not 1"; exit 1; fi; \
 	done
 	@echo "bench fails on every planted fault, as it must"
 
-# The bench of design.json and the bench with the unit checks, in four states
+# The bench of the design file and the bench with the unit checks, in four
+# states
 bench-four-state:
-	python3 tests/bench_units.py --plain --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" \
+	python3 tests/bench_units.py $(LEVEL_CONFIG) --plain --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" \
 	    --work $(BUILD_DIR)/bench_four_state
 
 bench-units-four-state:
-	python3 tests/bench_units.py --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" \
+	python3 tests/bench_units.py $(LEVEL_CONFIG) --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" \
 	    --work $(BUILD_DIR)/bench_units_four_state
 
 # The four-state bench must fail (exit code 1) on RTL whose row address has
 # no reset, as in release 1.0
 bench-four-state-selftest:
-	@python3 tests/bench_units.py --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" --plant row_unreset \
+	@python3 tests/bench_units.py $(LEVEL_CONFIG) --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" --plant row_unreset \
 	    --work $(BUILD_DIR)/bench_units_row_unreset; status=$$?; \
 	if [ $$status -ne 1 ]; then echo "bench with row_unreset planted ended with $$status, not 1"; exit 1; fi
 	@echo "four-state bench fails on a row address without reset, as it must"
 
 # The rate of 96 cycles a block holds up to the return latency that the
 # specification gives (section 7.3), and not one cycle beyond it
-LATENCY_LIMIT ?= 163
+LATENCY_LIMIT   ?= 163
+BENCH_FILE_LIST ?= tests/bench.f
 
 latency-limit:
 	@mkdir -p $(BUILD_DIR)/latency
 	@status=0; \
 	for latency in $(LATENCY_LIMIT) $$(($(LATENCY_LIMIT) + 1)); do \
 	    log=$(BUILD_DIR)/latency/run_$$latency.log; \
-	    $(SIM) $(SIM_FOUR_STATE_FLAGS) -f tests/bench.f --top tb_lovech_bpu \
+	    $(SIM) $(SIM_FOUR_STATE_FLAGS) -f $(BENCH_FILE_LIST) --top tb_lovech_bpu \
 	        +test=long_latency +case=workload +latency=$$latency > $$log 2>&1; \
 	    figure=$$(awk '$$1 == "FIGURE" && $$2 == "cycles_per_block" { print $$3 }' $$log); \
 	    if [ -z "$$figure" ]; then echo "FAIL latency $$latency: no cycles_per_block in $$log"; status=1; continue; fi; \
@@ -285,17 +291,35 @@ latency-limit:
 
 # A limit one cycle higher must fail the check
 latency-limit-selftest:
-	@if $(MAKE) --no-print-directory latency-limit LATENCY_LIMIT=$$(($(LATENCY_LIMIT) + 1)); then \
+	@if $(MAKE) --no-print-directory latency-limit LATENCY_LIMIT=$$(($(LATENCY_LIMIT) + 1)) \
+	    BENCH_FILE_LIST=$(BENCH_FILE_LIST); then \
 	    echo "latency check passed a limit one cycle too high"; exit 1; fi
 	@echo "latency check fails on a limit one cycle too high, as it must"
 
+# The deep level's bench is made from the locked one by its generator, and
+# the committed copy must be the generator's output
+deep-bench-check:
+	python3 tests/deep/make_bench.py --check
+
+# A copy with one line changed by hand must fail the comparison (exit code 1)
+deep-bench-check-selftest:
+	@mkdir -p $(BUILD_DIR)/deep_bench_edited
+	@sed 's/more than sixteen/more than seventeen/' tests/deep/tb_lovech_bpu.sv \
+	    > $(BUILD_DIR)/deep_bench_edited/tb_lovech_bpu.sv
+	@cmp -s tests/deep/tb_lovech_bpu.sv $(BUILD_DIR)/deep_bench_edited/tb_lovech_bpu.sv \
+	    && { echo "the edit left the copy unchanged"; exit 1; } || true
+	@python3 tests/deep/make_bench.py --check --output $(BUILD_DIR)/deep_bench_edited/tb_lovech_bpu.sv; \
+	status=$$?; if [ $$status -ne 1 ]; then echo "check of an edited copy ended with $$status, not 1"; exit 1; fi
+	@echo "bench check fails on an edited copy, as it must"
+
 # Rows of the first block after a reset, in the interpolator alone
 interp-reset:
-	python3 tests/reset/interp_reset.py --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" --work $(BUILD_DIR)/interp_reset
+	python3 tests/reset/interp_reset.py $(LEVEL_CONFIG) --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" \
+	    --work $(BUILD_DIR)/interp_reset
 
 # The same case in Verilator, where no value is unknown
 interp-reset-verilator:
-	python3 tests/reset/interp_reset.py --sim verilator --work $(BUILD_DIR)/interp_reset_verilator
+	python3 tests/reset/interp_reset.py $(LEVEL_CONFIG) --sim verilator --work $(BUILD_DIR)/interp_reset_verilator
 
 # Each planted fault must fail the case (exit code 1). The row address reset
 # to row 0 runs twice, the second time with the window full at offset 0,
@@ -305,7 +329,7 @@ INTERP_RESET_FAULTS := reset_row_low reset_row_low,--offset,0,--case,window_full
 
 interp-reset-selftest:
 	@for fault in $(INTERP_RESET_FAULTS); do \
-	    python3 tests/reset/interp_reset.py --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" \
+	    python3 tests/reset/interp_reset.py $(LEVEL_CONFIG) --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" \
 	        --work $(BUILD_DIR)/interp_reset_$${fault//[,-]/} --plant $${fault//,/ }; status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "reset case with $${fault//,/ } planted ended with $$status, not 1"; exit 1; fi; \
 	done

@@ -5,17 +5,15 @@
 # ============================================================================
 
 import argparse
-import json
 import os
 import re
 import shlex
 import subprocess
 import sys
-import tomllib
+import level
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
-CONFIG = os.path.join(ROOT, "signoff", "lovech_bpu.toml")
 CHECKS = "tests/unit_checks.sv"
 GATE_CHECKS = "tests/gate_checks.sv"
 PERIOD = "+period_ns=1"
@@ -70,28 +68,17 @@ def stop(message):
     sys.exit(BROKEN)
 
 
-def unit_bench():
-    with open(CONFIG, "rb") as handle:
-        config = tomllib.load(handle)
+def unit_bench(config, config_path):
     for bench in config.get("extra_bench", []):
         if CHECKS in bench["files"]:
             return bench
-    stop(f"no extra bench of {os.path.relpath(CONFIG, ROOT)} holds {CHECKS}")
+    stop(f"no extra bench of {os.path.relpath(config_path, ROOT)} holds {CHECKS}")
 
 
-def design():
-    with open(os.path.join(ROOT, "design.json")) as handle:
-        return json.load(handle)
-
-
-def design_files():
-    return design()["files"]
-
-
-def plain_bench():
-    bench = design()["bench"]
+def plain_bench(design_path, design):
+    bench = design.get("bench")
     if not bench or not bench.get("plusargs"):
-        stop("design.json has no bench runs")
+        stop(f"{design_path} has no bench runs")
     return bench
 
 
@@ -140,17 +127,22 @@ def main():
     parser.add_argument("--sim", required=True, help="simulator command that takes -f and --top")
     parser.add_argument("--work", required=True)
     parser.add_argument("--plant", choices=sorted(PLANTS))
-    parser.add_argument("--plain", action="store_true", help="the bench of design.json, with no checks bound")
+    parser.add_argument("--plain", action="store_true", help="the design file's bench, with no checks bound")
+    parser.add_argument("--config", default=level.BASE_CONFIG, help="sign-off configuration of the level")
     parser.add_argument("--rtl-from", help="project folder whose RTL files replace this project's")
     parser.add_argument("--timeout", type=int, default=300)
     args = parser.parse_args()
     args.work = os.path.abspath(args.work)
     os.makedirs(args.work, exist_ok=True)
 
-    bench = plain_bench() if args.plain else unit_bench()
+    try:
+        config, design_path, design = level.load(os.path.abspath(args.config))
+    except level.LevelError as error:
+        stop(str(error))
+    bench = plain_bench(design_path, design) if args.plain else unit_bench(config, args.config)
     rtl_root = os.path.abspath(args.rtl_from) if args.rtl_from else ROOT
     checks = [] if args.plain else [GATE_CHECKS]
-    files = ([os.path.join(rtl_root, path) for path in design_files()]
+    files = ([os.path.join(rtl_root, path) for path in design["files"]]
              + [os.path.join(ROOT, path) for path in bench["files"] + checks])
     missing = [path for path in files if not os.path.isfile(path)]
     if missing:
@@ -163,7 +155,7 @@ def main():
 
     file_list = os.path.join(args.work, "files.f")
     with open(file_list, "w") as handle:
-        handle.write("\n".join(files) + "\n")
+        handle.write("\n".join(level.define_options(design) + files) + "\n")
 
     command = shlex.split(args.sim)
     if not command:

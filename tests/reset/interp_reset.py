@@ -13,6 +13,9 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
+
+sys.path.insert(0, os.path.dirname(HERE))
+import level  # noqa: E402
 RTL = ["rtl/clock_gate.v", "rtl/interp.v"]
 BENCH = os.path.join(HERE, "tb_interp_reset.sv")
 TOP = "tb_interp_reset"
@@ -26,7 +29,7 @@ BROKEN = 2
 # unknown, and a read reserve without one is unknown for one cycle only.
 PLANTS = {
     "reset_row_low": ("rtl/interp.v", "RESET_ROW   = 5'd31;", "RESET_ROW   = 5'd0;"),
-    "blk_slot_unreset": ("rtl/interp.v", "blk_slot         <= 2'd0;", "blk_slot         <= blk_slot;"),
+    "blk_slot_unreset": ("rtl/interp.v", "blk_slot         <= {SLOT_BITS{1'b0}};", "blk_slot         <= blk_slot;"),
     "out_reserve_unreset": ("rtl/interp.v", "out_reserve <= 1'b0;", "out_reserve <= issue && row_has_output;"),
 }
 CASES = ["all", "rows_arriving", "window_full"]
@@ -98,10 +101,16 @@ def main():
                         help="one row offset instead of 0, 3 and 4")
     parser.add_argument("--case", choices=CASES, default="all")
     parser.add_argument("--timeout", type=int, default=120)
+    parser.add_argument("--config", default=level.BASE_CONFIG,
+                        help="sign-off configuration of the level, whose defines set the slot count")
     args = parser.parse_args()
     args.work = os.path.abspath(args.work)
     os.makedirs(args.work, exist_ok=True)
 
+    try:
+        _, _, design = level.load(os.path.abspath(args.config))
+    except level.LevelError as error:
+        stop(str(error))
     rtl_root = os.path.abspath(args.rtl_from) if args.rtl_from else ROOT
     files = [os.path.join(rtl_root, path) for path in RTL] + [BENCH]
     missing = [path for path in files if not os.path.isfile(path)]
@@ -113,7 +122,7 @@ def main():
 
     file_list = os.path.join(args.work, "files.f")
     with open(file_list, "w") as handle:
-        handle.write("\n".join(files) + "\n")
+        handle.write("\n".join(level.define_options(design) + files) + "\n")
 
     command = shlex.split(args.sim)
     if not command:

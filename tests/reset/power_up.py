@@ -5,7 +5,6 @@
 # ============================================================================
 
 import argparse
-import json
 import os
 import re
 import shlex
@@ -14,6 +13,9 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
+
+sys.path.insert(0, os.path.dirname(HERE))
+import level  # noqa: E402
 BENCH = os.path.join(HERE, "tb_power_up.sv")
 TOP = "tb_power_up"
 OUTPUTS = ["core_ctrl_refine", "core_ctrl_seen", "ring_status_err", "ring_blocks"]
@@ -118,12 +120,15 @@ def main():
     parser.add_argument("--order", required=True, choices=ORDERS)
     parser.add_argument("--plant", choices=sorted(PLANTS))
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--config", default=level.BASE_CONFIG, help="sign-off configuration of the level")
     args = parser.parse_args()
     args.work = os.path.abspath(args.work)
     os.makedirs(args.work, exist_ok=True)
 
-    with open(os.path.join(ROOT, "design.json")) as handle:
-        design = json.load(handle)
+    try:
+        _, _, design = level.load(os.path.abspath(args.config))
+    except level.LevelError as error:
+        stop(str(error))
     models = [path for path in design["bench"]["files"] if path.startswith("rtl/")]
     files = [os.path.join(ROOT, path) for path in models + design["files"]] + [BENCH]
     missing = [path for path in files if not os.path.isfile(path)]
@@ -134,7 +139,7 @@ def main():
 
     file_list = os.path.join(args.work, "files.f")
     with open(file_list, "w") as handle:
-        handle.write("\n".join(files) + "\n")
+        handle.write("\n".join(level.define_options(design) + files) + "\n")
 
     if not shlex.split(args.sim):
         stop("no simulator command is given")

@@ -5,7 +5,6 @@
 # ============================================================================
 
 import argparse
-import json
 import os
 import re
 import shlex
@@ -14,6 +13,9 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
+
+sys.path.insert(0, os.path.dirname(HERE))
+import level  # noqa: E402
 OUTPUTS = ["desc_ready", "fetch_req_valid", "rv_valid", "smp_valid", "smp_last", "ring_out_valid"]
 
 
@@ -52,12 +54,15 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--break-reset", choices=sorted(BREAKS), help="register whose reset is taken out")
+    parser.add_argument("--config", default=level.BASE_CONFIG, help="sign-off configuration of the level")
     args = parser.parse_args()
     args.work = os.path.abspath(args.work)
     os.makedirs(args.work, exist_ok=True)
 
-    with open(os.path.join(ROOT, "design.json")) as handle:
-        design = json.load(handle)
+    try:
+        _, _, design = level.load(os.path.abspath(args.config))
+    except level.LevelError as error:
+        fail(str(error))
     models = [path for path in design["bench"]["files"] if path.startswith("rtl/")]
     files = [os.path.join(ROOT, path) for path in models + design["files"]]
     files.append(os.path.join(HERE, "tb_reset_x.sv"))
@@ -69,7 +74,7 @@ def main():
         files[files.index(os.path.join(ROOT, BREAK_FILE))] = broken_copy(args.work, args.break_reset)
     file_list = os.path.join(args.work, "files.f")
     with open(file_list, "w") as handle:
-        handle.write("\n".join(files) + "\n")
+        handle.write("\n".join(level.define_options(design) + files) + "\n")
 
     if not shlex.split(args.sim):
         fail("no simulator command is given")

@@ -15,6 +15,14 @@ module tb_interp_reset;
     localparam int  REPORTED     = 10;
     localparam real PERIOD       = 1.0;
 
+    // Window slots of the level, as the top sets them
+`ifdef LOVECH_BPU_DEEP
+    localparam int  SLOTS        = 8;
+`else
+    localparam int  SLOTS        = 4;
+`endif
+    localparam int  SLOT_BITS    = $clog2(SLOTS);
+
     // With the whole window present at the start edge, the compare made at
     // that edge still sees the reset address and fails. The compare at the
     // next edge passes, and the read is issued at the edge after it.
@@ -30,23 +38,25 @@ module tb_interp_reset;
     logic [2:0] offset_y   = 3'd0;
     logic [4:0] rows_avail = 5'd0;
 
-    wire  [1:0] blk_slot [2];
-    wire  [1:0] rd_valid;
-    wire  [4:0] rd_row   [2];
-    wire  [1:0] out_valid;
-    wire  [1:0] out_reserve;
-    wire  [1:0] done_valid;
+    wire  [SLOT_BITS-1:0] blk_slot [2];
+    wire  [1:0]           rd_valid;
+    wire  [4:0]           rd_row   [2];
+    wire  [1:0]           out_valid;
+    wire  [1:0]           out_reserve;
+    wire  [1:0]           done_valid;
 
     for (genvar list = 0; list < 2; list++) begin : g_list
         /* verilator lint_off PINCONNECTEMPTY */
         interp #(
-            .LIST (list)
+            .LIST  (list),
+            .SLOTS (SLOTS)
         ) dut (
             .clk         (clk),
             .rst_n       (rst_n),
             .scan_en     (1'b0),
             .blk_slot    (blk_slot[list]),
             .blk_ready   (blk_ready),
+            .blk_start   (),
             .blk_frac    (4'b0110),
             .blk_off_x   (3'd0),
             .blk_off_y   (offset_y),
