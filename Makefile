@@ -15,9 +15,13 @@ TIMES  := $(BUILD_DIR)/run_times.txt
 
 VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-RTL_FILES := $(sort $(wildcard rtl/*.v))
+# The level's RTL files and defines, from its design file
+design_key  = $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_FILE)")).get("$(1)") or [])')
+RTL_FILES   := $(call design_key,files)
+RTL_DEFINES := $(call design_key,defines)
+
 SDC_FILES := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
-SETTINGS  := flow/config.tcl flow/settings.mk tools/tools.mk
+SETTINGS  := flow/config.tcl flow/$(LEVEL)/config.tcl flow/settings.mk flow/$(LEVEL)/level.mk tools/tools.mk
 SETUP     := flow/setup.tcl $(SETTINGS) $(SDC_FILES)
 
 .PHONY: all synth floorplan place picture path-table path-table-repaired check-floorplan \
@@ -59,11 +63,13 @@ FORCE:
 # Synthesis
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/synth.sig: $(RTL_FILES) flow/clock_gate_asap7.v tools/synth.tcl $(SETTINGS) $(SDC_FILES) FORCE
+$(STAMPS)/synth.sig: $(DESIGN_FILE) $(RTL_FILES) flow/clock_gate_asap7.v tools/synth.tcl $(SETTINGS) \
+        $(SDC_FILES) FORCE
+	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_FILE) names no RTL files"; exit 1; }
 	$(signature)
 
 $(BUILD_DIR)/synth.v $(BUILD_DIR)/sync_instances.txt &: $(STAMPS)/synth.sig
-	$(call run_stage,synth,$(SYNTH) tools/synth.tcl)
+	$(call run_stage,synth,SYNTH_RTL="$(RTL_FILES)" SYNTH_DEFINES="$(RTL_DEFINES)" $(SYNTH) tools/synth.tcl)
 	@if grep -E "$(SYNTH_FATAL)" $(LOGS)/synth.log; then rm -f $(BUILD_DIR)/synth.v; exit 1; fi
 	@cat $(BUILD_DIR)/synth_report.txt
 
@@ -72,7 +78,7 @@ $(BUILD_DIR)/synth.v $(BUILD_DIR)/sync_instances.txt &: $(STAMPS)/synth.sig
 # ----------------------------------------------------------------------------
 
 $(STAMPS)/floorplan.sig: $(BUILD_DIR)/synth.v $(BUILD_DIR)/sync_instances.txt \
-        flow/floorplan.tcl flow/pins.tcl flow/pin_positions.tcl $(SETUP) FORCE
+        flow/floorplan.tcl flow/macro_roles.tcl flow/pins.tcl flow/pin_positions.tcl $(SETUP) FORCE
 	$(signature)
 
 $(BUILD_DIR)/2_1_floorplan.odb $(BUILD_DIR)/pin_regions.tcl $(BUILD_DIR)/bands.txt &: $(STAMPS)/floorplan.sig
@@ -208,7 +214,6 @@ include tests/formal/formal.mk
 # Sign-off runs
 # ----------------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_JOBS   := 4
 
 # The function checks, which need no layout
@@ -227,9 +232,13 @@ endef
 model-test:
 	python3 model/test_model.py
 
+# The level's sign-off configuration names its design file, whose defines
+# set the slot count, and the bench with the unit checks
+LEVEL_CONFIG := --config $(SIGNOFF_CONFIG)
+
 # The bench with the P0 read and clock gate checks bound into the units
 bench-units:
-	python3 tests/bench_units.py --sim "$(SIM) $(SIM_BENCH_FLAGS)" --work $(BUILD_DIR)/bench_units
+	python3 tests/bench_units.py $(LEVEL_CONFIG) --sim "$(SIM) $(SIM_BENCH_FLAGS)" --work $(BUILD_DIR)/bench_units
 
 # Each planted fault must fail a run of the bench (exit code 1), not keep it
 # from running (2)
@@ -238,39 +247,41 @@ BENCH_FAULTS := p0_extra_read row_gate_open range_unchecked row_early line_entry
 
 bench-units-selftest:
 	@for fault in $(BENCH_FAULTS); do \
-	    python3 tests/bench_units.py --sim "$(SIM) $(SIM_BENCH_FLAGS)" \
+	    python3 tests/bench_units.py $(LEVEL_CONFIG) --sim "$(SIM) $(SIM_BENCH_FLAGS)" \
 	        --work $(BUILD_DIR)/bench_units_$$fault --plant $$fault; status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "bench with $$fault planted ended with $$status, not 1"; exit 1; fi; \
 	done
 	@echo "bench fails on every planted fault, as it must"
 
-# The bench of design.json and the bench with the unit checks, in four states
+# The bench of the design file and the bench with the unit checks, in four
+# states
 bench-four-state:
-	python3 tests/bench_units.py --plain --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" \
+	python3 tests/bench_units.py $(LEVEL_CONFIG) --plain --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" \
 	    --work $(BUILD_DIR)/bench_four_state
 
 bench-units-four-state:
-	python3 tests/bench_units.py --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" \
+	python3 tests/bench_units.py $(LEVEL_CONFIG) --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" \
 	    --work $(BUILD_DIR)/bench_units_four_state
 
 # The four-state bench must fail (exit code 1) on RTL whose row address has
 # no reset, as in release 1.0
 bench-four-state-selftest:
-	@python3 tests/bench_units.py --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" --plant row_unreset \
+	@python3 tests/bench_units.py $(LEVEL_CONFIG) --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" --plant row_unreset \
 	    --work $(BUILD_DIR)/bench_units_row_unreset; status=$$?; \
 	if [ $$status -ne 1 ]; then echo "bench with row_unreset planted ended with $$status, not 1"; exit 1; fi
 	@echo "four-state bench fails on a row address without reset, as it must"
 
 # The rate of 96 cycles a block holds up to the return latency that the
 # specification gives (section 7.3), and not one cycle beyond it
-LATENCY_LIMIT ?= 163
+LATENCY_LIMIT   ?= 163
+BENCH_FILE_LIST ?= tests/bench.f
 
 latency-limit:
 	@mkdir -p $(BUILD_DIR)/latency
 	@status=0; \
 	for latency in $(LATENCY_LIMIT) $$(($(LATENCY_LIMIT) + 1)); do \
 	    log=$(BUILD_DIR)/latency/run_$$latency.log; \
-	    $(SIM) $(SIM_FOUR_STATE_FLAGS) -f tests/bench.f --top tb_lovech_bpu \
+	    $(SIM) $(SIM_FOUR_STATE_FLAGS) -f $(BENCH_FILE_LIST) --top tb_lovech_bpu \
 	        +test=long_latency +case=workload +latency=$$latency > $$log 2>&1; \
 	    figure=$$(awk '$$1 == "FIGURE" && $$2 == "cycles_per_block" { print $$3 }' $$log); \
 	    if [ -z "$$figure" ]; then echo "FAIL latency $$latency: no cycles_per_block in $$log"; status=1; continue; fi; \
@@ -285,17 +296,35 @@ latency-limit:
 
 # A limit one cycle higher must fail the check
 latency-limit-selftest:
-	@if $(MAKE) --no-print-directory latency-limit LATENCY_LIMIT=$$(($(LATENCY_LIMIT) + 1)); then \
+	@if $(MAKE) --no-print-directory latency-limit LATENCY_LIMIT=$$(($(LATENCY_LIMIT) + 1)) \
+	    BENCH_FILE_LIST=$(BENCH_FILE_LIST); then \
 	    echo "latency check passed a limit one cycle too high"; exit 1; fi
 	@echo "latency check fails on a limit one cycle too high, as it must"
 
+# The deep level's bench is made from the locked one by its generator, and
+# the committed copy must be the generator's output
+deep-bench-check:
+	python3 tests/deep/make_bench.py --check
+
+# A copy with one line changed by hand must fail the comparison (exit code 1)
+deep-bench-check-selftest:
+	@mkdir -p $(BUILD_DIR)/deep_bench_edited
+	@sed 's/more than sixteen/more than seventeen/' tests/deep/tb_lovech_bpu.sv \
+	    > $(BUILD_DIR)/deep_bench_edited/tb_lovech_bpu.sv
+	@cmp -s tests/deep/tb_lovech_bpu.sv $(BUILD_DIR)/deep_bench_edited/tb_lovech_bpu.sv \
+	    && { echo "the edit left the copy unchanged"; exit 1; } || true
+	@python3 tests/deep/make_bench.py --check --output $(BUILD_DIR)/deep_bench_edited/tb_lovech_bpu.sv; \
+	status=$$?; if [ $$status -ne 1 ]; then echo "check of an edited copy ended with $$status, not 1"; exit 1; fi
+	@echo "bench check fails on an edited copy, as it must"
+
 # Rows of the first block after a reset, in the interpolator alone
 interp-reset:
-	python3 tests/reset/interp_reset.py --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" --work $(BUILD_DIR)/interp_reset
+	python3 tests/reset/interp_reset.py $(LEVEL_CONFIG) --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" \
+	    --work $(BUILD_DIR)/interp_reset
 
 # The same case in Verilator, where no value is unknown
 interp-reset-verilator:
-	python3 tests/reset/interp_reset.py --sim verilator --work $(BUILD_DIR)/interp_reset_verilator
+	python3 tests/reset/interp_reset.py $(LEVEL_CONFIG) --sim verilator --work $(BUILD_DIR)/interp_reset_verilator
 
 # Each planted fault must fail the case (exit code 1). The row address reset
 # to row 0 runs twice, the second time with the window full at offset 0,
@@ -305,7 +334,7 @@ INTERP_RESET_FAULTS := reset_row_low reset_row_low,--offset,0,--case,window_full
 
 interp-reset-selftest:
 	@for fault in $(INTERP_RESET_FAULTS); do \
-	    python3 tests/reset/interp_reset.py --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" \
+	    python3 tests/reset/interp_reset.py $(LEVEL_CONFIG) --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" \
 	        --work $(BUILD_DIR)/interp_reset_$${fault//[,-]/} --plant $${fault//,/ }; status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "reset case with $${fault//,/ } planted ended with $$status, not 1"; exit 1; fi; \
 	done
@@ -313,7 +342,7 @@ interp-reset-selftest:
 
 signoff-ci:
 	@mkdir -p $(LOGS)
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI) -j $(SIGNOFF_JOBS) --out build/signoff-ci \
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff-ci \
 	    2>&1 | tee $(LOGS)/signoff_ci.log
 	$(call signoff_verdict,signoff_ci)
 
@@ -321,7 +350,7 @@ signoff-ci:
 signoff-early: $(BUILD_DIR)/3_place.odb
 	@mkdir -p $(LOGS)
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def -j $(SIGNOFF_JOBS) \
-	    --out build/signoff-early 2>&1 | tee $(LOGS)/signoff_early.log
+	    --out $(BUILD_DIR)/signoff-early 2>&1 | tee $(LOGS)/signoff_early.log
 	$(call signoff_verdict,signoff_early)
 
 signoff-full: $(BUILD_DIR)/final.gds
@@ -340,7 +369,7 @@ drc-seeds: $(BUILD_DIR)/final.gds
 	@mkdir -p $(LOGS)
 	@for seed in $(DRC_SEEDS); do \
 	    signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j $(DRC_SEED_JOBS) \
-	        --out build/signoff-drc-seed$$seed > $(LOGS)/signoff_drc_seed$$seed.log 2>&1 & \
+	        --out $(BUILD_DIR)/signoff-drc-seed$$seed > $(LOGS)/signoff_drc_seed$$seed.log 2>&1 & \
 	done; \
 	status=0; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
@@ -351,32 +380,16 @@ drc-seeds: $(BUILD_DIR)/final.gds
 	exit $$status
 
 drc-windows:
-	python3 flow/checks/drc_windows.py --def $(BUILD_DIR)/final.def --drc sign-off build/signoff/$(DESIGN)/drc \
-	    $(foreach seed,$(DRC_SEEDS),--drc seed-$(seed) build/signoff-drc-seed$(seed)/drc) \
+	python3 flow/checks/drc_windows.py --def $(BUILD_DIR)/final.def --drc sign-off build/signoff/$(LEVEL)/drc \
+	    $(foreach seed,$(DRC_SEEDS),--drc seed-$(seed) $(BUILD_DIR)/signoff-drc-seed$(seed)/drc) \
 	    --table $(BUILD_DIR)/drc_windows.rst
 
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 
-# Every step runs, also after a failure, and counts once. The scan flush
-# runs on the stitched netlist, as CI builds no routed design.
-CI_STEPS := model-test bench-units bench-units-selftest signoff-ci bench-four-state \
-            bench-units-four-state bench-four-state-selftest latency-limit latency-limit-selftest \
-            interp-reset interp-reset-verilator \
-            interp-reset-selftest ci-flow check-floorplan check-floorplan-selftest equivalence \
-            signoff-early checks-selftest reset-sim reset-sim-selftest power-up-sim \
-            power-up-sim-selftest power-up-sim-random scan-shift scan-shift-selftest sync-proof \
-            sync-proof-selftest
+# The steps of make ci and make signoff are the level's (flow/LEVEL/level.mk)
 CI_ARGS  := SCAN_NETLIST=$(BUILD_DIR)/3_2_scan_stitch.v SCAN_CHAINS=$(BUILD_DIR)/scan_chains_place.txt
-
-# The layout to GDS, then the own checks, the whole sign-off run, the hold
-# comparison with that run, the scan flush, the reset, power-up and
-# four-state runs and the hand-off views. The checks come first because the
-# sign-off run compares their tables with the committed ones.
-SIGNOFF_STEPS := checks-selftest checks signoff-full hold-gap scan-shift scan-shift-selftest \
-                 reset-sim reset-sim-selftest power-up-sim power-up-sim-selftest power-up-sim-random \
-                 bench-four-state bench-units-four-state interp-reset views views-selftest lef-check
 
 define count_steps
 	@passed=0; failed=0; \
