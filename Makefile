@@ -28,7 +28,7 @@ SETUP     := flow/setup.tcl $(SETTINGS) $(SDC_FILES)
         check-floorplan-selftest ci-flow ci model-test bench-units bench-units-selftest bench-four-state \
         bench-units-four-state bench-four-state-selftest latency-limit latency-limit-selftest \
         interp-reset interp-reset-verilator interp-reset-selftest signoff-ci signoff-early signoff-full \
-        signoff drc-seeds drc-windows clean FORCE
+        signoff ci-level signoff-level drc-seeds drc-windows clean FORCE
 
 all: place picture check-floorplan
 
@@ -406,9 +406,20 @@ define count_steps
 	test $$failed -eq 0
 endef
 
-ci:
-	+$(call count_steps,ci,$(CI_STEPS),$(CI_ARGS))
+# The steps of one level, and of both, the base first
+LEVELS := lovech_bpu lovech_bpu_deep
 
-signoff:
+ci-level:
+	+$(call count_steps,ci $(LEVEL),$(CI_STEPS),$(CI_ARGS))
+
+signoff-level:
 	$(MAKE) --no-print-directory gds
-	+$(call count_steps,signoff,$(SIGNOFF_STEPS),)
+	+$(call count_steps,signoff $(LEVEL),$(SIGNOFF_STEPS),)
+
+ci signoff:
+	@failed=0; \
+	for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory LEVEL=$$level $@-level || failed=$$((failed + 1)); \
+	done; \
+	echo "$@: $$failed of $(words $(LEVELS)) levels failed"; \
+	test $$failed -eq 0

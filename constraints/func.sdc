@@ -33,9 +33,10 @@ set_load 10 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAM models have one timing view for every corner, so their cell
-# delays carry 10% on-chip variation, as for a typical-only view.
-set sram_cells [get_lib_cells {*/fakeram7_128x64 */fakeregfile_128x64 */fakeram7_64x256}]
+# The SRAM models of both levels, fakeram and fakeregfile views, have one
+# timing view for every corner, so their cell delays carry 10% on-chip
+# variation, as for a typical-only view.
+set sram_cells [get_lib_cells {*/fakeram* */fakeregfile*}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 

@@ -10,6 +10,10 @@ DESIGN_FILE     := designs/lovech_bpu_deep.json
 SIGNOFF_CONFIG  := signoff/lovech_bpu_deep.toml
 BENCH_FILE_LIST := tests/deep/bench.f
 
+# Highest return latency at 96 cycles a block, 96.08 one cycle beyond
+# (specification, section 11.3)
+LATENCY_LIMIT   := 547
+
 # ----------------------------------------------------------------------------
 # Goals and listed misses of the own checks
 # ----------------------------------------------------------------------------
@@ -28,7 +32,8 @@ TAP_LEAD_MISSES :=
 
 # The model and the checks' selftests do not depend on the level and run
 # with the base. The release abstract check (lef-check) is the base's.
-CI_STEPS := signoff-ci bench-four-state latency-limit latency-limit-selftest \
+CI_STEPS := deep-bench-check deep-bench-check-selftest signoff-ci bench-four-state \
+            latency-limit latency-limit-selftest \
             ci-flow check-floorplan check-floorplan-selftest equivalence signoff-early \
             scan-shift scan-shift-selftest
 
