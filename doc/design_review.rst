@@ -417,11 +417,11 @@ the documents and the RTL now carry and the run or test that covers each.
 ===== ======== ================================================ ================================================ ==========================================
 Item  Severity Failing case                                     Fix                                              Covered by
 ===== ======== ================================================ ================================================ ==========================================
-D1    minor    The P0 hold count starts "at list 0 start",      The count rises at the start of list 0           ``p0_blocks_bounded`` assertion in every
-               which ``interp`` did not show. Counting from     interpolation (``blk_start``, a new output of    run of the derivative's bench; a run at
-               ``done_valid`` of ``u_interp_l0`` instead is one ``interp``) and falls at the averager's read of  latency 500 with long ``smp_ready`` stalls
-               low for 7 cycles after each block, and with a    a block's last P0 word. It is cleared by the     (specification, section 11.11).
-               sample port stalled for 1,500 of every 3,000     core reset and built only at eight slots, so
+D1    minor    The P0 hold count starts "at list 0 start",      The count rises at the start of list 0           The derivative's ``full_queue`` run, which
+               which ``interp`` did not show. Counting from     interpolation (``blk_start``, a new output of    holds ``smp_ready`` low until every queue
+               ``done_valid`` of ``u_interp_l0`` instead is one ``interp``) and falls at the averager's read of  is full. With the count removed it fails on
+               low for 7 cycles after each block, and with a    a block's last P0 word. It is cleared by the     the samples of block 0 and on the
+               sample port stalled for 1,500 of every 3,000     core reset and built only at eight slots, so     ``p0_blocks_bounded`` assertion.
                cycles at latency 500 the reviewer's copy read   that the base's netlist is unchanged.
                648 P0 words of the wrong block (3,016 with no
                count).

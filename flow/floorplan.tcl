@@ -293,7 +293,37 @@ proc pin_track_shift {x stacks} {
             return $shift
         }
     }
-    utl::error FLW 6 "no site shift gives every macro of {$stacks} a track at its pins"
+    return -1
+}
+
+# Where no shift of the whole column serves, the column is split into the
+# longest runs of stacks that one shift serves, west first, and each run
+# moves the stacks east of it
+proc stack_shifts {x stacks} {
+    global core_x site_width macro_halo
+    set shifts {}
+    set left $x
+    set first 0
+    while {$first < [llength $stacks]} {
+        for {set last [expr {[llength $stacks] - 1}]} {$last >= $first} {incr last -1} {
+            set shift [pin_track_shift $left [lrange $stacks $first $last]]
+            if {$shift >= 0} {
+                break
+            }
+        }
+        if {$shift < 0} {
+            utl::error FLW 6 "no site shift gives every macro of {[lindex $stacks $first]} a track at its pins"
+        }
+        set left [expr {$left + $shift * $site_width}]
+        foreach stack [lrange $stacks $first $last] {
+            lappend shifts $shift
+            set shift 0
+            set left [snap $left $core_x $site_width]
+            set left [expr {$left + [stack_width $stack] + 2 * $macro_halo}]
+        }
+        set first [expr {$last + 1}]
+    }
+    return $shifts
 }
 
 # A logic band's macro sits in the band's south-west corner, flush with the
@@ -304,9 +334,15 @@ foreach {band kind units roles} $bands {
     if {$kind eq "logic"} {
         set x [dict get $band_left $band]
     }
-    set x [expr {$x + [pin_track_shift $x $roles] * $site_width}]
-    foreach stack $roles {
-        set x [snap $x $core_x $site_width]
+    set shift [pin_track_shift $x $roles]
+    if {$shift >= 0} {
+        set x [expr {$x + $shift * $site_width}]
+        set shifts [lrepeat [llength $roles] 0]
+    } else {
+        set shifts [stack_shifts $x $roles]
+    }
+    foreach stack $roles stack_shift $shifts {
+        set x [snap [expr {$x + $stack_shift * $site_width}] $core_x $site_width]
         if {$kind eq "logic"} {
             set y $core_y
         } else {

@@ -31,23 +31,25 @@ set bands {
     list0    logic   {u_interp_l0}                                 {}
     banks    column  {}                                            {l0_l1_even l1_even}
     matcher  logic   {u_matcher u_window_store}                    {}
-    odd      column  {}                                            {l1_odd {l1_odd_high p0}}
+    odd      column  {}                                            {l1_odd l1_odd_high p0}
     east     logic   {u_interp_l1 u_averager u_pred_store}         {}
 }
 
 # Macros by wrapper path. The fakeram pins are all on the macro's left edge,
 # so R0 faces them west and MY east. The offset is from the column bottom,
-# or from the role below in a stack.
+# or from the role below in a stack. The L0 stack starts two keep-outs above
+# the queue macro (46.8 + 2 x 1.08 - 10.8 = 38.16 um over the column
+# bottom), so that the queue's pins face rows and not the stack's back.
 #   role         patterns                                     orientation  offset (um)
 set macro_roles {
     queue        *u_desc_queue*u_macro                        MY           0
-    l0           *g_l0_bank?[012]?*u_macro                    MY           0
-    l0_l1_even   {*g_l0_bank?3?*u_macro
-                  *g_l1_bank?[34]?.u_even_bank*u_macro}       R0           0
-    l1_even      *g_l1_bank?[012]?.u_even_bank*u_macro        MY           0
-    l1_odd       *g_l1_bank?[012]?.u_odd_bank*u_macro         R0           0
-    l1_odd_high  *g_l1_bank?[34]?.u_odd_bank*u_macro          MY           0
-    p0           *u_pred_store*u_macro                        MY           0
+    l0           *g_l0_bank*?[012]?*u_macro                   MY           38.16
+    l0_l1_even   {*g_l0_bank*?3?*u_macro
+                  *g_l1_bank*?[34]?.u_even_bank*u_macro}      R0           0
+    l1_even      *g_l1_bank*?[012]?.u_even_bank*u_macro       MY           0
+    l1_odd       *g_l1_bank*?[012]?.u_odd_bank*u_macro        R0           0
+    l1_odd_high  *g_l1_bank*?[34]?.u_odd_bank*u_macro         MY           0
+    p0           *u_pred_store*u_macro                        MY           88.32
 }
 
 # ----------------------------------------------------------------------------
