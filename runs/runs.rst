@@ -58,6 +58,7 @@ r26   6a60bdc   sign-off     +9.1      0         -0.6     --         0     15,59
 r27   5148f2d   sign-off     +16.3     0         +3.4     --         0     15,615.0
 r28   19fcae0   sign-off     +16.3     0         +3.4     --         0     15,615.0
 r29   10561d3   release      +16.3     0         +3.4     --         0     15,615.0
+r30   ff45fd1   placement    +10.9     0         not run  not run    --    14,990.9
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
 
 Run r05's sign-off run was stopped after its first checks (its record says
@@ -120,3 +121,5 @@ but ``rebuilt`` and ``record``, which a new layout fails until its tables
 and figures are recorded. Run r28 is the closing run of release 3.0 from a
 clean checkout, on a layout byte for byte that of r27, and wrote the
 record. Run r29 is the release run of release 3.0 on the build of r28.
+Run r30 is the trial placement of the derivative ``lovech_bpu_deep``, whose
+area is the placed logic with the scan swap, before the tree and spares.
