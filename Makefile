@@ -166,9 +166,9 @@ check-floorplan: $(BUILD_DIR)/3_place.odb
 # neighbour
 check-floorplan-selftest: $(BUILD_DIR)/3_place.odb
 	@mkdir -p $(BUILD_DIR)/selftest
-	@sed -E '/g_l1_bank\\\[2\\\]\.u_odd_bank\.u_macro fakeram/s/\) N ;/) FN ;/' \
+	@sed -E '/g_l1_bank(_deep)?\\\[2\\\]\.u_odd_bank\.u_macro fakeram/s/\) N ;/) FN ;/' \
 	    $(BUILD_DIR)/3_place.def > $(BUILD_DIR)/selftest/turned_bank.def
-	@awk '/g_l1_bank\\\[0\\\]\.u_even_bank\.u_macro fakeram/ { match($$0, /\( [0-9]+ /); \
+	@awk '/g_l1_bank(_deep)?\\\[0\\\]\.u_even_bank\.u_macro fakeram/ { match($$0, /\( [0-9]+ /); \
 	    x = substr($$0, RSTART + 2, RLENGTH - 3); sub(/\( [0-9]+ /, "( " x - 30 " ") } { print }' \
 	    $(BUILD_DIR)/3_place.def > $(BUILD_DIR)/selftest/moved_bank.def
 	@for bad in turned_bank moved_bank; do \

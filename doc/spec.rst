@@ -1664,6 +1664,10 @@ Core at 54%                           about 49,070 um2, 271 x 181 um
 Die, with the margins of section 9.1  about 283 x 193 um, 54,500 um2
 ===================================== =====================================
 
+The first synthesis gave 14,526.0 um2 of cells after the scan swap, and the
+floorplan script a core of 271.188 x 180.900 um at 53.97% and a die of
+282.636 x 192.780 um (run r30).
+
 11.6 Floorplan
 --------------
 
@@ -1686,8 +1690,8 @@ list0     ``u_interp_l0``                                                by logi
 banks     L0 bank 3 and even L1 banks 3, 4;                west; east    35.7
           even L1 banks 0..2
 matcher   ``u_matcher``, ``u_window_store``                              by logic
-odd       odd L1 banks 0..2; odd L1 banks 3, 4 with the    west; east    35.7
-          two P0 banks above them
+odd       odd L1 banks 0..2; odd L1 banks 3, 4 with the    west; east    44.1
+          two P0 banks above them and east of them
 east      ``u_interp_l1``, averager, ``u_pred_store``                    by logic
 ========= ================================================ ============= ===============
 
@@ -1697,10 +1701,19 @@ read bits each cross the other stack of their column, about 38 um more
 wire than a facing bank. In release 3.0 the read paths out of the banks
 had 558 ps or more of setup slack at SS (run r27), so the longer wire costs
 nothing that matters. The P0 banks sit above odd banks 3 and 4, 88.3 um
-above the column's bottom, facing the averager as before. The columns
-take about 90 um of the 271 um, and the logic bands about 181 um, where
-the logic fills about 45% of the area after the queue macro. Placement
-uses no regions, as section 9.2 gives.
+above the column's bottom, facing the averager as before.
+
+The floorplan check changed two places (run r30). The queue macro's pins
+face east, so the L0 stack in the l0 column starts two keep-outs above the
+queue, 38.16 um over the column bottom, and its top keep-out ends 0.5 um
+below the core edge. The P0 banks form a stack of their own in the odd
+column, east of odd banks 3 and 4 and above them, because beside odd bank
+2 they left a 10.5 um channel whose rows would get no tap cells. A column
+that no single site shift puts on M5 tracks at every pin edge is split into
+runs of stacks that one shift serves. The three columns take 98.8 um of
+the 271.2 um, and the logic bands 172.4 um, where the cells fill about 49%
+of the area beside the queue macro. Placement uses no regions, as section
+9.2 gives.
 
 11.7 Pins
 ---------

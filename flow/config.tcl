@@ -135,11 +135,10 @@ set pin_sides {
 # ----------------------------------------------------------------------------
 
 # The register that rv_ready reaches, and the gate stage of rv_valid, are
-# clocked this far ahead of the registers' mean arrival at the slow corner
-# (specification, section 10.4). The stage's index is matched by ?3?, since
-# the brackets of its name are no pattern.
+# clocked port_tap_lead (each level's settings) ahead of the registers' mean
+# arrival at the slow corner (specification, section 10.4). The stage's
+# index is matched by ?3?, since the brackets of its name are no pattern.
 set port_tap_registers    {u_rv_port.rv_valid* u_core_reset_sync.g_gate.gate_stage?3?*}
-set port_tap_lead         35.0
 set port_capture_registers {u_rv_port.rv_valid*}
 set port_capture_cell     SDFHx4_ASAP7_75t_L
 

@@ -69,3 +69,10 @@ set pin_bands {
     fetch_req_*   west    west
     fetch_ret_*   banks   odd
 }
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Lead of the rv_valid capture register and its gate stage (run r27)
+set port_tap_lead         35.0

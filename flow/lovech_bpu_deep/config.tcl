@@ -66,3 +66,13 @@ set pin_bands {
     fetch_req_*   west    west
     fetch_ret_*   banks   odd
 }
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The derivative's tree has no net or buffer trial within 3 ps of the base's
+# 35 ps lead for the rv_valid capture register; its best is 31.9 ps (run
+# r31). A lead of 34 ps keeps that tap, and 37 ps at most stays well inside
+# the 41.7 ps that sign-off allows a port register.
+set port_tap_lead         34.0
