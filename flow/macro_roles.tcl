@@ -4,7 +4,7 @@
 # ============================================================================
 
 # Patterns are matched against the instance name without the escapes of its
-# brackets, so that *g_l0_bank?[012]?* takes banks 0 to 2. Each pattern's
+# brackets, so that *g_l0_bank*?[012]?* takes banks 0 to 2. Each pattern's
 # macros follow those of the pattern before it, in index order. A pattern
 # that matches nothing is an error.
 proc role_macros {patterns macros} {
