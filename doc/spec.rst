@@ -1602,8 +1602,9 @@ block eight descriptors later goes out a few cycles after that, and list 0
 interpolation of that block starts 8 x 96 = 768 cycles after that of the
 first, so its first row is needed about 545 cycles after its request. The
 rate should therefore hold up to a return latency of about 545 cycles. The
-derivative's ``make latency-limit`` measures the limit and the failure one
-cycle beyond it, and its testbench has a run at 500 cycles.
+derivative's ``make latency-limit`` measures 96.00 cycles a block up to a
+latency of 547 cycles and 96.08 at 548, which is the base's limit plus 4 x
+96 cycles. Its testbench has a run at 500 cycles.
 
 Sixteen windows are outstanding at most, two for each slot. The outstanding
 window queue of the fetch controller holds 16 entries, and the return
@@ -1778,9 +1779,32 @@ base's interface. The derivative's testbench changes that bound to sixteen
 and nothing else of the checks, prints the highest count seen
 (``FIGURE windows_outstanding``), and fails a run whose highest count stays
 below ``+min_outstanding``. Its runs include one at a return latency of 500
-cycles and one that must reach sixteen windows outstanding. Coverage,
-mutants, the reset, power-up and four-state runs and ``make
-latency-limit`` run on the derivative as on the base.
+cycles and one that must reach sixteen windows outstanding, and the 150
+cycle run of the base gives way to the 500 cycle run, so that the runs stay
+twelve. Coverage, mutants, the reset, power-up and four-state runs and
+``make latency-limit`` run on the derivative as on the base.
+
+The results on the RTL of commit 92e0128 are given below.
+
+==================================== ==========================================
+Check                                Result
+==================================== ==========================================
+Derivative's testbench, 12 runs      all pass, 96.00 cycles a block, sixteen
+                                     windows outstanding at most, 0.8 s together
+Locked testbench, 12 runs            all fail, each on the eight-window bound
+                                     alone (7 to 137 such errors a run), with
+                                     no wrong output and no assertion
+Coverage of lines and branches       100% and 100%
+Mutants, all and control             29 of 30 and 20 of 20
+Four-state, reset and power-up runs  as the base: pass, with the power-up
+                                     bench's two listed misses
+``make latency-limit``               96.00 at 547 cycles, 96.08 at 548
+==================================== ==========================================
+
+The surviving mutant is the base's, the list 0 row register's clock gate
+held open, which changes no output (README, section 5). The locked
+testbench's failures are a listed miss: it checks the base's interface, and
+the derivative is built to exceed that bound.
 
 11.12 Review
 ------------

@@ -59,6 +59,7 @@ r27   5148f2d   sign-off     +16.3     0         +3.4     --         0     15,61
 r28   19fcae0   sign-off     +16.3     0         +3.4     --         0     15,615.0
 r29   10561d3   release      +16.3     0         +3.4     --         0     15,615.0
 r30   ff45fd1   placement    +10.9     0         not run  not run    --    14,990.9
+r31   a436b73   sign-off     -28.3     -155.9    +7.7     --         0     15,831.3
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
 
 Run r05's sign-off run was stopped after its first checks (its record says
@@ -122,4 +123,6 @@ and figures are recorded. Run r28 is the closing run of release 3.0 from a
 clean checkout, on a layout byte for byte that of r27, and wrote the
 record. Run r29 is the release run of release 3.0 on the build of r28.
 Run r30 is the trial placement of the derivative ``lovech_bpu_deep``, whose
-area is the placed logic with the scan swap, before the tree and spares.
+area is the placed logic with the scan swap, before the tree and spares. Run
+r31 is its first full pass to sign-off, which failed on the refined-vector
+port's setup and 33 matcher ends.

@@ -13,10 +13,16 @@ set macro_masters  {fakeram_256x64 fakeregfile_128x64 fakeram7_64x256}
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The outline is sized from this level's own netlist at the starting
-# utilization, and the bands by their logic
-set frozen_core           {}
-set frozen_bands          {}
+# Outline and bands of the derivative's RTL freeze (run r30): the netlist
+# of that freeze fills the core to 53.97%
+set frozen_core           {271.188 180.900}
+# A later netlist may fill the frozen core up to this utilization, as in
+# the base
+set utilization_max       0.60
+set frozen_bands {
+    west 0.000 35.041 l0 35.041 53.975 list0 53.975 75.346 banks 75.346 111.054
+    matcher 111.054 200.515 odd 200.515 244.637 east 244.637 271.188
+}
 
 # A 256x64 bank is 42.0 um tall, so four stacked with their keep-outs and
 # the south strip would need 187.4 um of a core about 180 um high. Stacks
