@@ -1813,3 +1813,34 @@ The plan was reviewed before it was built, against the requirements, this
 specification and the interface document, by a reviewer who had no part in
 it. The cases worked through and the findings are section 9 of the design
 review.
+
+11.13 RTL freeze
+----------------
+
+The derivative's RTL is frozen at commit 46a096c, after the trial
+placement (run r30) and the first full pass (run r31), neither of which
+called for an RTL change. Its ``rtl/`` is that of commit 61ff32c and its
+design file that of commit 33a0ea0. From the freeze on, an RTL change
+needs the reason and review of section 9.4, and must leave the base's
+netlist unchanged.
+
+The outline is fixed at the freeze, in the derivative's flow settings, as
+given below.
+
+=================================== =========================================
+Figure                              Value
+=================================== =========================================
+Core                                271.188 x 180.900 um (49,057.9 um2)
+Die                                 282.636 x 192.780 um (54,486.6 um2),
+                                    margin 5.724 x 5.940 um
+Starting utilization                53.97% (14,526.0 um2 of cells after the
+                                    scan swap, 11,949.3 um2 of macros)
+Utilization allowed to later        60%
+netlists
+=================================== =========================================
+
+The frozen outline and bands rebuild the final DEF of run r31 byte for
+byte. The pins are placed within their edge regions, which the bands set,
+so a later netlist can still move a pin along its edge. Their positions are
+fixed for the derivative's release, as the base's are.
+
