@@ -89,8 +89,12 @@ input delay to a register at 298.5 ps (late, at SS), and the capture
 register's clock arrives at 224.6 ps (early), so 73.9 ps of the window go
 to the clocks. The tree stage put the capture register 31.9 ps ahead of the
 mean of 284.6 ps, the base's lead, but the derivative's insertion is 15 ps
-longer and its early and late arrivals lie further apart. Hold at FF on
-this path is not among the worst ends (the worst is +7.7 ps elsewhere).
+longer and its early and late arrivals lie further apart. The same path
+holds by 10.7 ps at FF (timed by hand on the sign-off run's layout, SPEF
+and constraints), so setup and hold together leave -17.6 ps, against +19.7
+ps in release 3.0 (run r28). A shorter or longer lead moves setup at SS
+about 1.5 times as far as hold at FF, so no lead closes both, and the
+window must come back from the clocks.
 
 **Matcher group sums, -15.2 ps and less.** 33 ends from the list 1 read
 registers ``even_read_data`` and ``odd_read_data`` to the E2 group sums
@@ -117,13 +121,20 @@ None of the failures needs an RTL change: each is a clock or repair matter
 of the layout. The RTL is therefore frozen as it is (specification,
 section 11.13). The next pass takes these changes:
 
-* the port tap lead of the derivative set against sign-off's reference
-  arrival rather than the tree's mean, with ``rv_ready`` and the capture
-  register placed together on the west edge, and hold at FF on the path
-  checked with the flow's hold gap;
+* about 18 ps of window for the refined-vector port from the clocks: a
+  shallower tree for the derivative, whose insertion at SS (312.4 ps)
+  spreads the early and late arrivals by 5% each, and the capture register
+  on a branch that shares more of its path with the reference register,
+  with the lead then set on sign-off's basis;
 * a setup repair in the ECO stage after the hold buffers, with the hold
   margin kept, for the matcher's read-register ends, and the list 1 read
   registers clocked from a leaf no later than the sums' leaf;
+* the matcher ends mended on the ECO's own routing: a trial (run r32, not
+  kept) that repaired setup again after the hold buffers, before the ECO's
+  routing, left 104 ends failing at -34.7 ps in the flow's figures, against
+  106, because the ends fall only once the 4,129 touched nets are routed
+  again (-35.3 ps with 2 failing ends before the ECO). A second repair
+  round on the ECO's routed and extracted layout is the next step;
 * the SRAM taps of the derivative's tree, whose leads fall short like the
   base's (specification, section 10.7), and the clock of P0 bank 1.
 

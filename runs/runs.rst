@@ -60,6 +60,7 @@ r28   19fcae0   sign-off     +16.3     0         +3.4     --         0     15,61
 r29   10561d3   release      +16.3     0         +3.4     --         0     15,615.0
 r30   ff45fd1   placement    +10.9     0         not run  not run    --    14,990.9
 r31   a436b73   sign-off     -28.3     -155.9    +7.7     --         0     15,831.3
+r32   6abb4f8+  ECO trial    -34.7     -604.8    +3.6     --         0     --
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
 
 Run r05's sign-off run was stopped after its first checks (its record says
@@ -125,4 +126,7 @@ record. Run r29 is the release run of release 3.0 on the build of r28.
 Run r30 is the trial placement of the derivative ``lovech_bpu_deep``, whose
 area is the placed logic with the scan swap, before the tree and spares. Run
 r31 is its first full pass to sign-off, which failed on the refined-vector
-port's setup and 33 matcher ends.
+port's setup and 33 matcher ends. Run r32 is a trial of its ECO stage with a second
+setup repair after the hold buffers, which did not help and was not kept
+(record of r31, section 4). It was built from 6abb4f8 with that change to
+the ECO stage alone, and its figures are the flow's.
