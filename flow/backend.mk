@@ -218,7 +218,7 @@ scan-shift-selftest: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	@echo "scan shift fails on a broken chain, as it must"
 
 reset-sim:
-	python3 tests/reset/reset_x.py --sim "$(SIM)" --work $(BUILD_DIR)/reset_x
+	python3 tests/reset/reset_x.py $(LEVEL_CONFIG) --sim "$(SIM)" --work $(BUILD_DIR)/reset_x
 
 # The reset simulation must fail on an RTL copy whose valid register has no
 # reset
@@ -226,9 +226,9 @@ reset-sim:
 # is a listed miss: it loads a known value one edge before its port gate
 # opens, so the port never shows it, and the run must still pass.
 reset-sim-selftest:
-	@if python3 tests/reset/reset_x.py --sim "$(SIM)" --work $(BUILD_DIR)/reset_x_broken \
+	@if python3 tests/reset/reset_x.py $(LEVEL_CONFIG) --sim "$(SIM)" --work $(BUILD_DIR)/reset_x_broken \
 	    --break-reset fifo_count; then echo "reset simulation passed a register without reset"; exit 1; fi
-	@if ! python3 tests/reset/reset_x.py --sim "$(SIM)" --work $(BUILD_DIR)/reset_x_smp_valid \
+	@if ! python3 tests/reset/reset_x.py $(LEVEL_CONFIG) --sim "$(SIM)" --work $(BUILD_DIR)/reset_x_smp_valid \
 	    --break-reset smp_valid; then echo "listed miss smp_valid is now caught; take it off the list"; exit 1; fi
 	@echo "known miss: smp_valid without reset is not seen at the port"
 	@echo "reset simulation fails on a register without reset, as it must"
@@ -248,11 +248,11 @@ POWER_UP_MISSES := ring-stopped-reload core-stopped-reload
 power-up-sim:
 	@status=0; \
 	for order in $(POWER_UP_ORDERS); do \
-	    python3 tests/reset/power_up.py --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" --order $$order \
+	    python3 tests/reset/power_up.py $(LEVEL_CONFIG) --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" --order $$order \
 	        --work $(BUILD_DIR)/power_up_$$order || status=1; \
 	done; \
 	for order in $(POWER_UP_MISSES); do \
-	    python3 tests/reset/power_up.py --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" --order $$order \
+	    python3 tests/reset/power_up.py $(LEVEL_CONFIG) --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" --order $$order \
 	        --work $(BUILD_DIR)/power_up_$$order; miss=$$?; \
 	    if [ $$miss -eq 1 ]; then echo "known miss: $$order"; \
 	    else echo "listed miss $$order ended with $$miss, not 1"; status=1; fi; \
@@ -272,7 +272,7 @@ power-up-sim-random:
 	for order in $(POWER_UP_EARLY); do \
 	    for seed in $(POWER_UP_SEEDS); do \
 	        echo "seed $$seed"; \
-	        python3 tests/reset/power_up.py --sim "$(SIM) $(call SIM_RANDOM_START_FLAGS,$$seed)" \
+	        python3 tests/reset/power_up.py $(LEVEL_CONFIG) --sim "$(SIM) $(call SIM_RANDOM_START_FLAGS,$$seed)" \
 	            --order $$order --work $(BUILD_DIR)/power_up_random_$${order}_$$seed; result=$$?; \
 	        case " $(POWER_UP_RANDOM_MISSES) " in \
 	            *" $$order/$$seed "*) \
@@ -291,7 +291,7 @@ power-up-sim-random:
 power-up-sim-selftest:
 	@for order in $(POWER_UP_EARLY); do \
 	    work=$(BUILD_DIR)/power_up_armed_set_$$order; mkdir -p $$work; log=$$work/verdict.txt; \
-	    python3 tests/reset/power_up.py --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" --order $$order \
+	    python3 tests/reset/power_up.py $(LEVEL_CONFIG) --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" --order $$order \
 	        --plant armed_set --work $$work > $$log; status=$$?; \
 	    cat $$log; \
 	    if [ $$status -ne 1 ]; then echo "power-up run $$order with armed_set ended with $$status, not 1"; exit 1; fi; \
@@ -300,7 +300,7 @@ power-up-sim-selftest:
 	    for seed in $(POWER_UP_SEEDS); do \
 	        case " $(POWER_UP_RANDOM_MISSES) " in *" $$order/$$seed "*) continue ;; esac; \
 	        work=$(BUILD_DIR)/power_up_armed_set_$${order}_$$seed; mkdir -p $$work; log=$$work/verdict.txt; \
-	        python3 tests/reset/power_up.py --sim "$(SIM) $(call SIM_RANDOM_START_FLAGS,$$seed)" --order $$order \
+	        python3 tests/reset/power_up.py $(LEVEL_CONFIG) --sim "$(SIM) $(call SIM_RANDOM_START_FLAGS,$$seed)" --order $$order \
 	            --plant armed_set --work $$work > $$log; status=$$?; \
 	        if [ $$status -eq 1 ] && grep -q "^FAIL [a-z_]*: wrong" $$log; then caught=$$((caught + 1)); \
 	        elif [ $$status -ne 0 ]; then cat $$log; echo "power-up run $$order seed $$seed ended with $$status"; exit 1; fi; \
@@ -309,7 +309,7 @@ power-up-sim-selftest:
 	    if [ $$caught -eq 0 ]; then exit 1; fi; \
 	done
 	@work=$(BUILD_DIR)/power_up_arm_never; mkdir -p $$work; log=$$work/verdict.txt; \
-	python3 tests/reset/power_up.py --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" --order together \
+	python3 tests/reset/power_up.py $(LEVEL_CONFIG) --sim "$(SIM) $(SIM_FOUR_STATE_FLAGS)" --order together \
 	    --plant arm_never --work $$work > $$log; status=$$?; \
 	cat $$log; \
 	if [ $$status -ne 1 ]; then echo "power-up run with arm_never ended with $$status, not 1"; exit 1; fi; \

@@ -35,7 +35,9 @@ TAP_LEAD_MISSES :=
 CI_STEPS := deep-bench-check deep-bench-check-selftest signoff-ci bench-four-state \
             latency-limit latency-limit-selftest \
             ci-flow check-floorplan check-floorplan-selftest equivalence signoff-early \
-            scan-shift scan-shift-selftest
+            scan-shift scan-shift-selftest reset-sim reset-sim-selftest power-up-sim \
+            power-up-sim-selftest power-up-sim-random
 
 SIGNOFF_STEPS := checks signoff-full hold-gap scan-shift scan-shift-selftest \
-                 bench-four-state views
+                 bench-four-state reset-sim reset-sim-selftest power-up-sim power-up-sim-selftest \
+                 power-up-sim-random views
