@@ -129,12 +129,16 @@ section 11.13). The next pass takes these changes:
 * a setup repair in the ECO stage after the hold buffers, with the hold
   margin kept, for the matcher's read-register ends, and the list 1 read
   registers clocked from a leaf no later than the sums' leaf;
-* the matcher ends mended on the ECO's own routing: a trial (run r32, not
-  kept) that repaired setup again after the hold buffers, before the ECO's
-  routing, left 104 ends failing at -34.7 ps in the flow's figures, against
-  106, because the ends fall only once the 4,129 touched nets are routed
-  again (-35.3 ps with 2 failing ends before the ECO). A second repair
-  round on the ECO's routed and extracted layout is the next step;
+* the matcher ends mended in the ECO stage. Trials on this layout (run
+  r32, not kept, figures of the flow) found the cause. A second setup
+  repair after the hold buffers left 104 ends failing against 106, and a
+  second ECO round on the routed and extracted result changed no cell,
+  whatever weight area had. The repair stalls on the refined-vector end,
+  which no resizing mends. With that one end left out of the repair alone
+  (as the flow already leaves out ends that miss by over 300 ps), the
+  second round resized 192 cells and the other ends came to -0.9 ps with
+  3 failing after routing. The ECO stage of the next pass leaves that end
+  out of its setup repair;
 * the SRAM taps of the derivative's tree, whose leads fall short like the
   base's (specification, section 10.7), and the clock of P0 bank 1.
 

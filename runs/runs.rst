@@ -126,7 +126,8 @@ record. Run r29 is the release run of release 3.0 on the build of r28.
 Run r30 is the trial placement of the derivative ``lovech_bpu_deep``, whose
 area is the placed logic with the scan swap, before the tree and spares. Run
 r31 is its first full pass to sign-off, which failed on the refined-vector
-port's setup and 33 matcher ends. Run r32 is a trial of its ECO stage with a second
-setup repair after the hold buffers, which did not help and was not kept
-(record of r31, section 4). It was built from 6abb4f8 with that change to
-the ECO stage alone, and its figures are the flow's.
+port's setup and 33 matcher ends. Run r32 is a set of trials of its ECO stage, not kept
+(record of r31, section 4), built from 6abb4f8 with changes to the ECO stage
+alone. Its row gives the second setup repair after the hold buffers, which
+did not help; a second round that left the refined-vector end out of the
+repair brought the other ends to -0.9 ps. Its figures are the flow's.
