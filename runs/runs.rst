@@ -61,6 +61,7 @@ r29   10561d3   release      +16.3     0         +3.4     --         0     15,61
 r30   ff45fd1   placement    +10.9     0         not run  not run    --    14,990.9
 r31   a436b73   sign-off     -28.3     -155.9    +7.7     --         0     15,831.3
 r32   6abb4f8+  ECO trial    -34.7     -604.8    +3.6     --         0     --
+r33   e09e293   sign-off     +16.3     0         +3.4     --         0     15,615.0
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
 
 Run r05's sign-off run was stopped after its first checks (its record says
@@ -130,4 +131,7 @@ port's setup and 33 matcher ends. Run r32 is a set of trials of its ECO stage, n
 (record of r31, section 4), built from 6abb4f8 with changes to the ECO stage
 alone. Its row gives the second setup repair after the hold buffers, which
 did not help; a second round that left the refined-vector end out of the
-repair brought the other ends to -0.9 ps. Its figures are the flow's.
+repair brought the other ends to -0.9 ps. Its figures are the flow's. Run r33
+built both levels from a clean checkout: the base's layout is r28's and
+signed off, and the derivative's is r31's, with r31's failures. Its row
+gives the base.
