@@ -90,3 +90,10 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 96
+
+# Outline fixed at the RTL freeze: a 1.5:1 core at 54% starting utilization,
+# 271.188 x 180.900 um, in a die of 282.636 x 192.780 um
+[[goal]]
+figure = "die_area_um2"
+min = 54480
+max = 54490
