@@ -1844,3 +1844,56 @@ byte. The pins are placed within their edge regions, which the bands set,
 so a later netlist can still move a pin along its edge. Their positions are
 fixed for the derivative's release, as the base's are.
 
+11.14 Refined-vector port window
+--------------------------------
+
+The refined-vector port allows 650 ps of input delay for ``rv_ready``,
+counted from a register near the mean clock arrival, and 0 ps for hold.
+Sign-off gives that reference register's clock path no reconvergence
+credit against the capture register's, so the window of the capture
+register ``u_rv_port.rv_valid`` is the sum of its setup slack at SS and its
+hold slack at FF, and is made of these parts:
+
+* the period less the input delay, setup uncertainty (30 ps), hold
+  uncertainty (8 ps) and the register's setup and hold times: about 116 ps;
+* the derates (5% late, 5% early) on both clock paths at both corners,
+  about 43 ps for an insertion of about 290 ps at SS;
+* the data path at SS less the data path at FF;
+* the capture register's lead over the reference at SS less its lead at
+  FF, which a lead that does not scale from SS to FF as the tree does
+  spends.
+
+``runs/r31_port_window.rst`` sets out these parts for run r28 (release 3.0)
+and run r31, the derivative's first pass, both rebuilt from commit a02b874
+and timed on their sign-off runs' own layouts, parasitics and
+constraints by ``flow/port_window.py``.
+
+=========================================== ============ ============
+Part of the window (ps)                     r28          r31
+=========================================== ============ ============
+Setup at SS                                 +16.3        -28.3
+Hold at FF                                  +3.4         +10.7
+Window                                      +19.7        -17.6
+Data path, SS less FF                       -20.5        -46.1
+Lead at SS less lead at FF (nominal)        -34.9        -45.2
+Derates on both clock paths                 -40.8        -43.2
+=========================================== ============ ============
+
+Of the 37.3 ps lost against release 3.0, 25.6 ps are the data path: the
+base's repair rebuilt the logic before ``rv_valid`` as one OAI21 after the
+port buffer, and the derivative kept two gates (NOR2 and OA331, 54 ps at
+SS). 10.3 ps are the lead: the derivative's port tap led the reference by
+47.8 ps at SS and 2.6 ps at FF. The longer insertion adds 2.4 ps of derate,
+and the register's setup and hold times give back 1.2 ps. A branch that
+shares more path with the reference register gains nothing, since no
+credit is given for it.
+
+The derivative's flow therefore builds the path as the base's repair did,
+and clocks the register for the window rather than for a lead: the logic
+between the port buffer and the register is copied with ``rv_ready`` at 0
+and at 1, and an OAI21 joins the copies with ``rv_ready``, which leaves one
+gate from the pin (``rv_valid`` falls as ``rv_ready`` rises, so the join
+holds); the register's clock is then taken from the tree net and buffer
+that give the larger of the smaller slacks, its own leaf included. The base
+keeps release 3.0's layout.
+

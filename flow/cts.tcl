@@ -400,12 +400,16 @@ report_stage 4_cts_tree
 # Port register taps
 # ----------------------------------------------------------------------------
 
-# The refined-vector port leaves 153 ps in each direction. The clock of the
-# register that rv_ready reaches is taken from a tree net that is
-# port_tap_lead ahead of the registers' mean arrival at the slow corner,
-# which costs it that much setup and gains more hold at the fast corner,
-# since the tree's buffers slow less from fast to slow than the path's
-# cells do. Without it the path cannot meet setup and hold at once.
+# The refined-vector port leaves 153 ps in each direction. Sign-off refers
+# the port's budget to a register near the mean arrival, with no credit for
+# the clock path that it shares with the capture register, so the capture
+# register's clock decides how the window splits between setup at SS and
+# hold at FF. With the lead basis, the clock of the register that rv_ready
+# reaches is taken from a tree net that is port_tap_lead ahead of the
+# registers' mean arrival at the slow corner. With the window basis, it is
+# taken through a buffer of its own, from the net and with the size that
+# give the largest of the smaller slacks (port_tap_basis, each level's
+# settings).
 proc mean_register_arrival {scene} {
     set total 0.0
     set count 0
@@ -449,6 +453,25 @@ proc port_candidates {pin_x pin_y target reach_limit {own_net ""}} {
     return [lsort -real -index 0 $ranked]
 }
 
+# Tree nets within a stub's reach of a pin, nearest first, as {reach net}
+proc nets_by_reach {pin_x pin_y reach_limit {own_net ""}} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set ranked {}
+    dict for {net entry} [tree_nets [$::trunk_net getName]] {
+        lassign $entry unfit sinks
+        if {$unfit || ![llength $sinks] || $net eq $own_net} continue
+        set nearest ""
+        foreach sink $sinks {
+            lassign $sink pin sink_x sink_y
+            set reach [expr {(abs($sink_x - $pin_x) + abs($sink_y - $pin_y)) / double($dbu)}]
+            if {$nearest eq "" || $reach < $nearest} { set nearest $reach }
+        }
+        if {$nearest > $reach_limit} continue
+        lappend ranked [list $nearest $net]
+    }
+    return [lsort -real -index 0 $ranked]
+}
+
 # Moves an input pin to each candidate in turn, and gives the buffer that
 # drives the register, if any, each of the port tap cells, and keeps the
 # choice whose lead comes nearest the aim, as {miss net cell}
@@ -476,6 +499,241 @@ proc best_port_net {iterm register candidates {buffer ""}} {
     return $best
 }
 
+# Worst slack from a port to a register's data pin, as {setup hold}: setup
+# at the slow corner and hold at the fast one, in ps
+proc port_window {port register} {
+    set from [get_ports $port]
+    set to [get_pins $register/D]
+    set setup [lindex [find_timing_paths -from $from -to $to -path_delay max -scenes slow] 0]
+    set hold [lindex [find_timing_paths -from $from -to $to -path_delay min -scenes fast] 0]
+    if {$setup eq "" || $hold eq ""} { error "port window: no path from $port to $register/D" }
+    return [list [get_property $setup slack] [get_property $hold slack]]
+}
+
+# As best_port_net, but the choice is the one whose smaller of the two
+# slacks from the port is largest, as {-window net cell setup hold}; with
+# no buffer, the register's own clock pin is moved
+proc best_port_window {iterm register candidates buffer port} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set cells [expr {$buffer eq "" ? {{}} : $::port_tap_cells}]
+    set best ""
+    foreach candidate [lrange $candidates 0 [expr {$::port_window_trials - 1}]] {
+        $iterm disconnect
+        $iterm connect [$block findNet [lindex $candidate 1]]
+        foreach cell $cells {
+            if {$cell ne ""} { $buffer swapMaster [$db findMaster $cell] }
+            estimate_parasitics -placement
+            lassign [port_window $port $register] setup hold
+            lassign $::port_window_bias setup_bias hold_bias
+            set window [expr {min($setup + $setup_bias, $hold + $hold_bias)}]
+            if {$best eq "" || -$window < [lindex $best 0]} {
+                set best [list [expr {-$window}] [lindex $candidate 1] $cell $setup $hold]
+            }
+        }
+    }
+    $iterm disconnect
+    $iterm connect [$block findNet [lindex $best 1]]
+    if {$buffer ne ""} { $buffer swapMaster [$db findMaster [lindex $best 2]] }
+    estimate_parasitics -placement
+    return $best
+}
+
+# Early clock gates
+# Nominal arrival of the registers that match a pattern, as {earliest
+# latest}, in ps
+proc arrival_range {pattern scene} {
+    set range {}
+    foreach cell [get_cells $pattern] {
+        set pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {![llength $pin]} continue
+        set arrival [nominal_arrival [get_full_name $pin] $scene]
+        if {$arrival eq ""} continue
+        if {![llength $range]} { set range [list $arrival $arrival] }
+        set range [list [expr {min([lindex $range 0], $arrival)}] [expr {max([lindex $range 1], $arrival)}]]
+    }
+    if {![llength $range]} { error "no clocked register matches $pattern" }
+    return $range
+}
+
+# Each clock gate of early_gates (each level's settings) is hung on the tree
+# net that brings the latest register behind it nearest early_gate_margin
+# ahead of the earliest register that they launch into. A buffer left
+# without a load is removed.
+foreach {gate launching capturing} $early_gates {
+    set inst [$block findInst [get_full_name [get_cells $gate]]]
+    if {$inst eq "NULL"} { error "early gate $gate matches no cell" }
+    set clock_pin [$inst findITerm CLK]
+    set old_net [$clock_pin getNet]
+    set old_name [$old_net getName]
+    set aim [expr {[lindex [arrival_range $capturing slow] 0] - $early_gate_margin}]
+    set before [lindex [arrival_range $launching slow] 1]
+    if {$before <= $aim} {
+        puts [format "early gate %s stays on %s: its latest register at %.1f ps, aim %.1f" $gate $old_name $before $aim]
+        continue
+    }
+    set gate_arrival [nominal_arrival "[$inst getName]/CLK" slow]
+    lassign [$clock_pin getAvgXY] ok pin_x pin_y
+    set candidates [port_candidates $pin_x $pin_y [expr {$gate_arrival - ($before - $aim)}] $port_tap_reach]
+    set best [list [expr {abs($before - $aim)}] $old_name $before]
+    foreach candidate [lrange $candidates 0 [expr {$port_tap_trials - 1}]] {
+        $clock_pin disconnect
+        $clock_pin connect [$block findNet [lindex $candidate 1]]
+        estimate_parasitics -placement
+        set after [lindex [arrival_range $launching slow] 1]
+        set miss [expr {$after > $aim ? 2.0 * ($after - $aim) : $aim - $after}]
+        if {$miss < [lindex $best 0]} { set best [list $miss [lindex $candidate 1] $after] }
+    }
+    $clock_pin disconnect
+    $clock_pin connect [$block findNet [lindex $best 1]]
+    set driver [$old_net getFirstOutput]
+    if {[llength [$old_net getITerms]] == 1 && $driver ne "NULL"} {
+        set buffer [$driver getInst]
+        puts "early gate: [$buffer getName] drives nothing more and is removed"
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $old_net
+    }
+    estimate_parasitics -placement
+    puts [format "early gate %s from %s to %s: its latest register from %.1f to %.1f ps at SS, aim %.1f" \
+        $gate $old_name [lindex $best 1] $before [lindex $best 2] $aim]
+}
+
+# The port's late input reaches the capture register through one gate
+# (port_split_port, each level's settings). The gates between the port's buffer
+# and the register's data pin are copied twice, once with the port at 0 and
+# once at 1, and an OAI21 joins the two copies with the port itself:
+# D = F1 | (F0 & !port), which holds where the data falls as the port
+# rises, as rv_valid's does (the register keeps its value until rv_ready).
+# Sign-off's equivalence check proves the result against the RTL. The
+# originals that feed nothing more are removed.
+proc split_port_cone {port register} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set bterm [$block findBTerm $port]
+    set port_net [$bterm getNet]
+    # The port's buffer
+    set loads [lmap iterm [$port_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] != 1} { error "port split: $port drives [llength $loads] pins, not its buffer alone" }
+    set buffer [[lindex $loads 0] getInst]
+    set late_net [[$buffer findITerm Y] getNet]
+    set data_pin [[$block findInst $register] findITerm D]
+    set data_net [$data_pin getNet]
+
+    # The gates on the paths from the buffer's output to the data pin, in
+    # order from the buffer
+    set ahead [lmap pin [get_fanout -from [get_pins [$buffer getName]/Y] -only_cells] { get_full_name $pin }]
+    set behind [lmap pin [get_fanin -to [get_pins $register/D] -only_cells] { get_full_name $pin }]
+    set cone {}
+    foreach name $behind {
+        if {$name in $ahead && $name ne [$buffer getName] && $name ne $register} { lappend cone $name }
+    }
+    if {![llength $cone] || [llength $cone] > 4} { error "port split: [llength $cone] gates between $port and $register" }
+    # Order: a gate comes after every cone gate that drives it
+    set ordered {}
+    while {[llength $ordered] < [llength $cone]} {
+        set progress 0
+        foreach name $cone {
+            if {$name in $ordered} continue
+            set ready 1
+            foreach iterm [[$block findInst $name] getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                set driver [[$iterm getNet] getFirstOutput]
+                if {$driver ne "NULL" && [[$driver getInst] getName] in $cone && [[$driver getInst] getName] ni $ordered} { set ready 0 }
+            }
+            if {$ready} { lappend ordered $name; set progress 1 }
+        }
+        if {!$progress} { error "port split: the cone has a loop" }
+    }
+
+    # Copies of the cone with the port tied low and high
+    set index 0
+    set outputs {}
+    foreach value {0 1} {
+        set tie_master [$db findMaster [expr {$value ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]]
+        set tie [odb::dbInst_create $block $tie_master port_split_tie_$value]
+        set tie_net [odb::dbNet_create $block port_split_tie_net_$value]
+        [$tie findITerm [expr {$value ? "H" : "L"}]] connect $tie_net
+        $tie setLocation {*}[$buffer getLocation]
+        $tie setPlacementStatus PLACED
+        set copies {}
+        foreach name $ordered {
+            set original [$block findInst $name]
+            set copy [odb::dbInst_create $block [$original getMaster] port_split_${value}_[incr index]]
+            $copy setLocation {*}[$original getLocation]
+            $copy setPlacementStatus PLACED
+            foreach iterm [$original getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+                set pin [[$iterm getMTerm] getName]
+                if {[$iterm isOutputSignal]} {
+                    set out [odb::dbNet_create $block port_split_net_${value}_$index]
+                    [$copy findITerm $pin] connect $out
+                    dict set copies [$net getName] $out
+                } elseif {$net eq $late_net} {
+                    [$copy findITerm $pin] connect $tie_net
+                } elseif {[dict exists $copies [$net getName]]} {
+                    [$copy findITerm $pin] connect [dict get $copies [$net getName]]
+                } else {
+                    [$copy findITerm $pin] connect $net
+                }
+            }
+        }
+        if {![dict exists $copies [$data_net getName]]} { error "port split: the cone does not drive $register/D" }
+        lappend outputs [dict get $copies [$data_net getName]]
+    }
+
+    # D = !(!F0 | port) & ... : OAI21 with A1 = !F0, A2 = port, B = !F1
+    set inverted {}
+    foreach out $outputs value {0 1} {
+        set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_L] port_split_inv_$value]
+        set net [odb::dbNet_create $block port_split_inv_net_$value]
+        [$inverter findITerm A] connect $out
+        [$inverter findITerm Y] connect $net
+        $inverter setLocation {*}[[$block findInst $register] getLocation]
+        $inverter setPlacementStatus PLACED
+        lappend inverted $net
+    }
+    set join [odb::dbInst_create $block [$db findMaster OAI21x1_ASAP7_75t_L] port_split_join]
+    $join setLocation {*}[[$block findInst $register] getLocation]
+    $join setPlacementStatus PLACED
+    [$join findITerm A1] connect [lindex $inverted 0]
+    [$join findITerm A2] connect $late_net
+    [$join findITerm B] connect [lindex $inverted 1]
+    $data_pin disconnect
+    set joined [odb::dbNet_create $block port_split_data]
+    [$join findITerm Y] connect $joined
+    $data_pin connect $joined
+
+    # Originals that feed nothing more go, last first
+    foreach name [lreverse $ordered] {
+        set original [$block findInst $name]
+        set used 0
+        foreach iterm [$original getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set others [lmap load [[$iterm getNet] getITerms] { if {[$load isInputSignal]} { set load } else continue }]
+                if {[llength $others] || [llength [[$iterm getNet] getBTerms]]} { set used 1 }
+            }
+        }
+        if {!$used} {
+            set nets [lmap iterm [$original getITerms] { if {[$iterm isOutputSignal]} { $iterm getNet } else continue }]
+            odb::dbInst_destroy $original
+            foreach net $nets { if {$net ne "NULL"} { odb::dbNet_destroy $net } }
+        }
+    }
+    puts "port split: $port reaches $register through [$join getName]; [llength $ordered] gates copied for 0 and 1"
+}
+
+if {$port_split_port ne ""} {
+    set split_register [get_full_name [get_cells [lindex $port_capture_registers 0]]]
+    lassign [port_window $port_split_port $split_register] setup hold
+    puts [format "port window %s before the split: setup %.1f ps at SS, hold %.1f at FF" $port_split_port $setup $hold]
+    split_port_cone $port_split_port $split_register
+    detailed_placement
+    estimate_parasitics -placement
+    lassign [port_window $port_split_port $split_register] setup hold
+    puts [format "port window %s after the split: setup %.1f ps at SS, hold %.1f at FF" $port_split_port $setup $hold]
+}
+
 set port_mean [mean_register_arrival slow]
 set port_index 0
 foreach pattern $port_tap_registers {
@@ -499,7 +757,18 @@ foreach pattern $port_tap_registers {
         }
         lassign [$clock_pin getAvgXY] ok pin_x pin_y
         set target [expr {$port_mean - $port_tap_lead}]
-        set best [best_port_net $clock_pin $name [port_candidates $pin_x $pin_y $target $tap_stub_limit]]
+        set window_basis [expr {$capture && $port_tap_basis eq "window"}]
+        if {$window_basis} {
+            # Its own leaf and the nets near it first, then a buffer of its
+            # own below
+            set direct [linsert [nets_by_reach $pin_x $pin_y $port_window_reach $old_net] 0 [list 0.0 $old_net]]
+            set best_direct [best_port_window $clock_pin $name $direct "" $port_split_port]
+            puts [format "port window %s directly on %s: setup %.1f ps at SS, hold %.1f ps at FF" \
+                $name [lindex $best_direct 1] {*}[lrange $best_direct 3 4]]
+            set best [list [expr {$port_tap_tolerance + 1.0}]]
+        } else {
+            set best [best_port_net $clock_pin $name [port_candidates $pin_x $pin_y $target $tap_stub_limit]]
+        }
         set via "directly"
 
         # No net of the tree lies near enough the aim, so the register gets a
@@ -511,17 +780,42 @@ foreach pattern $port_tap_registers {
                 -buffer_name port_clk_buf_[incr port_index] -net_name port_clk_$port_index]
             set buffer_inst [$block findInst [get_full_name $buffer]]
             set own_net [[[$buffer_inst findITerm Y] getNet] getName]
-            set best [best_port_net [$buffer_inst findITerm A] $name \
-                [port_candidates $pin_x $pin_y [expr {$target - $port_tap_buffer_delay}] $port_tap_reach $own_net] \
-                $buffer_inst]
-            set_dont_touch $buffer
+            if {$window_basis} {
+                set candidates [nets_by_reach $pin_x $pin_y $port_tap_reach $own_net]
+            } else {
+                set candidates [port_candidates $pin_x $pin_y [expr {$target - $port_tap_buffer_delay}] $port_tap_reach $own_net]
+            }
+            if {$window_basis} {
+                set best [best_port_window [$buffer_inst findITerm A] $name $candidates $buffer_inst \
+                    $port_split_port]
+            } else {
+                set best [best_port_net [$buffer_inst findITerm A] $name $candidates $buffer_inst]
+            }
             set via "through [get_full_name $buffer] ([lindex $best 2])"
+            if {$window_basis && [lindex $best_direct 0] <= [lindex $best 0]} {
+                # The register's clock pin on a tree net serves better, and
+                # the buffer goes
+                set own_net_object [$block findNet $own_net]
+                odb::dbInst_destroy $buffer_inst
+                odb::dbNet_destroy $own_net_object
+                $clock_pin connect [$block findNet [lindex $best_direct 1]]
+                estimate_parasitics -placement
+                set best $best_direct
+                set via "directly"
+            } else {
+                set_dont_touch $buffer
+            }
         }
-        set lead [expr {$port_mean - [nominal_arrival "$name/CLK" slow]}]
+        set port_lead [expr {$port_mean - [nominal_arrival "$name/CLK" slow]}]
         puts [format "port tap %s from %s to %s %s, lead %.1f ps on a mean of %.1f at SS" \
-            $name $old_net [lindex $best 1] $via $lead $port_mean]
-        if {[lindex $best 0] > $port_tap_tolerance} {
-            error "port tap register $name leads by [format %.1f $lead] ps, beyond $port_tap_lead +/- $port_tap_tolerance"
+            $name $old_net [lindex $best 1] $via $port_lead $port_mean]
+        if {$window_basis} {
+            puts [format "port window %s: setup %.1f ps at SS, hold %.1f ps at FF" $name {*}[lrange $best 3 4]]
+            if {abs($port_lead) > $port_lead_limit} {
+                error "port tap register $name leads by [format %.1f $port_lead] ps, beyond $port_lead_limit"
+            }
+        } elseif {[lindex $best 0] > $port_tap_tolerance} {
+            error "port tap register $name leads by [format %.1f $port_lead] ps, beyond $port_tap_lead +/- $port_tap_tolerance"
         }
 
         # Repair would size the capture register down again
@@ -530,6 +824,17 @@ foreach pattern $port_tap_registers {
         }
     }
     if {!$tapped} { error "port tap register $pattern matches no register" }
+}
+
+# The macro taps are tried again after the repair below. Release 3.0's tree
+# aimed that second trial at the last port register's lead, whose variable
+# had taken the name of the macro lead; tap_retrial_aim (each level's
+# settings) keeps that for the base, whose layout is release 3.0's, and
+# aims the derivative's at the macro lead.
+if {$tap_retrial_aim eq "port"} {
+    set lead $port_lead
+} elseif {$tap_retrial_aim ne "macro"} {
+    error "tap_retrial_aim is '$tap_retrial_aim', not port or macro"
 }
 
 # Hold is repaired on the routed layout only, where the parasitics are known

@@ -50,6 +50,19 @@ global_route -start_incremental
 repair_setup 0.0
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
+# Setup again after the hold buffers (eco_setup_after_hold, each level's
+# settings). The ends of eco_setup_skip are left out of this repair alone:
+# the rv_valid capture register's slack is set by its clock (cts.tcl), and
+# the repair stalls on it and leaves the other ends as they were (run r32).
+# Sign-off times those ends as it times every other.
+if {$eco_setup_after_hold} {
+    set skipped [get_pins $eco_setup_skip]
+    if {![llength $skipped]} { error "eco_setup_skip matches no pin: $eco_setup_skip" }
+    set_false_path -setup -to $skipped
+    repair_setup 0.0
+    unset_path_exceptions -setup -to $skipped
+}
+
 # Only new and resized cells move in legalization
 set changed {}
 set locked {}

@@ -76,3 +76,25 @@ set pin_bands {
 
 # Lead of the rv_valid capture register and its gate stage (run r27)
 set port_tap_lead         35.0
+set port_tap_basis        lead
+set port_split_port       {}
+set port_lead_limit       38.0
+set port_window_reach     40.0
+set port_window_trials    16
+set port_window_bias      {0.0 0.0}
+
+# Release 3.0's second macro tap trial aims at the last port register's
+# lead (cts.tcl), which its layout keeps
+set tap_retrial_aim       port
+
+# No clock gate is moved
+set early_gates           {}
+set early_gate_margin     5.0
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# No setup repair after the hold buffers
+set eco_setup_after_hold  0
+set eco_setup_skip        {}

@@ -77,8 +77,47 @@ set pin_bands {
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The derivative's tree has no net or buffer trial within 3 ps of the base's
-# 35 ps lead for the rv_valid capture register; its best is 31.9 ps (run
-# r31). A lead of 34 ps keeps that tap, and 37 ps at most stays well inside
-# the 41.7 ps that sign-off allows a port register.
-set port_tap_lead         34.0
+# The rv_valid capture register is clocked for the widest window rather
+# than for a lead (port_tap_basis), and rv_ready reaches it through one gate
+# (port_split_port). Run r31's lead of 48 ps at SS became 3 ps at FF, and
+# its data path had two gates where the base has one: window table of run
+# r31, specification section 11.14. The search for its clock starts 20 ps
+# ahead of the mean. Sign-off holds a port register within 41.7 ps of the
+# mean; 38 ps leaves room for the 3 ps by which its arrivals may stray from
+# the tree stage's.
+set port_tap_lead         20.0
+set port_tap_basis        window
+set port_split_port       rv_ready
+set port_lead_limit       38.0
+
+# The search tries the tree nets within port_window_reach of the register's
+# clock pin, nearest first, and through a buffer those within
+# port_tap_reach, port_window_trials of each. The tree stage's estimate of
+# the two slacks read setup 4.2 ps short of sign-off's and hold 7.2 ps
+# beyond it in run r36, and the choice allows for that.
+set port_window_reach     40.0
+set port_window_trials    16
+set port_window_bias      {4.2 -7.2}
+
+# The second macro tap trial aims at the macro lead (cts.tcl)
+set tap_retrial_aim       macro
+
+# The list 1 read registers launch into the matcher's group sums. Run r31
+# clocked them 48 ps after the sums (a clock gate behind a leaf buffer of
+# its own, and two buffer levels), and 33 sums missed setup. Their gates
+# are hung higher on the tree, so that the read registers come at least
+# early_gate_margin ahead of the sums.
+#   clock gate                               launching registers               capturing registers
+set early_gates {
+    u_window_store.u_even_read_gate.u_icg    u_window_store.even_read_data*    u_matcher.g_distance_dy*sum*
+    u_window_store.u_odd_read_gate.u_icg     u_window_store.odd_read_data*     u_matcher.g_distance_dy*sum*
+}
+set early_gate_margin     5.0
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# A second setup repair after the hold buffers, without the rv_valid end
+set eco_setup_after_hold  1
+set eco_setup_skip        {u_rv_port.rv_valid*/D}
