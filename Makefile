@@ -416,7 +416,23 @@ signoff-level:
 	$(MAKE) --no-print-directory gds
 	+$(call count_steps,signoff $(LEVEL),$(SIGNOFF_STEPS),)
 
-ci signoff:
+# CI runs the levels side by side, each into a log of its own that is
+# printed when both have ended; each keeps the pinned thread count. Sign-off
+# runs them one after the other, since a full sign-off run takes most of
+# the machine's memory.
+ci:
+	@mkdir -p build
+	@pids=""; \
+	for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory LEVEL=$$level ci-level > build/ci_$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
+	for level in $(LEVELS); do echo "==== ci $$level"; cat build/ci_$$level.log; done; \
+	echo "ci: $$failed of $(words $(LEVELS)) levels failed"; \
+	test $$failed -eq 0
+
+signoff:
 	@failed=0; \
 	for level in $(LEVELS); do \
 	    $(MAKE) --no-print-directory LEVEL=$$level $@-level || failed=$$((failed + 1)); \
