@@ -1,5 +1,5 @@
 {
-  "top": "lovech_bpu",
+  "top": "lovech_bpu_deep",
   "files": [
     "rtl/sync_2ff.v",
     "rtl/reset_sync.v",

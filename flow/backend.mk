@@ -203,7 +203,7 @@ hold-gap: $(CHECK_DIR)/source.tsv
 # Scan shift and reset simulations
 # ----------------------------------------------------------------------------
 
-SCAN_ARGS = --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
+SCAN_ARGS = --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --design $(DESIGN) \
     --cell-models $(PLATFORM_DIR)/verilog/stdcell \
     $(addprefix --macro-model ,$(wildcard rtl/models/*.v)) \
     --expect-chains $(SCAN_CHAIN_COUNT) --sim "$(SIM) $(SIM_NETLIST_FLAGS)"

@@ -7,15 +7,14 @@
 # Design and platform
 # ----------------------------------------------------------------------------
 
-set design_name    lovech_bpu
 set sdc_file       constraints/lovech_bpu.sdc
 set platform_dir   $::env(FLOW_HOME)/platforms/asap7
 set lib_dir        $platform_dir/lib/NLDM
 set lef_dir        $platform_dir/lef
 
-# Both levels have the top lovech_bpu. The level names the build folder and
-# the file of settings that differ between the base and the derivative.
-set level          [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $design_name}]
+# The level names the build folder and the file of settings that differ
+# between the base and the derivative, the top module's name among them
+set level          [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "lovech_bpu"}]
 set build_dir      build/$level
 source flow/$level/config.tcl
 

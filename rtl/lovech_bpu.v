@@ -5,7 +5,13 @@
 
 `default_nettype none
 
+// The derivative's views carry a cell name of their own, so that its
+// abstract and the base's can sit in one library
+`ifdef LOVECH_BPU_DEEP
+module lovech_bpu_deep (
+`else
 module lovech_bpu (
+`endif
     input  wire         desc_valid,
     input  wire [255:0] desc_data,
     output wire         desc_ready,

@@ -39,3 +39,8 @@ def define_options(design):
     if isinstance(defines, dict):
         defines = [f"{name}={value}" for name, value in defines.items()]
     return [f"+define+{define}" for define in defines]
+
+
+def top_option(design):
+    """The design's top module as the define that the benches instantiate."""
+    return f"+define+LOVECH_TOP={design['top']}"

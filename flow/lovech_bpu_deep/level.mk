@@ -3,9 +3,9 @@
 # Make settings of the deep-window derivative
 # ============================================================================
 
-# The top is lovech_bpu, as in the base. Its design file sets the define
-# that gives eight window slots and the 256x64 banks.
-DESIGN          := lovech_bpu
+# The design file sets the define that gives eight window slots, the 256x64
+# banks and the top's own name
+DESIGN          := lovech_bpu_deep
 DESIGN_FILE     := designs/lovech_bpu_deep.json
 SIGNOFF_CONFIG  := signoff/lovech_bpu_deep.toml
 BENCH_FILE_LIST := tests/deep/bench.f

@@ -37,6 +37,10 @@ BANNER_NEW = """\
 EDITS = [
     ("banner", BANNER_OLD, BANNER_NEW),
 
+    ("top",
+     "  lovech_bpu dut (\n",
+     "  lovech_bpu_deep dut (\n"),
+
     ("peak count",
      "  int          windows_done  = 0;\n",
      "  int          windows_done  = 0;\n"

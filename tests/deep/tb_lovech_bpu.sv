@@ -82,7 +82,7 @@ module tb_lovech_bpu;
   logic [16:0]  scan_in         = '0;
   wire  [16:0]  scan_out;
 
-  lovech_bpu dut (
+  lovech_bpu_deep dut (
     .desc_valid      (desc_valid),
     .desc_data       (desc_data),
     .desc_ready      (desc_ready),

@@ -139,7 +139,7 @@ def main():
 
     file_list = os.path.join(args.work, "files.f")
     with open(file_list, "w") as handle:
-        handle.write("\n".join(level.define_options(design) + files) + "\n")
+        handle.write("\n".join(level.define_options(design) + [level.top_option(design)] + files) + "\n")
 
     if not shlex.split(args.sim):
         stop("no simulator command is given")

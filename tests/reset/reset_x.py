@@ -74,7 +74,7 @@ def main():
         files[files.index(os.path.join(ROOT, BREAK_FILE))] = broken_copy(args.work, args.break_reset)
     file_list = os.path.join(args.work, "files.f")
     with open(file_list, "w") as handle:
-        handle.write("\n".join(level.define_options(design) + files) + "\n")
+        handle.write("\n".join(level.define_options(design) + [level.top_option(design)] + files) + "\n")
 
     if not shlex.split(args.sim):
         fail("no simulator command is given")

@@ -31,7 +31,8 @@ module tb_reset_x;
     wire [47:0] ring_out_data;
     wire [16:0] scan_out;
 
-    lovech_bpu dut (
+    // The level's top module, which reset_x.py defines
+    `LOVECH_TOP dut (
         .desc_valid      (1'b0),
         .desc_data       (256'b0),
         .desc_ready      (desc_ready),

@@ -124,6 +124,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--chains", required=True)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--design", required=True, help="top module of the netlist")
     parser.add_argument("--cell-models", required=True)
     parser.add_argument("--macro-model", action="append", default=[])
     parser.add_argument("--work", required=True)
@@ -141,6 +142,8 @@ def main():
         fail(f"netlist {args.netlist} is missing")
     with open(args.netlist) as handle:
         netlist_text = handle.read()
+    if not re.search(rf"^\s*module\s+{re.escape(args.design)}\s*\(", netlist_text, re.M):
+        fail(f"netlist {args.netlist} has no module {args.design}")
     netlist = os.path.abspath(args.netlist)
     if args.break_chain is not None:
         netlist = os.path.join(args.work, "broken_netlist.v")
@@ -153,6 +156,7 @@ def main():
     file_list = os.path.join(args.work, "files.f")
     with open(file_list, "w") as handle:
         handle.write(f"+incdir+{os.path.abspath(args.work)}\n")
+        handle.write(f"+define+LOVECH_TOP={args.design}\n")
         handle.write("\n".join(files) + "\n")
 
     if not shlex.split(args.sim):

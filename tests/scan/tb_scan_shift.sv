@@ -20,7 +20,8 @@ module tb_scan_shift;
     logic [CHAINS-1:0] scan_in = '0;
     wire  [CHAINS-1:0] scan_out;
 
-    lovech_bpu dut (
+    // The level's top module, which scan_shift.py defines
+    `LOVECH_TOP dut (
         .core_clk        (clock),
         .ring_clk        (clock),
         .core_rst_n      (1'b1),
