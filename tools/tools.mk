@@ -23,8 +23,8 @@ SIM_NETLIST_FLAGS    := -nospecify
 
 # Bench runs from a random two-state start, and in four states in the ECO
 # copy, whose row address has a reset
-SIM_BENCH_FLAGS      := --threads 1 --two-state=random:1 --two-state-module lovech_bpu
+SIM_BENCH_FLAGS      := --threads 1 --two-state=random:1 --two-state-module $(DESIGN)
 SIM_FOUR_STATE_FLAGS := --threads 1
 
 # Random two-state start of the design, with the seed as argument
-SIM_RANDOM_START_FLAGS = --threads 1 --two-state=random:$(1) --two-state-module lovech_bpu
+SIM_RANDOM_START_FLAGS = --threads 1 --two-state=random:$(1) --two-state-module $(DESIGN)
