@@ -24,6 +24,9 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
 SETTINGS  := flow/config.tcl flow/$(LEVEL)/config.tcl flow/settings.mk flow/$(LEVEL)/level.mk tools/tools.mk
 SETUP     := flow/setup.tcl $(SETTINGS) $(SDC_FILES)
 
+# The level's fixed pin positions, none where its settings leave them empty
+PIN_POSITIONS := $(shell sed -n 's/^set pin_positions *\([^ {}]*\)$$/\1/p' flow/$(LEVEL)/config.tcl)
+
 .PHONY: all synth floorplan place picture path-table path-table-repaired check-floorplan \
         check-floorplan-selftest ci-flow ci model-test bench-units bench-units-selftest bench-four-state \
         bench-units-four-state bench-four-state-selftest latency-limit latency-limit-selftest \
@@ -78,7 +81,7 @@ $(BUILD_DIR)/synth.v $(BUILD_DIR)/sync_instances.txt &: $(STAMPS)/synth.sig
 # ----------------------------------------------------------------------------
 
 $(STAMPS)/floorplan.sig: $(BUILD_DIR)/synth.v $(BUILD_DIR)/sync_instances.txt \
-        flow/floorplan.tcl flow/macro_roles.tcl flow/pins.tcl flow/pin_positions.tcl $(SETUP) FORCE
+        flow/floorplan.tcl flow/macro_roles.tcl flow/pins.tcl $(PIN_POSITIONS) $(SETUP) FORCE
 	$(signature)
 
 $(BUILD_DIR)/2_1_floorplan.odb $(BUILD_DIR)/pin_regions.tcl $(BUILD_DIR)/bands.txt &: $(STAMPS)/floorplan.sig
@@ -104,7 +107,7 @@ $(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/pdn.sig
 # ----------------------------------------------------------------------------
 
 $(STAMPS)/global_place.sig: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/pin_regions.tcl \
-        flow/global_place.tcl flow/pins.tcl flow/pin_positions.tcl $(SETUP) FORCE
+        flow/global_place.tcl flow/pins.tcl $(PIN_POSITIONS) $(SETUP) FORCE
 	$(signature)
 
 $(BUILD_DIR)/3_1_global_place.odb: $(STAMPS)/global_place.sig

@@ -10,8 +10,8 @@ source flow/setup.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# The pins stand where the floorplan put them, at the positions of
-# release 1.1
+# The pins stand where the floorplan put them, at the level's fixed
+# positions
 
 # ----------------------------------------------------------------------------
 # Global placement

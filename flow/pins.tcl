@@ -3,10 +3,9 @@
 # Signal pins at fixed positions or within edge regions
 # ============================================================================
 
-# The base keeps the ports, pin positions and outline of release 1.1.
-# flow/pin_positions.tcl is generated from its final DEF by
-# flow/pin_positions.py. A level without fixed positions places its pins
-# within the floorplan's edge regions.
+# A level with fixed positions sources the place_pin commands that
+# flow/pin_positions.py wrote from one of its final DEFs. A level without
+# them places its pins within the floorplan's edge regions.
 if {$pin_positions ne ""} {
     source $pin_positions
 } else {

@@ -68,8 +68,8 @@ set macro_roles {
 # Pins
 # ----------------------------------------------------------------------------
 
-# No fixed positions: pins are placed within their edge regions
-set pin_positions         {}
+# Pins of run r31, fixed so that a later netlist keeps them
+set pin_positions         flow/lovech_bpu_deep/pin_positions.tcl
 
 # North port groups over the bands from first to last: the requests over
 # the west band, the returns over the bank columns and the matcher
