@@ -230,14 +230,17 @@ $(VIEWS_DIR)/$(DESIGN)_scan_chains.txt: $(BUILD_DIR)/scan_chains.txt
 # Abstract against the released one
 # ----------------------------------------------------------------------------
 
-# Release 3.0 keeps the outline, pins and edges of releases 2.0 to 2.2, whose
-# abstract was byte for byte the same in all three (hash of run r20)
-RELEASED_LEF_SHA256 := 85f7518faaf1287e00e9fd2d1c23a19dd3f7f3cab89792128f61f4beababf2a6
-
+# The level's released abstract and its hash (flow/LEVEL/level.mk). A level
+# with none recorded fails before any view is built.
 .PHONY: lef-check
+ifeq ($(RELEASED_LEF_SHA256),)
+lef-check:
+	@echo "FAIL $(LEVEL) has no release abstract recorded yet"; exit 1
+else
 lef-check: $(VIEWS_DIR)/$(DESIGN).lef
 	@if [ "$$(sha256sum < $< | cut -c1-64)" = "$(RELEASED_LEF_SHA256)" ]; then \
-	    echo "PASS $< is byte for byte the abstract of releases 2.0 to 2.2"; \
+	    echo "PASS $< is byte for byte the abstract of $(LEF_RELEASE)"; \
 	else \
-	    echo "FAIL $< differs from the abstract of releases 2.0 to 2.2"; exit 1; \
+	    echo "FAIL $< differs from the abstract of $(LEF_RELEASE)"; exit 1; \
 	fi
+endif

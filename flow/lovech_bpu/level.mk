@@ -38,6 +38,15 @@ TAP_LEAD_MISSES := u_desc_queue.u_queue.u_macro, \
                    u_window_store.g_l1_bank\[4\].u_odd_bank.u_macro
 
 # ----------------------------------------------------------------------------
+# Released abstract
+# ----------------------------------------------------------------------------
+
+# Release 3.0 keeps the outline, pins and edges of releases 2.0 to 2.2, whose
+# abstract was byte for byte the same in all three (hash of run r20)
+LEF_RELEASE         := releases 2.0 to 2.2
+RELEASED_LEF_SHA256 := 85f7518faaf1287e00e9fd2d1c23a19dd3f7f3cab89792128f61f4beababf2a6
+
+# ----------------------------------------------------------------------------
 # Steps of make ci and make signoff
 # ----------------------------------------------------------------------------
 

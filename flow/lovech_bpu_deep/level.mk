@@ -27,11 +27,20 @@ GOAL_LOGIC_AREA := 16900
 TAP_LEAD_MISSES :=
 
 # ----------------------------------------------------------------------------
+# Released abstract
+# ----------------------------------------------------------------------------
+
+# None is recorded before the derivative's release
+LEF_RELEASE         :=
+RELEASED_LEF_SHA256 :=
+
+# ----------------------------------------------------------------------------
 # Steps of make ci and make signoff
 # ----------------------------------------------------------------------------
 
 # The model and the checks' selftests do not depend on the level and run
-# with the base. The release abstract check (lef-check) is the base's.
+# with the base. The abstract check (lef-check) joins at the derivative's
+# release.
 CI_STEPS := deep-bench-check deep-bench-check-selftest signoff-ci bench-four-state \
             latency-limit latency-limit-selftest \
             ci-flow check-floorplan check-floorplan-selftest equivalence signoff-early \
