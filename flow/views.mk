@@ -160,11 +160,17 @@ $(VIEWS_WORK)/func_model_%.sdc: $(VIEWS_DIR)/$(DESIGN)_func_%.sdc flow/views_sdc
 	@mkdir -p $(@D)
 	tclsh flow/views_sdc.tcl $< $@
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_SOURCE) $(VIEWS_DIR)/$(DESIGN)_ss.spef $(VIEWS_WORK)/func_model_%.sdc \
+# Each session loads the corner's cells and its own SPEF, and nothing of the
+# other corners
+define timing_model
+$(VIEWS_DIR)/$(DESIGN)_$(1).lib: $(VIEWS_SOURCE) $(call spef_of,$(1)) $(VIEWS_WORK)/func_model_$(1).sdc \
         flow/views_timing.tcl $(VIEWS_CONFIG)
-	$(call run_stage,views_$*,VIEWS_DIR=$(VIEWS_DIR) VIEWS_SOURCE=$(VIEWS_SOURCE) \
-	    VIEWS_SDC=$(VIEWS_WORK)/func_model_$*.sdc VIEWS_CORNER=$* $(PNR) flow/views_timing.tcl)
-	@test -s $@
+	$$(call run_stage,views_$(1),VIEWS_DIR=$(VIEWS_DIR) VIEWS_SOURCE=$(VIEWS_SOURCE) \
+	    VIEWS_SDC=$(VIEWS_WORK)/func_model_$(1).sdc VIEWS_SPEF=$(call spef_of,$(1)) VIEWS_CORNER=$(1) \
+	    $(PNR) flow/views_timing.tcl)
+	@test -s $$@
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call timing_model,$(corner))))
 
 # ----------------------------------------------------------------------------
 # Port slack and arc runs

@@ -36,8 +36,8 @@ read_db $::env(VIEWS_SOURCE)
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
-# One extraction serves every corner
-read_spef $views_dir/${design_name}_ss.spef
+# The corner's own parasitics, the slow ones at TT
+read_spef $::env(VIEWS_SPEF)
 
 # ----------------------------------------------------------------------------
 # Model
