@@ -437,12 +437,17 @@ D3    minor    Interface section 6.1 relies on the reference    Interface sectio
                pair whose first beat follows the first new
                request matches the expected rows and is
                written as the new block's windows.
-D4    minor    The two levels share the module name             Builds, sign-off configurations and records are  The flow's build folders,
-               ``lovech_bpu``, so their abstracts define the    named by level (``build/lovech_bpu_deep``).      ``build/lovech_bpu`` and
-               same cell at two sizes.                          The hand-off views of the derivative are named   ``build/lovech_bpu_deep``, and the
-                                                                at its release. Until then the two abstracts     specification, section 11.4.
-                                                                must not meet in one library, which the
-                                                                integration of two different SoCs allows.
+D4    minor    The two levels share the module name             Builds, sign-off configurations and records are  ``make views`` on the derivative, each of
+               ``lovech_bpu``, so their abstracts define the    named by level. The define that selects eight    whose views names ``lovech_bpu_deep``, and
+               same cell at two sizes.                          slots also names the module ``lovech_bpu_deep``. the byte comparison of the base's
+                                                                Only the module is renamed, and every instance   ``synth.v`` and ``final.def`` with run
+                                                                name inside stays, so the constraints, the flow  r28's.
+                                                                scripts and the sign-off configurations'
+                                                                instance paths are unchanged. The derivative's
+                                                                netlist, GDS, LEF, Liberty, SPEF and hand-off
+                                                                constraints carry its name, and the two
+                                                                abstracts can stand in one library
+                                                                (specification, section 11.4).
 D5    note     The densest supply load is a P0 bank (6.0 mW on  Section 11.8 names the odd column's east stack   The derivative's sign-off ``drop`` check
                281 um2), not a 256x64 bank, and the odd         (20 mW), where the drop is reported and where    and the drop figure of its first full
                column's east stack carries 20 mW. The 2.5%      the finer M9 pitch would go first.               pass.

@@ -52,6 +52,11 @@ ASAP7 has one set of extraction rules, so the two SPEF files hold the same
 extraction. They are given under both names so that a top with a slow and a
 fast RC corner reads one file for each, and the TT views use the slow one.
 
+The derivative ``lovech_bpu_deep`` has the same files under its own name,
+written into ``build/lovech_bpu_deep/views/`` by ``make
+LEVEL=lovech_bpu_deep views``. Its views and the base's can stand in one
+library.
+
 1.2 Constraints
 ---------------
 

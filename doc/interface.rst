@@ -406,11 +406,11 @@ polarity and length are given in the specification, section 6.
 ============================
 
 The derivative ``lovech_bpu_deep`` has the ports, widths, data formats,
-registers, resets and test behavior of this document. Its module is named
-``lovech_bpu``, as the base's is, and its ID register reads ``0x4C425055``
-too, because its register map is the base's and each SoC carries one of the
-two levels. Only the fetch port's flow control differs, as the table below
-gives.
+registers, resets and test behavior of this document. Its module and
+every hand-off view are named ``lovech_bpu_deep``, so that its views and
+the base's can stand in one library. Its ID register reads ``0x4C425055``,
+as the base's does, because its register map is the base's. Only the fetch
+port's flow control differs, as the table below gives.
 
 =================================== =============== ==========================
 Figure                              Base            Derivative

@@ -1617,10 +1617,9 @@ the slot count.
 
 One RTL serves both levels. The units take the slot count as a parameter,
 and the top sets it to 4, or to 8 when the derivative's design file defines
-``LOVECH_BPU_DEEP``. The module keeps the name ``lovech_bpu`` in both
-levels. At four slots the base's netlist must not change, and its
-synthesized netlist and final DEF are compared byte for byte with those of
-release 3.0. Every slot tag takes its width from the slot count. The
+``LOVECH_BPU_DEEP``. At four slots the base's netlist must not change, and
+its synthesized netlist and final DEF are compared byte for byte with those
+of release 3.0. Every slot tag takes its width from the slot count. The
 changes are given below.
 
 ================= ============================================ ====================
@@ -1644,6 +1643,16 @@ Every cycle of section 10.6 stays, the refined vector still leaves 7
 cycles after E0 (8 when the port register empties at E7), and the ports
 behave as in release 3.0. The interface document, section 5.2, gives what
 the reference cache of the derivative must accept.
+
+The same define names the top module ``lovech_bpu_deep`` in place of
+``lovech_bpu``, so that the two levels' abstracts and timing models can
+stand in one library. Only the module is renamed. Every instance name
+inside it is the same in both levels, and the constraints, the flow
+scripts and the instance paths of both sign-off configurations serve
+either level unchanged. The derivative's netlist, GDS top cell, LEF macro,
+Liberty cell, SPEF design and hand-off constraint files carry the name
+``lovech_bpu_deep``, and the base's synthesized netlist is byte for byte
+that of release 3.0.
 
 11.5 Outline
 ------------
@@ -1775,14 +1784,17 @@ Cells                    about 86,500 synthesized  85,004 in release 3.0 (run r2
 The derivative has a design file of its own, which sets the define, and a
 testbench made by a script from the locked testbench. The locked testbench
 fails a run when more than eight windows are outstanding, which is the
-base's interface. The derivative's testbench changes that bound to sixteen
-and nothing else of the checks, prints the highest count seen
-(``FIGURE windows_outstanding``), and fails a run whose highest count stays
-below ``+min_outstanding``. Its runs include one at a return latency of 500
-cycles and one that must reach sixteen windows outstanding, and the 150
-cycle run of the base gives way to the 500 cycle run, so that the runs stay
-twelve. Coverage, mutants, the reset, power-up and four-state runs and
-``make latency-limit`` run on the derivative as on the base.
+base's interface. The derivative's testbench instantiates
+``lovech_bpu_deep``, changes that bound to sixteen and nothing else of the
+checks, prints the highest count seen (``FIGURE windows_outstanding``), and
+fails a run whose highest count stays below ``+min_outstanding``. Its runs
+include one at a return latency of 500 cycles and one that must reach
+sixteen windows outstanding, and the 150 cycle run of the base gives way to
+the 500 cycle run, so that the runs stay twelve. Coverage, mutants, the
+reset, power-up and four-state runs and ``make latency-limit`` run on the
+derivative as on the base. The scan flush, reset and power-up testbenches
+instantiate the level's top module, which their scripts take from the
+design file or the make settings.
 
 The results on the RTL of commit 92e0128 are given below.
 
@@ -1822,7 +1834,9 @@ placement (run r30) and the first full pass (run r31), neither of which
 called for an RTL change. Its ``rtl/`` is that of commit 61ff32c and its
 design file that of commit 33a0ea0. From the freeze on, an RTL change
 needs the reason and review of section 9.4, and must leave the base's
-netlist unchanged.
+netlist unchanged. The one such change is the module name of section 11.4,
+made for finding D4 of the design review. It changes no cell, net or
+instance name of either netlist.
 
 The outline is fixed at the freeze, in the derivative's flow settings, as
 given below.
@@ -1839,10 +1853,13 @@ Utilization allowed to later        60%
 netlists
 =================================== =========================================
 
-The frozen outline and bands rebuild the final DEF of run r31 byte for
-byte. The pins are placed within their edge regions, which the bands set,
-so a later netlist can still move a pin along its edge. Their positions are
-fixed for the derivative's release, as the base's are.
+The frozen outline and bands rebuilt the final DEF of run r31 byte for
+byte (run r33). The pins are now fixed at their positions in that DEF, as
+the base's are at those of release 1.1, so a later netlist keeps them.
+``flow/pin_positions.py`` writes them from the DEF as place_pin commands.
+With the fixed pins and the module name of section 11.4, the placement and
+the final DEF are those of run r31 but for the design name and the pins'
+FIXED status.
 
 11.14 Refined-vector port window
 --------------------------------
