@@ -97,15 +97,16 @@ reference arrivals are given in the header of each file.
 
 Each model describes the block as one cell, ``lovech_bpu``, in a library of
 its own name (``lovech_bpu_ss`` and so on). Each is written in a session in
-which only its own corner's libraries are loaded, from that corner's
-functional constraints with the ``set_driving_cell`` line removed, so the
-top's own drivers are counted once. With several corners loaded, every model
-would take the slow corner's clock-to-output delays, which hides hold misses
-at the top. ``test_mode`` is held at 0 in that mode, so it has no arcs. The
-model writer leaves out the exceptions that name an end point (``-to``), so
-those paths are timed in full. The only such exceptions are the bounds on
-the crossings between the two clocks, whose paths lie inside the block, and
-the bounds on the scan outputs.
+which only its own corner's libraries and SPEF file are loaded (the slow
+SPEF at TT), from that corner's functional constraints with the
+``set_driving_cell`` line removed, so the top's own drivers are counted
+once. With several corners loaded, every model would take the slow corner's
+clock-to-output delays, which hides hold misses at the top. ``test_mode`` is
+held at 0 in that mode, so it has no arcs. The model writer leaves out the
+exceptions that name an end point (``-to``), so those paths are timed in
+full. The only such exceptions are the bounds on the crossings between the
+two clocks, whose paths lie inside the block, and the bounds on the scan
+outputs.
 
 The setup and hold arcs already hold the derates of the constraints that
 they were written with. The clock-to-output arcs hold no derate. The top
