@@ -453,25 +453,6 @@ proc port_candidates {pin_x pin_y target reach_limit {own_net ""}} {
     return [lsort -real -index 0 $ranked]
 }
 
-# Tree nets within a stub's reach of a pin, nearest first, as {reach net}
-proc nets_by_reach {pin_x pin_y reach_limit {own_net ""}} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set ranked {}
-    dict for {net entry} [tree_nets [$::trunk_net getName]] {
-        lassign $entry unfit sinks
-        if {$unfit || ![llength $sinks] || $net eq $own_net} continue
-        set nearest ""
-        foreach sink $sinks {
-            lassign $sink pin sink_x sink_y
-            set reach [expr {(abs($sink_x - $pin_x) + abs($sink_y - $pin_y)) / double($dbu)}]
-            if {$nearest eq "" || $reach < $nearest} { set nearest $reach }
-        }
-        if {$nearest > $reach_limit} continue
-        lappend ranked [list $nearest $net]
-    }
-    return [lsort -real -index 0 $ranked]
-}
-
 # Moves an input pin to each candidate in turn, and gives the buffer that
 # drives the register, if any, each of the port tap cells, and keeps the
 # choice whose lead comes nearest the aim, as {miss net cell}
@@ -518,15 +499,14 @@ proc best_port_window {iterm register candidates buffer port} {
     set db [ord::get_db]
     set cells [expr {$buffer eq "" ? {{}} : $::port_tap_cells}]
     set best ""
-    foreach candidate [lrange $candidates 0 [expr {$::port_window_trials - 1}]] {
+    foreach candidate [lrange $candidates 0 [expr {$::port_tap_trials - 1}]] {
         $iterm disconnect
         $iterm connect [$block findNet [lindex $candidate 1]]
         foreach cell $cells {
             if {$cell ne ""} { $buffer swapMaster [$db findMaster $cell] }
             estimate_parasitics -placement
             lassign [port_window $port $register] setup hold
-            lassign $::port_window_bias setup_bias hold_bias
-            set window [expr {min($setup + $setup_bias, $hold + $hold_bias)}]
+            set window [expr {min($setup, $hold)}]
             if {$best eq "" || -$window < [lindex $best 0]} {
                 set best [list [expr {-$window}] [lindex $candidate 1] $cell $setup $hold]
             }
@@ -761,7 +741,7 @@ foreach pattern $port_tap_registers {
         if {$window_basis} {
             # Its own leaf and the nets near it first, then a buffer of its
             # own below
-            set direct [linsert [nets_by_reach $pin_x $pin_y $port_window_reach $old_net] 0 [list 0.0 $old_net]]
+            set direct [linsert [port_candidates $pin_x $pin_y $target $tap_stub_limit $old_net] 0 [list 0.0 $old_net]]
             set best_direct [best_port_window $clock_pin $name $direct "" $port_split_port]
             puts [format "port window %s directly on %s: setup %.1f ps at SS, hold %.1f ps at FF" \
                 $name [lindex $best_direct 1] {*}[lrange $best_direct 3 4]]
@@ -780,11 +760,7 @@ foreach pattern $port_tap_registers {
                 -buffer_name port_clk_buf_[incr port_index] -net_name port_clk_$port_index]
             set buffer_inst [$block findInst [get_full_name $buffer]]
             set own_net [[[$buffer_inst findITerm Y] getNet] getName]
-            if {$window_basis} {
-                set candidates [nets_by_reach $pin_x $pin_y $port_tap_reach $own_net]
-            } else {
-                set candidates [port_candidates $pin_x $pin_y [expr {$target - $port_tap_buffer_delay}] $port_tap_reach $own_net]
-            }
+            set candidates [port_candidates $pin_x $pin_y [expr {$target - $port_tap_buffer_delay}] $port_tap_reach $own_net]
             if {$window_basis} {
                 set best [best_port_window [$buffer_inst findITerm A] $name $candidates $buffer_inst \
                     $port_split_port]

@@ -62,6 +62,10 @@ r30   ff45fd1   placement    +10.9     0         not run  not run    --    14,99
 r31   a436b73   sign-off     -28.3     -155.9    +7.7     --         0     15,831.3
 r32   6abb4f8+  ECO trial    -34.7     -604.8    +3.6     --         0     --
 r33   e09e293   sign-off     +16.3     0         +3.4     --         0     15,615.0
+r34   a02b874+  slack only   -9.4      -9.4      -0.8     --         --    --
+r35   a02b874+  slack only   -11.3     -11.3     -0.4     --         --    --
+r36   aa1eab8-  slack only   +17.8     0         -11.7    --         --    --
+r37   aa1eab8+  tree trial   --        --        --       --         --    --
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
 
 Run r05's sign-off run was stopped after its first checks (its record says
@@ -135,3 +139,10 @@ repair brought the other ends to -0.9 ps. Its figures are the flow's. Run r33
 built both levels from a clean checkout: the base's layout is r28's and
 signed off, and the derivative's is r31's, with r31's failures. Its row
 gives the base.
+
+Runs r34 to r36 are the derivative's layouts with the refined-vector port's
+window mended step by step (record ``r34_deep_closure.rst``), each judged
+by sign-off's slack check alone. r34 and r35 were built from a02b874 with
+tree-stage changes that were then replaced; r36 is aa1eab8 without its port
+search settings. From r34 on no matcher end fails; r36 fails hold on the
+rv_valid end alone. r37 is two trials of the tree stage alone, not routed.

@@ -85,9 +85,6 @@ set port_tap_lead         35.0
 set port_tap_basis        lead
 set port_split_port       {}
 set port_lead_limit       38.0
-set port_window_reach     40.0
-set port_window_trials    16
-set port_window_bias      {0.0 0.0}
 
 # Release 3.0's second macro tap trial aims at the last port register's
 # lead (cts.tcl), which its layout keeps

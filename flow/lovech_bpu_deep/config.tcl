@@ -83,27 +83,18 @@ set pin_bands {
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The rv_valid capture register is clocked for the widest window rather
-# than for a lead (port_tap_basis), and rv_ready reaches it through one gate
-# (port_split_port). Run r31's lead of 48 ps at SS became 3 ps at FF, and
-# its data path had two gates where the base has one: window table of run
-# r31, specification section 11.14. The search for its clock starts 20 ps
-# ahead of the mean. Sign-off holds a port register within 41.7 ps of the
-# mean; 38 ps leaves room for the 3 ps by which its arrivals may stray from
-# the tree stage's.
+# rv_ready reaches the rv_valid capture register through one gate
+# (port_split_port), and the register is clocked for the widest window
+# rather than for a lead (port_tap_basis): run r31's lead of 48 ps at SS
+# became 3 ps at FF, and its data path had two gates where the base has one
+# (window table of run r31, specification section 11.14). The search for its
+# clock starts 20 ps ahead of the mean. Sign-off holds a port register within
+# 41.7 ps of the mean; 38 ps leaves room for the 3 ps by which its arrivals
+# may stray from the tree stage's.
 set port_tap_lead         20.0
 set port_tap_basis        window
 set port_split_port       rv_ready
 set port_lead_limit       38.0
-
-# The search tries the tree nets within port_window_reach of the register's
-# clock pin, nearest first, and through a buffer those within
-# port_tap_reach, port_window_trials of each. The tree stage's estimate of
-# the two slacks read setup 4.2 ps short of sign-off's and hold 7.2 ps
-# beyond it in run r36, and the choice allows for that.
-set port_window_reach     40.0
-set port_window_trials    16
-set port_window_bias      {4.2 -7.2}
 
 # The second macro tap trial aims at the macro lead (cts.tcl)
 set tap_retrial_aim       macro

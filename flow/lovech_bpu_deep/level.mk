@@ -23,8 +23,16 @@ MACRO_COUNT     := 17
 # The derivative's goal: logic cell area at most 16,900 um2 with the spares
 GOAL_LOGIC_AREA := 16900
 
-# No tap lead miss is listed before the first layout of this level
-TAP_LEAD_MISSES :=
+# The two P0 banks miss the tap lead aim of 65 +/- 10 ps at FF, by leading
+# too little (53.2 and 43.8 ps at the tree stage of run r36). The base's
+# three attempts (specification, section 10.7) and the derivative's own,
+# which aimed the second tap trial at the macro lead in place of the port
+# register's (runs r34 to r36: 15 of 17 within the aim, against 5 of 17 in
+# run r31), leave no tree net earlier near the P0 stack, whose launching
+# flops the setup repair takes earlier. Their read-path hold buffers and
+# hold slack are in the closing run's record.
+TAP_LEAD_MISSES := u_pred_store.g_bank\[0\].u_bank.u_macro, \
+                   u_pred_store.g_bank\[1\].u_bank.u_macro
 
 # ----------------------------------------------------------------------------
 # Released abstract
