@@ -777,3 +777,110 @@ release 2.1 unchanged, and M8, M9, V7 and V8 unchanged. M1 changes only by
 the landing pads of the 59 added and 51 removed V1 vias, each inside the
 M1 shape of its pin, so the M1 mask is that of release 2.1. The mask layers
 that change are M2 to M7 and V1 to V6.
+
+11 Derivative lovech_bpu_deep
+=============================
+
+The derivative ``lovech_bpu_deep`` is a second cell, not a variant of the
+base's: its netlist module, GDS top cell, LEF macro, Liberty cell, SPEF
+design and constraint files are all named ``lovech_bpu_deep``, and its
+views stand beside the base's in one library. Its instance names are the
+base's, so the constraints of section 1.2 serve it as they are. It is built
+with ``make LEVEL=lovech_bpu_deep`` into ``build/lovech_bpu_deep``, and
+its views are made by ``make LEVEL=lovech_bpu_deep views``. The figures
+below are those of run r38, the closing run of release 4.0, in which the
+derivative does not sign off (section 11.6).
+
+11.1 Outline and pins
+---------------------
+
+============================== ==========================================
+Item                           Value
+============================== ==========================================
+Die                            282.636 x 192.780 um (54,486.6 um2)
+Core                           271.188 x 180.900 um at (5.724, 5.940)
+Utilization at the floorplan   53.97% at the RTL freeze
+SRAM macros                    17: fourteen 256x64 window banks, one
+                               128x64 queue register file, two 64x256 P0
+                               banks
+Logic cells after layout       99,519, 15,937.7 um2 (run r38)
+Signal layers                  M2 to M7
+Supply layers                  M8 and M9
+============================== ==========================================
+
+The pins have the base's shapes, layers, track rules and edges (section 3),
+and lie at the positions of run r31, fixed in
+``flow/lovech_bpu_deep/pin_positions.tcl``. Their groups and spans are
+given in ``handoff.rst`` of the derivative's view step, and its LEF is held
+byte for byte from the release on by ``make LEVEL=lovech_bpu_deep
+lef-check``.
+
+11.2 Ports
+----------
+
+The ports, widths, formats and budgets are the base's (section 6), with
+the differences of the interface document, section 8:
+
+* the reference cache must accept sixteen outstanding window requests, not
+  eight, and return them in request order;
+* the derivative is built for a return latency of 500 cycles at 96 cycles a
+  block, and its bench measured 547 cycles as the highest latency that
+  keeps 96.00 cycles a block (specification, section 11.3);
+* no return beat of a request made before a core reset may reach
+  ``fetch_ret`` after that reset ends.
+
+11.3 Supply and IR drop
+-----------------------
+
+The grid and the supply pins follow the base's rules (section 4) over the
+derivative's larger die. Each SRAM counts with a fixed power, so the power
+and drop below are estimates (section 9): 4.0 mW for each
+``fakeram_256x64``, 6.0 mW for ``fakeregfile_128x64`` and 7.2 mW for each
+``fakeram7_64x256``, 76.4 mW for the 17 together.
+In run r38 the block drew 173.7 mW on the workload at TT, 34.65 mW of it
+in logic, and its own static drop with ideal supplies on its M9 pins is
+14.8 mV (2.12%) on ``VDD`` and 17.3 mV (2.47%) on ``VSS``, the worst at the
+P0 banks in the east column. The top's share of the 3% limit is therefore
+0.88% on ``VDD`` and 0.53% on ``VSS`` at the block's pins.
+
+11.4 Clocks
+-----------
+
+The arrivals of run r38's own checks, measured as in section 5, are given
+below.
+
+========== ====== ========= ============== ================ =========
+Clock      Corner Flops     Mean arrival   Latest arrival   Skew
+                            (ps)           (ps)             (ps)
+========== ====== ========= ============== ================ =========
+core_clk   SS     18,166    291.0          333.0            37.9
+core_clk   FF     18,166    192.2          219.9            30.0
+ring_clk   SS     142       64.1           70.2             1.2
+ring_clk   FF     142       38.8           42.7             1.3
+========== ====== ========= ============== ================ =========
+
+The 17 SRAM clock pins are reached at 158.5 ps on average at SS and 113.4
+ps at FF. The port budgets count from the register that sign-off takes as
+nearest the mean, whose clock arrives at 321.8 ps (late) at SS and 179.9
+ps (early) at FF in run r38. The capture register of ``rv_ready`` is
+clocked 38.5 ps ahead of the mean at SS and level with it at FF, and
+misses hold at FF by 9.8 ps (specification, section 11.14), so a top that
+drives ``rv_ready`` must hold it for 9.8 ps beyond the budget's 0 ps
+until a later release closes the window.
+
+11.5 Scan
+---------
+
+The derivative has the base's 17 chains, 16 on ``core_clk`` and one on
+``ring_clk``, with the same ports; their lengths and ends are given in
+``handoff.rst`` of its view step, and ``make LEVEL=lovech_bpu_deep
+scan-shift`` flushes every chain.
+
+11.6 State
+----------
+
+Release 4.0 hands the derivative over from its best routed layout, run
+r38, which does not sign off: hold on ``rv_ready`` fails by 8.3 to 11.7
+ps at SS, TT and FF in both modes, the only failing end, and the tree's
+latest flop at SS (333.0 ps) misses the block's own aim of 320 ps, within
+the specification's 350 ps. README section 5 lists both with their causes.

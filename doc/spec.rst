@@ -1914,3 +1914,32 @@ holds); the register's clock is then taken from the tree net and buffer
 that give the larger of the smaller slacks, its own leaf included. The base
 keeps release 3.0's layout.
 
+With these, the window is +8.1 ps in runs r36 and r38 (setup +17.9 ps at
+SS, hold -9.8 ps at FF; ``runs/r38_port_window.rst``). The data path is
+38.2 ps at SS and 16.3 ps at FF, as the base's, but the chosen tap leads
+the reference by 38.5 ps at SS and by nothing at FF, so 38.6 ps of the
+window go to the lead. No tap that the tree stage found near the register
+leads at FF by more than a few ps, and its estimate of the two slacks is 4
+to 7 ps off sign-off's, so the hold at FF stays short. Closing it needs a
+clock for the register whose lead holds from SS to FF, about 15 ps at FF
+for no more than 50 ps at SS.
+
+11.15 Release 4.0
+-----------------
+
+Release 4.0 hands over both levels. The closing run r38 built commit
+8b80542 from clean checkouts, one level in each, side by side.
+
+========================================= ========================= =========================
+Figure                                    Base ``lovech_bpu``       Derivative ``lovech_bpu_deep``
+========================================= ========================= =========================
+Sign-off                                  ``SIGNOFF PASS``          ``SIGNOFF FAIL`` on slack
+Final DEF                                 byte for byte run r28's   that of run r36, renamed
+Setup, worst over modes and corners       +16.3 ps (func SS)        +17.8 ps (func SS) 
+Hold, worst over modes and corners        +3.4 ps (func FF)         -11.7 ps (TT), ``rv_ready``
+Logic power (estimate)                    33.62 mW                  34.65 mW  
+Logic cell area                           15,615.0 um2              15,937.7 um2
+Insertion at SS                           297.8 ps                  333.0 ps
+Hold buffers                              1,424 (0.81%)             2,277 (1.19%)
+========================================= ========================= =========================
+

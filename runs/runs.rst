@@ -66,6 +66,8 @@ r34   a02b874+  slack only   -9.4      -9.4      -0.8     --         --    --
 r35   a02b874+  slack only   -11.3     -11.3     -0.4     --         --    --
 r36   aa1eab8-  slack only   +17.8     0         -11.7    --         --    --
 r37   aa1eab8+  tree trial   --        --        --       --         --    --
+r38   8b80542   sign-off     +16.3     0         +3.4     --         0     15,615.0
+r38d  8b80542   sign-off     +17.8     0         -11.7    --         0     15,937.7
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
 
 Run r05's sign-off run was stopped after its first checks (its record says
@@ -146,3 +148,8 @@ by sign-off's slack check alone. r34 and r35 were built from a02b874 with
 tree-stage changes that were then replaced; r36 is aa1eab8 without its port
 search settings. From r34 on no matcher end fails; r36 fails hold on the
 rv_valid end alone. r37 is two trials of the tree stage alone, not routed.
+
+Run r38 is the closing run of release 4.0, from clean checkouts of 8b80542
+(record ``r38_closing.rst``): r38 is the base, signed off on a final DEF
+byte for byte r28's, and r38d the derivative, whose layout is r36's and
+fails hold on the rv_valid end.

@@ -49,3 +49,21 @@ lovech_bpu-eco2,setup_slack_ns,0.020817
 lovech_bpu-eco2,synth_cells,75566
 lovech_bpu-eco2,timed_endpoints,93135
 lovech_bpu-eco2,wire_length_um,649860
+lovech_bpu_deep,bench_cycles_per_block,96
+lovech_bpu_deep,bench_steady_from_ns,525
+lovech_bpu_deep,bench_steady_to_ns,3407.3
+lovech_bpu_deep,bench_windows_outstanding,16
+lovech_bpu_deep,cell_area_um2,15937.7
+lovech_bpu_deep,core_area_um2,49057.9
+lovech_bpu_deep,die_area_um2,54486.6
+lovech_bpu_deep,excepted_endpoints,37020
+lovech_bpu_deep,exceptions,18
+lovech_bpu_deep,hold_slack_ns,-0.011667
+lovech_bpu_deep,logic_power_mw,34.652
+lovech_bpu_deep,max_delays_ns,0.833
+lovech_bpu_deep,period_ns,0.833
+lovech_bpu_deep,power_mw,173.74
+lovech_bpu_deep,setup_slack_ns,0.017846
+lovech_bpu_deep,synth_cells,86692
+lovech_bpu_deep,timed_endpoints,94921
+lovech_bpu_deep,wire_length_um,752622

@@ -114,17 +114,17 @@ plusargs = ["+test=workload +case=workload",
 # ----------------------------------------------------------------------------
 
 # The macro clock, hold-buffer and spare-group tables of the derivative's
-# first layout (run r31), made by make checks from the final layout
+# release layout (run r38), made by make checks from the final layout
 [[rebuilt]]
-committed = "runs/r31_macro_clocks.rst"
+committed = "runs/r38_macro_clocks.rst"
 built = "build/lovech_bpu_deep/macro_clocks.rst"
 
 [[rebuilt]]
-committed = "runs/r31_hold_paths.rst"
+committed = "runs/r38_hold_paths.rst"
 built = "build/lovech_bpu_deep/hold_paths.rst"
 
 [[rebuilt]]
-committed = "runs/r31_spare_groups.rst"
+committed = "runs/r38_spare_groups.rst"
 built = "build/lovech_bpu_deep/spare_groups.rst"
 
 # ----------------------------------------------------------------------------
