@@ -38,17 +38,17 @@ TAP_LEAD_MISSES := u_pred_store.g_bank\[0\].u_bank.u_macro, \
 # Released abstract
 # ----------------------------------------------------------------------------
 
-# None is recorded before the derivative's release
-LEF_RELEASE         :=
-RELEASED_LEF_SHA256 :=
+# The abstract of release 4.0, from the views of run r38
+LEF_RELEASE         := release 4.0 (run r38)
+RELEASED_LEF_SHA256 := 07169dd2c443649e51baf37986f640f83d6c263bc0e3795d433ad126f1ee312e
 
 # ----------------------------------------------------------------------------
 # Steps of make ci and make signoff
 # ----------------------------------------------------------------------------
 
 # The model and the checks' selftests do not depend on the level and run
-# with the base. The abstract check (lef-check) joins at the derivative's
-# release.
+# with the base. The abstract check (lef-check) holds the LEF of release
+# 4.0.
 CI_STEPS := deep-bench-check deep-bench-check-selftest signoff-ci bench-four-state \
             latency-limit latency-limit-selftest \
             ci-flow check-floorplan check-floorplan-selftest equivalence signoff-early \
@@ -57,4 +57,4 @@ CI_STEPS := deep-bench-check deep-bench-check-selftest signoff-ci bench-four-sta
 
 SIGNOFF_STEPS := checks signoff-full hold-gap scan-shift scan-shift-selftest \
                  bench-four-state reset-sim reset-sim-selftest power-up-sim power-up-sim-selftest \
-                 power-up-sim-random views
+                 power-up-sim-random views lef-check
