@@ -68,6 +68,7 @@ r36   aa1eab8-  slack only   +17.8     0         -11.7    --         --    --
 r37   aa1eab8+  tree trial   --        --        --       --         --    --
 r38   8b80542   sign-off     +16.3     0         +3.4     --         0     15,615.0
 r38d  8b80542   sign-off     +17.8     0         -11.7    --         0     15,937.7
+r39   55f1ae5   release      +16.3     0         +3.4     --         0     15,615.0
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
 
 Run r05's sign-off run was stopped after its first checks (its record says
@@ -153,3 +154,6 @@ Run r38 is the closing run of release 4.0, from clean checkouts of 8b80542
 (record ``r38_closing.rst``): r38 is the base, signed off on a final DEF
 byte for byte r28's, and r38d the derivative, whose layout is r36's and
 fails hold on the rv_valid end.
+
+Run r39 is the base's release run at 55f1ae5 (record ``r39_release.rst``);
+the derivative's release run did not finish.
