@@ -75,9 +75,11 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 [power]
-macro_mw.fakeram7_128x64 = 3.0
-macro_mw.fakeregfile_128x64 = 5.0
-macro_mw.fakeram7_64x256 = 6.0
+# Macro power at the block's 1.2 GHz clock: the requirements' 1.0 GHz figures
+# scaled by 1.2, as for the derivative
+macro_mw.fakeram7_128x64 = 3.6
+macro_mw.fakeregfile_128x64 = 6.0
+macro_mw.fakeram7_64x256 = 7.2
 
 [routing]
 top_layer = "M7"
