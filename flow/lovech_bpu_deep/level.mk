@@ -47,14 +47,16 @@ RELEASED_LEF_SHA256 := 07169dd2c443649e51baf37986f640f83d6c263bc0e3795d433ad126f
 # ----------------------------------------------------------------------------
 
 # The model and the checks' selftests do not depend on the level and run
-# with the base. The abstract check (lef-check) holds the LEF of release
-# 4.0.
-CI_STEPS := deep-bench-check deep-bench-check-selftest signoff-ci bench-four-state \
-            latency-limit latency-limit-selftest \
+# with the base. The unit checks and the interpolator reset case take the
+# level's configuration and run here as on the base. The abstract check
+# (lef-check) holds the LEF of release 4.0.
+CI_STEPS := deep-bench-check deep-bench-check-selftest bench-units signoff-ci bench-four-state \
+            bench-units-four-state latency-limit latency-limit-selftest \
+            interp-reset interp-reset-verilator \
             ci-flow check-floorplan check-floorplan-selftest equivalence signoff-early \
             scan-shift scan-shift-selftest reset-sim reset-sim-selftest power-up-sim \
             power-up-sim-selftest power-up-sim-random
 
 SIGNOFF_STEPS := checks signoff-full hold-gap scan-shift scan-shift-selftest \
-                 bench-four-state reset-sim reset-sim-selftest power-up-sim power-up-sim-selftest \
-                 power-up-sim-random views lef-check
+                 bench-four-state bench-units-four-state interp-reset reset-sim reset-sim-selftest \
+                 power-up-sim power-up-sim-selftest power-up-sim-random views lef-check
