@@ -4,8 +4,10 @@ Lovech-BPU integration
 
 Lovech-BPU (``lovech_bpu``) is delivered to the decoder's top level as one
 hardened block in ASAP7, 250.776 x 171.450 um, with 17 SRAM macros inside.
-It runs on ``core_clk`` at 1.2 GHz (833 ps) and ``ring_clk`` at 200 MHz,
-and takes a single supply pair, ``VDD`` and ``VSS``, on M9. This document
+It is signed off with ``core_clk`` at 1.2 GHz (833 ps) and ``ring_clk`` at
+200 MHz, and is specified for the clock range of the interface document,
+section 1. It takes a single supply pair, ``VDD`` and ``VSS``, on M9. This
+document
 gives what the top needs to place, connect, time and test it. It describes
 release 3.0, a new layout of the function of release 2.2 at 833 ps, with
 the ports, pin positions, outline and abstract of releases 2.0 to 2.2
@@ -576,7 +578,10 @@ power-up      each input low while its clock starts, or    released in any order
 ============= ============================================ =================================================
 
 ``ring_out_valid`` is not gated by the reset input, so a flit that is on
-``ring_out`` when ``ring_rst_n`` falls is delivered whole.
+``ring_out`` when ``ring_rst_n`` falls is delivered whole. A core reset
+ends a block that is leaving without ``smp_last`` and loses the refined
+vectors not yet transferred, so reconstruction and the motion-vector
+predictor must be reset with the core, or drop a partial block.
 
 The block asks no order of the two resets or clocks at power-up. Each
 domain must be reset when its clock starts, or before, and from then on
@@ -864,9 +869,10 @@ ps at FF. The port budgets count from the register that sign-off takes as
 nearest the mean, whose clock arrives at 321.8 ps (late) at SS and 179.9
 ps (early) at FF in run r38. The capture register of ``rv_ready`` is
 clocked 38.5 ps ahead of the mean at SS and level with it at FF, and
-misses hold at FF by 9.8 ps (specification, section 11.14), so a top that
-drives ``rv_ready`` must hold it for 9.8 ps beyond the budget's 0 ps
-until a later release closes the window.
+misses hold by 8.3, 11.7 and 9.8 ps at SS, TT and FF (specification,
+section 11.14), so a top that drives ``rv_ready`` must hold it for 11.7
+ps, the worst of the corners checked, beyond the budget's 0 ps until a
+later release closes the window.
 
 11.5 Scan
 ---------

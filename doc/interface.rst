@@ -36,9 +36,9 @@ south    ``ring_in_valid``          1       in  ring_clk   flit from the previou
 south    ``ring_in_data``           48      in  ring_clk   flit (section 3)
 south    ``ring_out_valid``         1       out ring_clk   flit to the next node
 south    ``ring_out_data``          48      out ring_clk   flit
-south    ``core_clk``               1       in             core clock, 1.2 GHz
+south    ``core_clk``               1       in             core clock
 south    ``core_rst_n``             1       in  async      core reset, active low
-south    ``ring_clk``               1       in             ring clock, 200 MHz
+south    ``ring_clk``               1       in             ring clock
 south    ``ring_rst_n``             1       in  async      ring reset, active low
 south    ``scan_en``                1       in             scan shift enable
 south    ``test_mode``              1       in             test mode, held at 0 in use
@@ -47,8 +47,14 @@ south    ``scan_out``               17      out            scan chain outputs
 ======== ========================== ======= === ========== ========================================
 
 A transfer on a valid/ready port takes place at a rising edge of its clock at
-which both signals are high. ``fetch_ret`` has no ready: every beat is taken.
+which both signals are high. The block holds each valid that it raises, and
+its data, until the transfer. ``desc_valid`` may fall, and ``desc_data``
+change, before a transfer. ``fetch_ret`` has no ready: every beat is taken.
 ``ring_in`` and ``ring_out`` have no ready either.
+
+``core_clk`` runs at 1.0 to 1.2 GHz and ``ring_clk`` with a period of 5.0 to
+6.6 ns, with no phase relation between them. Timing is signed off at 1.2 GHz
+and 5.0 ns. The bounds are derived in the specification, section 6.1.
 
 In functional use ``test_mode`` and ``scan_en`` are held at 0 and ``scan_in``
 is ignored. ``scan_out`` is driven by the scan chains, which the flow inserts.
@@ -196,13 +202,16 @@ BLOCKS that follow the core values within 40 ``ring_clk`` cycles.
 -----------------
 
 Refinement is applied to a descriptor when both its ``refine`` bit and the
-core's copy of CTRL bit 0 are 1. The core samples its copy when it takes the
-descriptor from the queue. A CTRL write reaches the core copy within 40
-``ring_clk`` cycles of the response leaving the node, and applies from the
-next descriptor taken after that. A descriptor taken while the write is in
-flight uses either value. After a core reset no descriptor is taken from the
-queue until the core has received CTRL from the ring, so the first descriptor
-after a core reset uses the programmed value, not the reset default.
+core's copy of CTRL bit 0 are 1. The core samples its copy when the vector
+unit takes the descriptor from the queue's output register. This is at or
+after the read of section 5.1, and before the descriptor's list 0 request is
+offered. A CTRL write reaches the core copy within 40 ``ring_clk`` cycles of
+the response leaving the node, and applies to every descriptor that the
+vector unit takes after it reaches the core copy. A descriptor taken while
+the write is in flight uses either value. After a core reset no descriptor
+is read from the queue until the core has received CTRL from the ring, so
+the first descriptor after a core reset uses the programmed value, not the
+reset default.
 
 4 Processing
 ============
@@ -270,7 +279,9 @@ fraction. The output sample is
 The descriptor queue holds 64 descriptors. ``desc_ready`` is low while the
 queue is full, and for one cycle each time a descriptor is read from the
 queue. Descriptors are processed strictly in order. Each descriptor produces,
-in order, two fetch requests, one refined vector and 64 sample beats.
+in order, two fetch requests, one refined vector and 64 sample beats. This
+is the order in which they are produced. The ports are independent, so a
+block's samples may leave before its refined vector is taken.
 
 5.2 Requests and returns
 ------------------------
@@ -279,8 +290,8 @@ The block has four window slots. A descriptor's two requests are issued only
 when a slot is free, so every return beat has room and ``fetch_ret`` needs no
 ready. At most eight windows are outstanding. The reference cache must return
 windows in request order, each complete, and rows in order. Gaps between
-beats are allowed anywhere. The block sustains one block per 96 cycles with
-returns at any rate up to one beat per cycle and a request-to-first-beat
+beats are allowed anywhere. The block sustains one block per 96 cycles when
+each window returns at one beat per cycle, with a request-to-first-beat
 latency of up to the figure given in the specification, section 7.
 
 5.3 Outputs
@@ -348,6 +359,10 @@ While ``core_rst_n`` is low:
 * the ring keeps running, and reads of STATUS and BLOCKS give the last
   values received from the core, or once more the values that were in
   transfer when the reset began.
+
+A block cut by the reset ends without ``smp_last``, and refined vectors not
+yet transferred are lost. Reconstruction and the motion-vector predictor
+must be reset with the core, or drop a partial block.
 
 The reference cache shares the core reset, so no return is outstanding after
 it. If ``core_rst_n`` rises between edges e0 and e1 of ``core_clk``, the block

@@ -611,11 +611,28 @@ and are registered by the user at the next edge.
 6.1 Clocks
 ----------
 
-The clocks are ``core_clk`` at 1.2 GHz (833 ps) and ``ring_clk`` at 200 MHz,
-asynchronous to each other. The modes are ``func`` (``test_mode`` 0,
-``scan_en`` 0) and ``shift`` (``test_mode`` 1, ``scan_en`` 1), in which both
-clock ports are driven at 125 MHz. Uncertainty is 30 ps for setup and 8 ps for
-hold in both modes.
+The clocks are ``core_clk`` and ``ring_clk``, asynchronous to each other.
+Timing is signed off with ``core_clk`` at 1.2 GHz (833 ps) and ``ring_clk``
+at 200 MHz (5.0 ns). The block is specified for ``core_clk`` at 1.0 to 1.2
+GHz and ``ring_clk`` periods of 5.0 to 6.6 ns (interface, section 1), whose
+bounds are derived below.
+
+============= ======== ==========================================================
+Bound         Period   Reason
+============= ======== ==========================================================
+Core, fastest 833 ps   the sign-off period
+Core, slowest 1.0 ns   the requirements' core clock. A receiver captures a
+                       toggle within four core cycles, ahead of the next ring
+                       edge (section 6.2), which holds up to 1.25 ns.
+Ring, fastest 5.0 ns   the sign-off period
+Ring, slowest 6.6 ns   the status sender's settle wait of 32 core cycles covers
+                       four ring edges (section 6.2), 26.7 ns at 833 ps against
+                       26.4 ns
+============= ======== ==========================================================
+
+The modes are ``func`` (``test_mode`` 0, ``scan_en`` 0) and ``shift``
+(``test_mode`` 1, ``scan_en`` 1), in which both clock ports are driven at
+125 MHz. Uncertainty is 30 ps for setup and 8 ps for hold in both modes.
 
 The only crossings are the two toggle handshakes of ``config_sync`` and the
 reset inputs. Each request and acknowledgement toggle passes a ``sync_2ff``,
@@ -765,11 +782,15 @@ Reset                     In the domain that is reset                       In t
 ========================= ================================================= =================================================
 
 With both clocks running each transfer takes at most three cycles of each
-clock (18 ns), so after a reset of either domain the crossing outputs carry
+clock (17.5 ns at the sign-off clocks, 22.8 ns at 1.0 GHz and 6.6 ns), so after a reset of either domain the crossing outputs carry
 the current values within 40 ``ring_clk`` cycles. No reset order and no
 order of starting the clocks is required of the top. Each domain must be
 reset when its clock starts or before it, as for every register of the
 block, because a domain whose clock runs unreset sends arbitrary values.
+
+When both domains are reset close together, STATUS and BLOCKS on the ring
+may read 0, then once the value that was in transfer when the core reset
+began, then the cleared values.
 
 One order of events remains that the top must avoid. If a clock is stopped
 while a transfer towards its domain has passed the synchronizer but has not

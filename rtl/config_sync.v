@@ -129,8 +129,8 @@ module config_sync (
 
     // A core reset can end within two core cycles, while the ring may still
     // be capturing the holding register after the request that the reset
-    // cleared. The sender therefore waits 32 core cycles (over six ring
-    // cycles) after reset before it loads the holding register again.
+    // cleared. After reset the sender waits 32 core cycles, four ring edges
+    // at periods up to 6.6 ns, before it loads the holding register again.
     wire settled = settle_count[5];
 
     always @(posedge core_clk) begin

@@ -222,9 +222,9 @@ module lovech_bpu (
     assign rv_valid        = rv_valid_reg & core_gate_n[3];
 
     // The ring output is not gated by the reset input, because a gate could
-    // not meet the 1.0 ns bound of an asynchronous input against the ring
-    // port's 2.0 ns output budget. Its register clears at the first ring
-    // clock edge of a reset, so a flit already on the port is delivered.
+    // not meet the one core period bound (833 ps) of an asynchronous input
+    // against the ring port's 2.0 ns output budget. It clears at the first
+    // ring clock edge of a reset, so a flit already on the port is delivered.
     assign ring_out_valid  = ring_out_valid_reg;
 
     // ========================================================================
