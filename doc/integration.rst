@@ -308,9 +308,10 @@ Liberty and constraints   ``core_clk`` at 833 ps, and the crossing, reset and st
                           25 ps earlier at SS and 19 ps earlier at FF (section 1.2), since
                           the tree is shallower, and those of ``ring_clk`` 5.5 and 3.1 ps
                           later
-Power                     155.42 mW on the workload at TT in place of 138.85 mW, of which
-                          33.62 mW is logic power in place of 27.27 mW and 121.80 mW the
-                          SRAMs at their fixed figures; static drop 2.12% (estimates)
+Power                     167.02 mW on the workload at TT in place of 138.85 mW, of which
+                          33.62 mW is logic power in place of 27.27 mW and 133.40 mW the
+                          SRAMs at their fixed figures for 1.2 GHz (run r40, estimates). The
+                          static drop is given in section 4.3
 GDS                       a new layout under the same top cell, with the same extent and
                           layers. The three SRAM masters are still empty cells
 ========================= ===================================================================
@@ -443,17 +444,17 @@ the top are given below, at TT and 0.70 V on the workload. They rest on
 the SRAM power figures and are estimates (section 9).
 
 ====== =================== ================ ====================================
-Rail   Block's drop (r27)  Share of limit   Top's share, at the block's M9 pins
+Rail   Block's drop (r40)  Share of limit   Top's share, at the block's M9 pins
 ====== =================== ================ ====================================
-VDD    14.9 mV, 2.12%      71%              6.1 mV, 0.88%
-VSS    14.1 mV, 2.02%      67%              6.9 mV, 0.98%
+VDD    16.1 mV, 2.30%      77%              4.9 mV, 0.70%
+VSS    15.3 mV, 2.19%      73%              5.7 mV, 0.81%
 ====== =================== ================ ====================================
 
-The figures are those of the IR check in the sign-off report of r27. The
-worst drop of both rails lies at the P0 register files (``u_pred_store``)
-in the east column, at (213.2, 55.3) um for VDD and (213.2, 90.8) um for
-VSS. The block drew 155.4 mW in that run, with each SRAM at the fixed figure
-given in section 9.
+The figures are those of the IR check in the sign-off report of run r40,
+on the layout of run r27. The worst drop of both rails lies at the P0
+register files (``u_pred_store``) in the east column, at (213.2, 55.3) um
+for VDD and (213.2, 90.8) um for VSS. The block drew 167.0 mW in that run,
+with each SRAM at its fixed figure for 1.2 GHz (section 9).
 
 5 Clocks
 ========
@@ -653,8 +654,9 @@ are estimates:
 * the minimum period of ``core_clk`` and its minimum clock tree path in the
   timing models, which include the SRAMs' paths and clock pins,
 * the power of the block and the IR drop of section 4.3, in which each
-  SRAM counts with a fixed figure (3 mW for ``fakeram7_128x64``, 5 mW for
-  ``fakeregfile_128x64`` and 6 mW for ``fakeram7_64x256``),
+  SRAM counts with a fixed figure at 1.2 GHz (3.6 mW for
+  ``fakeram7_128x64``, 6.0 mW for ``fakeregfile_128x64`` and 7.2 mW for
+  ``fakeram7_64x256``, 69.6 mW for the 17 together),
 * the GDS, in which the 17 SRAMs are empty cells under their macro names.
   The real macros' layout must replace them before the chip's DRC and LVS.
 

@@ -1762,9 +1762,11 @@ in the base.
 The grid keeps the base's layers and pitches: rails on M1 and M2, the mesh
 on M8 and M9 with an M9 strap pitch of 12 um and a strap pair over every
 bank column. The macros draw 75.2 mW at the derivative's figures (14 x 4.0,
-2 x 6.0 and 7.2 mW) against 58 mW at the base's, and the logic about 35 mW.
-Release 3.0 dropped 2.12% (run r28). Static drop of a mesh fed from its
-ring grows with the power density and with the square of the size, so the
+2 x 6.0 and 7.2 mW) and the logic about 35 mW. The plan scales from run
+r28 of release 3.0, which dropped 2.12% with its macros at their 1.0 GHz
+figures (58 mW). The base's drop at its own clock is given in the
+integration notes, section 4.3. Static drop of a mesh fed from its ring
+grows with the power density and with the square of the size, so the
 derivative should drop about 2.12% x (2.24 / 2.40) x 1.285 = 2.5%, under the
 limit of 3%. The densest loads are the P0 banks (6.0 mW on 281 um2), and
 the odd column's east stack, two P0 banks over two 256x64 banks, draws 20

@@ -15,8 +15,10 @@ capacity. Area is the logic cell area at the last stage measured, without
 fill and taps: after the scan swap for r01, after placement for r02 and
 r04, and routed for the others. Each run has a record of its own in this
 folder, and ``signoff.csv`` holds the figures that the sign-off command
-recorded in r28, the closing run of release 3.0, in r23, the closing run
-of release 2.2, and in r11, the closing run of ECO 1 (release 1.1).
+recorded: the base's in r40 (those of r28, the closing run of release 3.0,
+but for the power, which takes the SRAMs at 1.2 GHz), the derivative's in
+r38 and r40d, and those of r23, the closing run of release 2.2, and of r11,
+the closing run of ECO 1 (release 1.1).
 
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
 Run   Commit    Stage        WNS (ps)  TNS (ps)  Hold     Overflow   DRC   Area (um2)
@@ -69,6 +71,8 @@ r37   aa1eab8+  tree trial   --        --        --       --         --    --
 r38   8b80542   sign-off     +16.3     0         +3.4     --         0     15,615.0
 r38d  8b80542   sign-off     +17.8     0         -11.7    --         0     15,937.7
 r39   55f1ae5   release      +16.3     0         +3.4     --         0     15,615.0
+r40   4e65c54   sign-off     +16.3     0         +3.4     --         0     15,615.0
+r40d  1d5966c   sign-off     +17.8     0         -11.7    --         0     15,937.7
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
 
 Run r05's sign-off run was stopped after its first checks (its record says
@@ -157,3 +161,8 @@ fails hold on the rv_valid end.
 
 Run r39 is the base's release run at 55f1ae5 (record ``r39_release.rst``);
 the derivative's release run did not finish.
+
+Run r40 signed the base off on the layout of run r28 with each SRAM at its
+power for 1.2 GHz, and r40d ran the derivative's sign-off steps with the
+unit checks and the interpolator reset case added (record
+``r40_sram_power.rst``).

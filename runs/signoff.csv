@@ -11,7 +11,7 @@ lovech_bpu,hold_slack_ns,0.00342
 lovech_bpu,logic_power_mw,33.6184
 lovech_bpu,max_delays_ns,0.833
 lovech_bpu,period_ns,0.833
-lovech_bpu,power_mw,155.422
+lovech_bpu,power_mw,167.022
 lovech_bpu,setup_slack_ns,0.016292
 lovech_bpu,synth_cells,85004
 lovech_bpu,timed_endpoints,93383
