@@ -75,8 +75,35 @@ into ``u_rv_port.rv_valid`` from ``rv_ready`` alone, by 8.3, 11.7 and 9.8
 ps at SS, TT and FF, and ``make checks`` on the insertion aim (333.0 ps
 against 320), as in run r38.
 
-3 Not run
+3 Runs r41 and r41d
+===================
+
+Run r41 is a release run of the base (``signoff run
+signoff/lovech_bpu.toml --release``) on the build of run r40, with the
+``runs/signoff.csv`` that run r40 recorded and the derivative's rows in
+``signoff/pending``. The record check passed on the new power, and the
+derivative's rows do not touch the base:
+
+.. code-block:: text
+
+   SIGNOFF PASS lovech_bpu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Run r41d is ``make LEVEL=lovech_bpu_deep signoff-level`` at commit 93bdaca
+on the build of run r40d, after the RTL comments of 31cf6f8. Synthesis ran
+again and gave the same netlist (md5 1099f1fb...), so every later stage
+was kept and the final DEF is r40d's (md5 dd945118...). With the two misses
+in ``signoff/pending`` the run ends open, not signed off, and 14 of its 15
+steps pass; ``checks`` fails on the insertion aim:
+
+.. code-block:: text
+
+   FAIL insertion goal core_clk slow: 333.0 ps (goal 320)
+   OPEN  slack        33 of 39 items passed, 917 s
+   SIGNOFF OPEN lovech_bpu_deep (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, levels, faults
+   signoff lovech_bpu_deep: 14 passed, 1 failed
+
+4 Not run
 =========
 
-No release run was made at these commits. DRC ran on the sign-off draw's
-windows only, as in every run.
+No release run was made at a commit of its own, and the derivative had
+none. DRC ran on the sign-off draw's windows only, as in every run.

@@ -73,6 +73,8 @@ r38d  8b80542   sign-off     +17.8     0         -11.7    --         0     15,93
 r39   55f1ae5   release      +16.3     0         +3.4     --         0     15,615.0
 r40   4e65c54   sign-off     +16.3     0         +3.4     --         0     15,615.0
 r40d  1d5966c   sign-off     +17.8     0         -11.7    --         0     15,937.7
+r41   4e65c54+  release      +16.3     0         +3.4     --         0     15,615.0
+r41d  93bdaca   sign-off     +17.8     0         -11.7    --         0     15,937.7
 ===== ========= ============ ========= ========= ======== ========== ===== ==========
 
 Run r05's sign-off run was stopped after its first checks (its record says
@@ -164,5 +166,6 @@ the derivative's release run did not finish.
 
 Run r40 signed the base off on the layout of run r28 with each SRAM at its
 power for 1.2 GHz, and r40d ran the derivative's sign-off steps with the
-unit checks and the interpolator reset case added (record
-``r40_sram_power.rst``).
+unit checks and the interpolator reset case added. r41 is a release run of
+the base on r40's build, and r41d the derivative's steps with its misses
+in ``signoff/pending`` (record ``r40_sram_power.rst`` for all four).
