@@ -102,6 +102,10 @@ steps pass; ``checks`` fails on the insertion aim:
    SIGNOFF OPEN lovech_bpu_deep (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, levels, faults
    signoff lovech_bpu_deep: 14 passed, 1 failed
 
+CI (``.ci/run`` with an empty HOME, clean checkout of 75640ad, which holds
+``signoff/pending``) passed 49 of 49 steps, 27 of the base and 22 of the
+derivative.
+
 4 Not run
 =========
 
